@@ -1,0 +1,373 @@
+Cabimas-SRV plan
+================
+
+Cabimas-SRV is the six-axis servo controller of the stage-motion ASIC. Each 40 kHz sample it takes twelve encoder-head
+positions and eighteen trajectory words, forms twelve head errors, maps them onto six axes, applies a scheduled gain
+and eight biquads per axis, and maps the six axis outputs onto twelve actuator commands. It runs at 140 MHz, which is
+3,500 cycles per sample, in IHP SG13G2. Six lockstep multiply-accumulate lanes, one per axis, do the work in about
+120 cycles, so the block could serve a sample rate 28 times higher than it does. We use that margin for a simple
+lockstep schedule, not for sharing hardware.
+
+This page is the specification: the arithmetic, the memory layout, the schedule, the floorplan and the clocking. What
+is seen at the ports and registers is in the interface page. The bit-accurate reference model in ``model/`` is
+written from this page, and the testbench compares the RTL with it.
+
+Arithmetic
+----------
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Quantity
+     - Bits
+     - Format
+   * - Head position, expected reading, feedforward
+     - 32
+     - Integer, two's complement
+   * - Data word (head error, axis signal, weight)
+     - 24
+     - Integer, two's complement
+   * - Coefficient word
+     - 32
+     - Bits 17 to 0 mantissa ``c`` (two's complement), bits 22 to 18 shift ``s`` (0 to 31), bits 31 to 23 unused.
+       The value is ``c * 2^-(8+s)``, so the range is about -512 to 512 and the finest step 2^-39.
+   * - Accumulator
+     - 40
+     - Two's complement with 16 fraction bits
+   * - Filter state
+     - 32
+     - Two's complement with 8 fraction bits
+   * - Actuator command
+     - 20
+     - Integer, two's complement
+
+Operators
+~~~~~~~~~
+
+All arithmetic is on exact integers. ``floor`` rounds towards minus infinity, and ``sat_n(v)`` clamps ``v`` to the
+range of an ``n``-bit two's complement number.
+
+- Product of data ``d`` and coefficient word ``(c, s)``, in accumulator units:
+  ``mul(d, c, s) = floor(d * c * 2^8 / 2^s)``. For ``s`` up to 8 this is exact.
+- Accumulate: ``acc' = sat_40(a + mul(d, c, s))``, where ``a`` is the accumulator itself, a preload word or zero.
+- Result to data: ``R(a) = sat_24(floor((a + 2^15) / 2^16))``, round half up.
+- Fraction kept at a result: ``F(a) = a - 2^16 * R(a)`` when ``R`` did not saturate, else 0. It lies in
+  ``[-2^15, 2^15)``.
+- Accumulator to state: ``S(a) = sat_32(floor((a + 2^7) / 2^8))``.
+- State to accumulator: ``P(x) = x * 2^8``.
+
+One sample for axis i
+~~~~~~~~~~~~~~~~~~~~~
+
+The words below are those of the active page of bank ``i`` (section Coefficient pages). ``m_h`` is head ``h``,
+``r_h`` expected reading ``h``, and ``f_i`` feedforward ``i``.
+
+1. Head errors: ``e_h = sat_24(r_h - m_h)`` for ``h`` from 0 to 11.
+2. Sensor transform: starting from zero, ``a = sat_40(a + mul(e_h, T_h))`` for ``h`` in order 0 to 11, then
+   ``v = R(a)``.
+3. Scheduled gain (section Gain schedule): ``a = sat_40(mul(v, g, 6))`` and ``x_0 = R(a)``, where ``g`` is the
+   gain mantissa of the set.
+4. Biquad chain, for ``k`` from 0 to 7: ``a = sat_40(P(s1_k) + mul(x_k, b0_k))``, ``x_(k+1) = R(a)`` and
+   ``phi_k = F(a)``. ``x_(k+1)`` is also the output ``y_k`` of biquad ``k``.
+5. Axis output: ``u = sat_24(x_8 + sat_24(f_i))``.
+6. Decoupling, for each actuator ``j``: the lane product is ``p_j = sat_40(mul(u, D_j))``.
+7. States, for each ``k``:
+
+   - ``a1 = sat_40(sat_40(P(s2_k) + phi_k) + mul(x_k, b1_k))``, then ``a1 = sat_40(a1 + mul(x_(k+1), na1_k))``
+     and the new ``s1_k = S(a1)``.
+   - ``a2 = sat_40(mul(x_k, b2_k))``, then ``a2 = sat_40(a2 + mul(x_(k+1), na2_k))`` and the new
+     ``s2_k = S(a2)``.
+
+Actuator command ``j`` adds the six lane products exactly and rounds: ``cmd_j = sat_20(floor((p_0j + ... + p_5j +
+2^15) / 2^16))``.
+
+The coefficients ``na1`` and ``na2`` are the negated feedback coefficients of the usual transposed direct form II, so
+every step is an addition. Storing ``phi_k`` and adding it to the new ``s1_k`` keeps the part of ``y_k`` that rounding
+to 24 bits removed. Without it an integrator (``b0 = 2^-10``, ``na1 = 1``) would never move for a steady error below
+512, because the fed-back ``y`` would stay 0. With it the same integrator rises by 0.39 per sample at an error of 400.
+
+A new set always uses the states written by the previous good set. After a servo reset or a ``CLEAR`` command all
+states are 0.
+
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+Only good sets set these flags, so a set dropped for framing leaves none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Flag
+     - Set when
+   * - ``SAT_ERROR``
+     - ``sat_24`` clamps a head error in step 1
+   * - ``SAT_ACC``
+     - any ``sat_40`` clamps, in steps 2, 3, 4, 6, 7 or the gain interpolation
+   * - ``SAT_RESULT``
+     - any ``R`` clamps (steps 2 to 4 and the gain), the gain clamps to 18 bits, or step 5 clamps
+   * - ``SAT_STATE``
+     - ``S`` clamps a new state
+   * - ``SAT_COMMAND``
+     - ``sat_20`` clamps a command
+
+Gain schedule
+~~~~~~~~~~~~~
+
+The gain of a set is interpolated from the 8 x 8 grid of its axis at the position of the previous good set. At head
+11 of a good set, with ``X = m_(X_HEAD)`` and ``Y = m_(Y_HEAD)``:
+
+- ``gx = min(max(floor((X - X_ORIGIN) / 2^SHIFT), 0), 114688)`` and ``gy`` likewise, where 114688 is 7 * 16384. The
+  difference is taken in 33 bits.
+
+``gx`` and ``gy`` are 0 after a servo reset, which puts the first set at grid point (0, 0). At the strobe that opens a
+set, with ``ix = min(floor(gx / 16384), 6)``, ``fx = gx - 16384 * ix``, and ``iy``, ``fy`` likewise:
+
+- ``w00 = floor((16384 - fx) * (16384 - fy) / 16384)``, ``w10 = floor(fx * (16384 - fy) / 16384)``,
+  ``w01 = floor((16384 - fx) * fy / 16384)``, ``w11 = floor(fx * fy / 16384)``.
+- Starting from zero, ``a = sat_40(a + mul(w, G))`` over the pairs (``w00``, ``G[iy][ix]``), (``w10``,
+  ``G[iy][ix+1]``), (``w01``, ``G[iy+1][ix]``), (``w11``, ``G[iy+1][ix+1]``) in that order.
+- The gain mantissa is ``g = sat_18(R(a))``, and the gain is ``g * 2^-14``, between -8 and 8.
+
+The weights are 1.0 at 16384, and the interpolated grid value times 16384 is what ``R`` returns. The gain is
+computed after a pending page swap has taken effect, so a set never mixes the gain of one page with the biquads of
+the other.
+
+Coefficient pages
+-----------------
+
+Each lane's bank holds two pages of 128 words. Page ``p`` starts at address ``128 p``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Words
+     - Count
+     - Contents
+   * - 0 to 11
+     - 12
+     - Sensor-transform row ``T_h`` of the axis, for heads 0 to 11
+   * - 12 to 75
+     - 64
+     - Gain grid, ``G[row][col]`` at ``12 + 8 row + col``, where the row follows ``gy`` and the column ``gx``
+   * - 76 to 115
+     - 40
+     - Biquad ``k`` at ``76 + 5 k``: ``b0``, ``b1``, ``b2``, ``na1``, ``na2``
+   * - 116 to 127
+     - 12
+     - Decoupling column ``D_j`` of the axis, for actuators 0 to 11
+
+The state SRAMs hold ``s1`` (first) and ``s2`` (second) of biquad ``k`` of axis ``i`` at word ``8 i + k``. Words 48
+to 255 are not used.
+
+Lane pipeline
+-------------
+
+A lane is three registered steps around one 24 x 18 multiplier. The operand step registers the data word ``D`` and
+the coefficient word ``C``, where ``C`` is the bank's read register at the SRAM pins with no logic between. The
+multiplier step registers the 42-bit product. The accumulate step shifts the product by the coefficient's shift,
+adds it to the accumulator, to a preload word or to zero, saturates to 40 bits and writes one of the lane's
+accumulators. The result path rounds and saturates an accumulator straight into ``D``, so a product that depends on a
+result issues three cycles after the product that made it.
+
+The sequencer sends one control word a cycle to all lanes. Each lane registers its own copy three cycles ahead of the
+operand step, which gives a full cycle for the trip across the die and a cycle for the bank address to reach the SRAM.
+The coefficient operand of the gain product comes from the lane's gain register instead of the bank, selected after
+the read register.
+
+Each lane keeps a history of ``x_0`` to ``x_8`` (24 bits each) and ``phi_0`` to ``phi_7`` (16 bits each) for the
+state phase. Its accumulators are ``acc_x`` (sensor sum and gain), ``acc_y`` (chain), ``acc_s1`` and ``acc_s2``
+(states), and the decoupling output register. With ``LANES = 3`` every accumulator, the history, the gain register
+and the bank are doubled, and each control word names the axis that it serves.
+
+Schedule
+~~~~~~~~
+
+Cycle 0 is the cycle in which head 11 is taken at the port, with ``act_ready`` high. The numbers are the edges at
+which the named registers are written, for six lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Step
+   * - 0
+     - Head 11 registered at the port
+   * - 1
+     - Error ``e_11`` registered, control word on the broadcast bus
+   * - 2
+     - Lane copy of the control word, bank address at the SRAM
+   * - 3
+     - Bank read
+   * - 4
+     - Operands ``e_11`` and ``T_11`` (heads 0 to 10 went through as they arrived)
+   * - 6
+     - Sensor sum in ``acc_x``
+   * - 7
+     - ``v`` into ``D``, gain product issues
+   * - 10
+     - ``x_0`` into ``D``, ``b0`` of biquad 0 issues with ``s1_0`` as preload
+   * - 10 + 3k
+     - ``b0`` of biquad ``k`` issues
+   * - 12 + 3k
+     - ``y_k`` in ``acc_y``
+   * - 34
+     - ``x_8`` in the history
+   * - 35
+     - Axis output ``u``
+   * - 36 + j
+     - Decoupling product for actuator ``j`` issues
+   * - 38 + j
+     - Lane product for actuator ``j`` registered
+   * - 39 + j to 41 + j
+     - Transport to the east side and adder tree over the six lanes
+   * - 42 + j
+     - Command ``j`` rounded, saturated and placed at the actuator port
+   * - 53
+     - Command 11 launched: loop latency 53 cycles against the limit of 64
+   * - 48 + 6k
+     - State products of biquad ``k``: ``b1 x_k``, ``b2 x_k``, ``na1 x_(k+1)``, ``na2 x_(k+1)`` on four
+       consecutive cycles
+   * - about 101
+     - Last state word written, lanes free
+
+A set opens at the strobe. The four gain-interpolation products issue 6 to 9 cycles after the strobe, and
+``met_ready`` rises in time for head 0 to follow them. The trajectory stream needs 19 cycles for its eighteen words,
+so head 11 is taken 20 cycles after the strobe at the earliest, and the lanes are free about 121 cycles after the
+strobe. That is the shortest sample interval, against the limit of 128.
+
+In a state slot of six cycles every lane reads one ``s2`` word for the next slot and writes one ``s1`` and one ``s2``
+word, which is twelve accesses on the two ports of the ``s2`` SRAM. Each accumulator holds its new state until its
+write slot, so no staging buffer is needed. During the chain each lane reads one ``s1`` word every three cycles,
+which fills both ports of the ``s1`` SRAM.
+
+With ``LANES = 3`` a lane serves axes ``2l`` and ``2l + 1``. A head takes two cycles, so heads are taken at most
+every other cycle. The two axes' chain products share the three-cycle slots (``10 + 3k`` and ``11 + 3k``), the
+decoupling products of one actuator take two cycles and the tree adds them, and a state slot takes eight cycles.
+Command 11 is launched at cycle 65 against the limit of 80, and the lanes are free about 163 cycles after the strobe
+against the limit of 256. The three-lane build is synthesized and passes a short run, and is not laid out.
+
+Shadow accesses from the register port use bank cycles that the schedule leaves free. The control word carries the
+access, so the lanes need no arbitration of their own.
+
+State clear
+~~~~~~~~~~~
+
+After a servo reset and on ``COMMAND.CLEAR`` the state controller writes zero to words 0 to 47 of both state SRAMs,
+two words per cycle on each, in 24 cycles. The SRAMs have no reset, so without this the first set would start from
+power-up states, and an integrator would keep that offset.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 22 32
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 6
+     - 416.64 x 118.78
+     - Coefficient bank of one axis
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 2
+     - 702.83 x 136.97
+     - ``s1`` and ``s2`` states of all 48 biquads
+
+Read data appears 5.1 to 5.4 ns (single-port) and 5.15 to 5.57 ns (two-port) after the clock at the slow corner. The
+read register therefore sits at the pins with nothing in between, and its clock must arrive within 0.3 ns of the
+SRAM's. The inputs need up to 1.4 ns of hold at the slow corner and 0.64 ns at the fast one, which hold buffers
+supply. ``A_BM`` and ``B_BM`` are tied to all ones, ``A_DLY`` and ``B_DLY`` to 1 as the datasheet requires, and the
+BIST inputs to 0. Every macro sits behind a wrapper (``srv_sram_sp``, ``srv_sram_tp``).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 44
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk_servo``
+     - North pin
+     - 7.1428 ns (140 MHz)
+     - Everything except the register-port side
+   * - ``clk_reg``
+     - South pin
+     - 20 ns (50 MHz)
+     - ``srv_regport``, asynchronous to ``clk_servo``
+
+In scan shift both clocks run at 40 ns. Scan is full, with eight chains in the ``clk_servo`` domain and one in the
+``clk_reg`` domain, so no chain crosses a clock. Clock gates (``sg13g2_slgcp_1`` behind ``srv_clock_gate``) turn off
+the trajectory buffer, the lane history and the queue storage when they are not written, and take ``scan_en`` as
+their test enable.
+
+Each reset asserts asynchronously and is released by a two-flop synchronizer in its own domain. ``test_mode``
+bypasses the synchronizers.
+
+The register port crosses by a four-phase request and acknowledge. The ``clk_reg`` side captures address, data and
+direction into registers without reset and raises a request level. The servo side sees it through a two-flop
+synchronizer, performs the access once, places read data in a register without reset and raises an acknowledge
+level, which comes back through a two-flop synchronizer. The held registers are stable for at least two cycles of
+the receiving clock before the synchronized level that qualifies them, so they need only a bound on their delay
+(7 ns), not a synchronizer.
+
+Each side's crossing flops are cleared synchronously by the other side's reset. The servo side stretches its reset
+to eight cycles with an asynchronously set flop, so that the slower ``clk_reg`` always sees it, and each side passes
+its reset indication through a two-flop synchronizer into the other clock. A reset of one side therefore never
+changes a flop of the other side between its clock edges. The held address, data and read-data registers have no
+reset at all.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. The SRAMs form two rows along the north and south core edges with their pins facing the
+core. The north row holds the banks of axes 0 and 1, the ``s1`` SRAM and the bank of axis 2 (R0); the south row holds
+the banks of axes 3 and 4, the ``s2`` SRAM and the bank of axis 5 (MX). One row is 3 x 416.64 + 702.83 = 1952.75 um
+of macros plus three channels of 80 um, 2192.75 um in all, which sets the core width.
+
+Each lane's logic is placed in the band next to its own bank by a region. The front end lies on the west side next
+to its pins, ``srv_decouple`` and ``srv_output_queue`` on the east side next to theirs, and the sequencer, gain
+scheduler, state controller and register file in the middle between the two state SRAMs. The register-port pins
+enter through the south channel between bank 4 and the ``s2`` SRAM, and the north pins through the north channels.
+West and east pins lie between 200 um and 800 um from the south edge.
+
+The macros take 6 x 49,488 + 2 x 96,267 = 489,462 um2. Revision B removes the north 12% of the height. The die is
+sized from the synthesized cell area for 55% utilization in revision B, which gives about 48% in revision A, because
+the two figures of 46% and 55% cannot both hold (the review table, case 9). Utilization is the cell and macro area
+over the core area, without fill. In revision B the north row moves down with the edge and keeps its x positions, so
+the north pins keep their x and order and the west, south and east pins keep their coordinates.
+
+The sizes of both revisions, the synthesized area they come from and the measured utilization are recorded in the
+run records.
+
+Power and clock tree
+--------------------
+
+Standard cells take power on Metal1 rails. TopMetal1 straps run north to south and Metal5 straps east to west, and
+Metal5 also crosses the SRAMs' Metal4 supply pins. Signals use Metal1 to Metal5. TopMetal2 is left to the chip, which
+feeds the block from TopMetal2 onto the TopMetal1 straps at the pitch stated in the integration notes.
+
+The tree is rooted at the ``clk_servo`` pin in a north channel and reaches the flops and the eight SRAM clock pins.
+The limits are 2.7 ns of insertion delay and 0.6 ns of skew at the slow corner in both revisions. We aim for 2.2 ns
+and 0.3 ns.
+
+Verification
+------------
+
+The testbench in ``tb/`` is self-checking and compares every command, flag and register read with the reference
+model. Its runs are listed in ``design.json``. The workload run offers sets back to back and prints the loop latency
+and the sample interval, which the locked goals read. ``doc/design_review.rst`` names the run that covers each
+finding.
