@@ -1,0 +1,214 @@
+"""Hand-computed checks of the reference model's arithmetic and registers."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+from cabimas_model import (  # noqa: E402
+    ADDR_COMMAND, ADDR_CTRL, ADDR_FLAGS, ADDR_ID, ADDR_SCHED, ADDR_SHADOW, ADDR_STATUS, ADDR_X_ORIGIN, ADDR_Y_ORIGIN, AXES, HEADS,
+    MET_FRAMING, OVERRUN, SAT_ACC, SAT_COMMAND, SAT_ERROR, SAT_RESULT, WORD_BIQUAD, WORD_DECOUPLE,
+    WORD_GRID, CabimasModel, coefficient_fields, coefficient_word, grid_coordinate, grid_weights,
+    multiply, result, saturate, to_state,
+)
+
+ONE = coefficient_word(256, 0)
+
+
+def test_multiply_floors():
+    assert multiply(3, 1, 9) == 1
+    assert multiply(-3, 1, 9) == -2
+    assert multiply(-1, 1, 31) == -1
+    assert multiply(1, 1, 31) == 0
+    assert multiply(5, -7, 0) == -8960
+    assert multiply(400, 1, 2) == 25600
+
+
+def test_result_rounds_half_up():
+    assert result(32768) == (1, -32768, False)
+    assert result(32767) == (0, 32767, False)
+    assert result(-32768) == (0, -32768, False)
+    assert result(-32769) == (-1, 32767, False)
+    assert result(-98304) == (-1, -32768, False)
+    assert result(98304) == (2, -32768, False)
+
+
+def test_result_clamps_only_at_the_top():
+    assert result((1 << 39) - (1 << 15) - 1) == ((1 << 23) - 1, (1 << 16) - (1 << 15) - 1, False)
+    assert result((1 << 39) - (1 << 15)) == ((1 << 23) - 1, 0, True)
+    assert result(-(1 << 39)) == (-(1 << 23), 0, False)
+
+
+def test_saturate_at_each_width():
+    for bits in (18, 20, 24, 32, 40):
+        top = (1 << (bits - 1)) - 1
+        bottom = -(1 << (bits - 1))
+        assert saturate(top, bits) == (top, False)
+        assert saturate(top + 1, bits) == (top, True)
+        assert saturate(bottom, bits) == (bottom, False)
+        assert saturate(bottom - 1, bits) == (bottom, True)
+
+
+def test_state_rounding():
+    assert to_state(127) == (0, False)
+    assert to_state(128) == (1, False)
+    assert to_state(-128) == (0, False)
+    assert to_state(-129) == (-1, False)
+    assert to_state((1 << 39) - 129) == ((1 << 31) - 1, False)
+    assert to_state((1 << 39) - 128) == ((1 << 31) - 1, True)
+
+
+def test_coefficient_word_ignores_top_bits():
+    assert coefficient_fields(coefficient_word(-1, 31, 0x1FF)) == (-1, 31)
+    assert coefficient_fields(0xFF800000 | 5 << 18 | 0x20000) == (-131072, 5)
+    assert coefficient_fields(0x0001FFFF) == (131071, 0)
+
+
+def test_grid_weights_and_coordinates():
+    assert grid_weights(8192, 0) == [(8192, 0, 0), (8192, 0, 1), (0, 1, 0), (0, 1, 1)]
+    assert grid_weights(114688, 114688) == [(0, 6, 6), (0, 6, 7), (0, 7, 6), (16384, 7, 7)]
+    assert grid_weights(16384 + 4096, 12288)[0] == (3072, 0, 1)
+    assert grid_coordinate(0xFFFFFFFB, 0, 0) == 0
+    assert grid_coordinate(0x7FFFFFFF, 0x80000000, 0) == 114688
+    assert grid_coordinate(0xFFFFFFFF, 0xFFFFFFEF, 4) == 1
+    assert grid_coordinate(0xFFFFFFEF, 0xFFFFFFFF, 0) == 0
+
+
+def integrator_model():
+    """Axis 0 integrates head 0 into actuator 0 with b0 = 2^-10 and na1 = 1."""
+    model = CabimasModel()
+    model.settle()
+    # Both pages alike, so that a test can change the shadow page and swap
+    for _ in range(2):
+        for bank in range(AXES):
+            base = ADDR_SHADOW + 0x200 * bank
+            for word in range(128):
+                model.write(base + 4 * word, 0)
+            model.write(base + 4 * bank, ONE)
+            model.write(base + 4 * WORD_GRID, ONE)
+            model.write(base + 4 * WORD_BIQUAD, coefficient_word(1, 2))
+            model.write(base + 4 * (WORD_BIQUAD + 3), ONE)
+            for k in range(1, 8):
+                model.write(base + 4 * (WORD_BIQUAD + 5 * k), ONE)
+            model.write(base + 4 * (WORD_DECOUPLE + bank), ONE)
+        model.write(ADDR_COMMAND, 1)
+        model.settle()
+    model.write(ADDR_X_ORIGIN, 0x7FFFFFFF)
+    model.write(ADDR_Y_ORIGIN, 0x7FFFFFFF)
+    model.write(ADDR_CTRL, 1)
+    return model
+
+
+def run_steady(model, errors, count):
+    trajectory = [1000] * HEADS + [0] * AXES
+    heads = [1000 - error for error in errors] + [1000] * (HEADS - len(errors))
+    outputs = []
+    for _ in range(count):
+        model.open_set()
+        outputs.append(model.run_set(heads, trajectory))
+    return outputs
+
+
+def test_integrator_rises_0_39_per_sample():
+    outputs = run_steady(integrator_model(), [400, -400, 512, -512, 0, 511], 40)
+    first = [commands[0] for commands in outputs]
+    assert first[:10] == [0, 1, 1, 2, 2, 2, 3, 3, 4, 4]
+    assert first[39] == 16
+    assert all(commands[0] == (25600 * n + 32768) >> 16 for n, commands in enumerate(outputs, 1))
+    assert [commands[1] for commands in outputs[:4]] == [0, -1, -1, -2]
+    assert [commands[2] for commands in outputs[:4]] == [1, 1, 2, 2]
+    assert [commands[3] for commands in outputs[:4]] == [0, -1, -1, -2]
+    assert all(commands[4] == 0 for commands in outputs)
+
+
+def test_clear_restarts_the_integrator():
+    model = integrator_model()
+    run_steady(model, [400], 10)
+    model.write(ADDR_COMMAND, 2)
+    model.settle()
+    assert [commands[0] for commands in run_steady(model, [400], 3)] == [0, 1, 1]
+
+
+def test_command_rounds_the_lane_sum():
+    model = integrator_model()
+    # Axis 0 output 3 and decoupling 0.5 give 1.5, which rounds to 2
+    model.write(ADDR_SHADOW + 4 * WORD_BIQUAD, ONE)
+    model.write(ADDR_SHADOW + 4 * (WORD_BIQUAD + 3), 0)
+    model.write(ADDR_SHADOW + 4 * WORD_DECOUPLE, coefficient_word(128, 0))
+    model.write(ADDR_COMMAND, 1)
+    model.settle()
+    assert run_steady(model, [3], 1)[0][0] == 2
+    assert run_steady(model, [-3], 1)[0][0] == -1
+    assert run_steady(model, [-5], 1)[0][0] == -2
+
+
+def test_saturation_flags_from_good_sets_only():
+    model = integrator_model()
+    model.open_set()
+    model.drop_set("met")
+    assert model.read(ADDR_FLAGS) == MET_FRAMING
+    heads = [0] * HEADS
+    trajectory = [1 << 24] * HEADS + [0] * AXES
+    model.open_set()
+    model.run_set(heads, trajectory)
+    assert model.read(ADDR_FLAGS) == MET_FRAMING | SAT_ERROR
+    model.write(ADDR_FLAGS, MET_FRAMING | SAT_ACC)
+    assert model.read(ADDR_FLAGS) == SAT_ERROR
+
+
+def test_command_and_result_clamps():
+    model = integrator_model()
+    model.write(ADDR_SHADOW + 4 * WORD_BIQUAD, ONE)
+    model.write(ADDR_SHADOW + 4 * (WORD_BIQUAD + 3), 0)
+    model.write(ADDR_SHADOW + 4 * WORD_DECOUPLE, coefficient_word(64, 0))
+    model.write(ADDR_COMMAND, 1)
+    model.settle()
+    assert run_steady(model, [1 << 21], 1)[0][0] == (1 << 19) - 1
+    assert model.read(ADDR_FLAGS) == SAT_COMMAND
+    model.write(ADDR_FLAGS, 0xFF)
+    model.write(ADDR_SHADOW + 4 * WORD_BIQUAD, ONE)
+    model.write(ADDR_SHADOW + 4 * (WORD_BIQUAD + 3), 0)
+    model.write(ADDR_SHADOW + 4 * WORD_DECOUPLE, coefficient_word(1, 0))
+    model.write(ADDR_COMMAND, 1)
+    model.settle()
+    model.open_set()
+    model.run_set([0] * HEADS, [100] + [0] * (HEADS - 1) + [(1 << 23) - 50] + [0] * (AXES - 1))
+    assert model.read(ADDR_FLAGS) == SAT_RESULT
+
+
+def test_registers():
+    model = CabimasModel(lanes=3)
+    assert model.read(ADDR_ID) == 0xCAB10003
+    assert model.read(ADDR_SCHED) == 0x10
+    assert model.read(0x002C) == 0 and model.read(0x1C00) == 0
+    model.write(ADDR_SCHED | 3, 0xFFFFFFFF)
+    assert model.read(ADDR_SCHED) == 0x1FFF
+    model.write(ADDR_SHADOW + 8, 0xDEADBEEF)
+    model.write(ADDR_COMMAND, 1)
+    assert model.read(ADDR_STATUS) & 0x0E == 0x0C
+    model.settle()
+    assert model.read(ADDR_STATUS) == 0x02
+    model.write(ADDR_SHADOW + 8, 0x12345678)
+    model.write(ADDR_COMMAND, 1)
+    assert model.read(ADDR_SHADOW + 8) == 0xDEADBEEF
+    model.flags = OVERRUN | SAT_ERROR
+    model.write(ADDR_FLAGS, OVERRUN)
+    assert model.read(ADDR_FLAGS) == SAT_ERROR
+    assert model.pins() == 0x10
+
+
+def main():
+    tests = [(name, test) for name, test in sorted(globals().items()) if name.startswith("test_")]
+    failures = 0
+    for name, test in tests:
+        try:
+            test()
+        except Exception as error:
+            failures += 1
+            print(f"FAIL {name}: {error}")
+    print(f"{len(tests) - failures} of {len(tests)} model checks pass")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
