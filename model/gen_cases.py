@@ -692,6 +692,8 @@ def saturation_page():
     page[3][WORD_DECOUPLE:WORD_DECOUPLE + 12] = [exact(32)] * 12
     # Axis 4, biquad 0: b0 = 1 + 2^-12 leaves a fraction of 16 x, and b2 is tuned below
     page[4][WORD_BIQUAD] = exact(4097, 4)
+    # Axis 5, biquad 0: b1 is tuned below and na1 = -1 pulls s1 back down before it is stored
+    page[5][WORD_BIQUAD + 3] = exact(-256)
     return page
 
 
@@ -704,6 +706,17 @@ def state_tuning():
         if mantissa < (1 << 17) and x * mantissa <= high:
             return x, mantissa
     raise ValueError("no state tuning found")
+
+
+def intermediate_tuning():
+    """x and b1 (shift 8) that put x b1 within 128 of the accumulator's top, where S() would clamp."""
+    low = (1 << 39) - 128
+    high = (1 << 39) - 1
+    for mantissa in range((1 << 17) - 1, 1 << 16, -1):
+        x = -(-low // mantissa)
+        if x * mantissa <= high and x < (1 << 23):
+            return x, mantissa
+    raise ValueError("no intermediate tuning found")
 
 
 def clamping_input(program, values):
@@ -724,6 +737,8 @@ def run_saturation():
     page = saturation_page()
     x, mantissa = state_tuning()
     page[4][WORD_BIQUAD + 2] = exact(mantissa, 8)
+    peak, peak_mantissa = intermediate_tuning()
+    page[5][WORD_BIQUAD + 1] = exact(peak_mantissa, 8)
     bring_up(program, page, grid_words(range(2), range(2)), (0, 1, 0), (0x7FFFFFFF, 0x7FFFFFFF))
 
     def errors(**axis_errors):
@@ -769,6 +784,11 @@ def run_saturation():
     run(errors(h8=x), comment="s2 of axis 4 at its top")
     run(errors(h8=clamping_input(program, errors())), expect=SAT_STATE, comment="s1 of axis 4 clamps")
     check_and_clear(SAT_STATE)
+
+    program.note("a partial s1 near the top that na1 brings down raises no flag")
+    run(errors(h10=peak), comment="s1 of axis 5 peaks between its products")
+    program.read(ADDR_FLAGS)
+    program.write(ADDR_COMMAND, COMMAND_CLEAR, "clear states")
 
     program.note("two flags, cleared one at a time")
     run(errors(h2=1 << 25, h6=(1 << 22) + 1000), expect=SAT_ERROR | SAT_COMMAND, comment="error and command")
