@@ -37,3 +37,4 @@ xprop:
 	scripts/check_xprop.sh
 
 include flow/flow.mk
+include scripts/checks.mk

@@ -1,0 +1,40 @@
+# Layout checks of both revisions that sign-off does not make: scan shift, servo clock tree and kept pins
+
+SHELL := /bin/bash
+BUILD_DIR ?= build
+OPENROAD ?= openroad
+PYTHON ?= python3
+CHECK_THREADS ?= 4
+
+CHECK_DB_A ?= $(BUILD_DIR)/cabimas_a/6_final.odb
+CHECK_DB_B ?= $(BUILD_DIR)/cabimas_b/6_final.odb
+CHECK_SPEF_A ?=
+CHECK_SPEF_B ?=
+CHECK_LOGS ?= $(BUILD_DIR)/checks
+
+CHECK_CLOCK := $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/check_clock_tree.tcl
+CLOCK_LINES := ^(database|parasitics|group|flops|SRAMs|insertion|skew|late|CLOCK|Error|\[ERROR)
+
+.PHONY: check-scan check-clock check-pins check-layout
+
+check-layout: check-scan check-clock check-pins
+
+# Both revisions run, and the target fails if either does
+check-scan:
+	@failed=0; \
+	THREADS=$(CHECK_THREADS) scripts/check_scan.sh $(CHECK_DB_A) || failed=1; \
+	THREADS=$(CHECK_THREADS) scripts/check_scan.sh $(CHECK_DB_B) || failed=1; \
+	exit $$failed
+
+check-clock:
+	@mkdir -p $(CHECK_LOGS); failed=0; \
+	CLOCK_DB=$(CHECK_DB_A) CLOCK_SPEF=$(CHECK_SPEF_A) $(CHECK_CLOCK) > $(CHECK_LOGS)/clock_a.log 2>&1; \
+	grep -E '$(CLOCK_LINES)' $(CHECK_LOGS)/clock_a.log; \
+	grep -q '^CLOCK TREE PASS' $(CHECK_LOGS)/clock_a.log || failed=1; \
+	CLOCK_DB=$(CHECK_DB_B) CLOCK_SPEF=$(CHECK_SPEF_B) $(CHECK_CLOCK) > $(CHECK_LOGS)/clock_b.log 2>&1; \
+	grep -E '$(CLOCK_LINES)' $(CHECK_LOGS)/clock_b.log; \
+	grep -q '^CLOCK TREE PASS' $(CHECK_LOGS)/clock_b.log || failed=1; \
+	exit $$failed
+
+check-pins:
+	$(PYTHON) scripts/compare_pins.py $(CHECK_DB_A) $(CHECK_DB_B)

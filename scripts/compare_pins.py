@@ -1,0 +1,232 @@
+#!/usr/bin/env python3
+"""Pin comparison of the two outline revisions: compare_pins.py REVISION_A REVISION_B (each a .odb or a .def)."""
+
+import os
+import re
+import subprocess
+import sys
+import tempfile
+from collections import defaultdict
+
+# Pin shapes of a database, written by OpenROAD as one line per shape in database units
+DUMP_TCL = r"""
+set db [odb::dbDatabase_create]
+odb::read_db $db $::env(PINS_DB)
+set block [[$db getChip] getBlock]
+set out [open $::env(PINS_OUT) w]
+puts $out "units [$block getDbUnitsPerMicron]"
+set die [$block getDieArea]
+puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            puts $out "shape [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+    }
+}
+close $out
+"""
+
+# DEF orientations as maps of a shape's corner relative to the pin's placement
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "W": lambda x, y: (-y, x),
+    "S": lambda x, y: (-x, -y),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FW": lambda x, y: (y, x),
+    "FS": lambda x, y: (x, -y),
+    "FE": lambda x, y: (-y, -x),
+}
+
+
+class Layout:
+    def __init__(self, path):
+        self.path = path
+        self.units = 1000
+        self.die = None
+        self.shapes = defaultdict(list)
+
+
+def read_odb(path):
+    layout = Layout(path)
+    with tempfile.TemporaryDirectory() as folder:
+        script = os.path.join(folder, "dump.tcl")
+        table = os.path.join(folder, "pins.txt")
+        with open(script, "w") as handle:
+            handle.write(DUMP_TCL)
+        env = dict(os.environ, PINS_DB=path, PINS_OUT=table)
+        result = subprocess.run(["openroad", "-no_init", "-exit", script], env=env, capture_output=True, text=True)
+        if result.returncode != 0 or not os.path.exists(table):
+            sys.exit(f"PINS FAIL: OpenROAD could not read {path}\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+        with open(table) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields[0] == "units":
+                    layout.units = int(fields[1])
+                elif fields[0] == "die":
+                    layout.die = tuple(int(value) for value in fields[1:5])
+                elif fields[0] == "shape":
+                    name, layer = fields[1], fields[2]
+                    layout.shapes[name].append((layer, *(int(value) for value in fields[3:7])))
+    return layout
+
+
+def read_def(path):
+    layout = Layout(path)
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
+    if units:
+        layout.units = int(units.group(1))
+    die = re.search(r"^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    if not die:
+        sys.exit(f"PINS FAIL: {path} has no DIEAREA")
+    layout.die = tuple(int(value) for value in die.groups())
+    section = re.search(r"^\s*PINS\s+\d+\s*;(.*?)^\s*END\s+PINS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"PINS FAIL: {path} has no PINS section")
+
+    # One statement per pin, each port a run of LAYER shapes closed by its placement
+    for statement in section.group(1).split(";"):
+        statement = statement.strip()
+        if not statement.startswith("-"):
+            continue
+        name = statement.split()[1]
+        if re.search(r"\+\s*USE\s+(POWER|GROUND)", statement):
+            continue
+        for port in re.split(r"\+\s*PORT\b", statement):
+            placement = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", port)
+            if not placement:
+                continue
+            origin_x, origin_y = int(placement.group(1)), int(placement.group(2))
+            turn = ORIENTATIONS[placement.group(3)]
+            for layer, x1, y1, x2, y2 in re.findall(
+                r"\+\s*LAYER\s+(\S+)(?:\s+\w+\s+\d+)*\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port
+            ):
+                corners = [turn(int(x1), int(y1)), turn(int(x2), int(y2))]
+                xs = [origin_x + corner[0] for corner in corners]
+                ys = [origin_y + corner[1] for corner in corners]
+                layout.shapes[name].append((layer, min(xs), min(ys), max(xs), max(ys)))
+    return layout
+
+
+def read_layout(path):
+    if not os.path.exists(path):
+        sys.exit(f"PINS FAIL: {path} is missing")
+    if path.endswith(".odb"):
+        return read_odb(path)
+    if path.endswith(".def") or path.endswith(".def.gz"):
+        return read_def(path)
+    sys.exit(f"PINS FAIL: {path} is neither .odb nor .def")
+
+
+def edge(layout, shapes):
+    x_min, y_min, x_max, y_max = layout.die
+    sides = set()
+    for _, x1, y1, x2, y2 in shapes:
+        if x1 <= x_min:
+            sides.add("west")
+        if x2 >= x_max:
+            sides.add("east")
+        if y1 <= y_min:
+            sides.add("south")
+        if y2 >= y_max:
+            sides.add("north")
+    return sides.pop() if len(sides) == 1 else "none"
+
+
+def microns(layout, value):
+    return f"{value / layout.units:.3f}"
+
+
+def describe(layout, shapes):
+    return " ".join(
+        f"{layer} ({microns(layout, x1)} {microns(layout, y1)}) ({microns(layout, x2)} {microns(layout, y2)})"
+        for layer, x1, y1, x2, y2 in sorted(shapes)
+    )
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: compare_pins.py REVISION_A REVISION_B (.odb or .def)")
+    revision_a = read_layout(sys.argv[1])
+    revision_b = read_layout(sys.argv[2])
+    if revision_a.units != revision_b.units:
+        sys.exit(f"PINS FAIL: database units differ ({revision_a.units} and {revision_b.units})")
+
+    differences = []
+    names_a = set(revision_a.shapes)
+    names_b = set(revision_b.shapes)
+    for name in sorted(names_a - names_b):
+        differences.append(f"{name}: only in revision A")
+    for name in sorted(names_b - names_a):
+        differences.append(f"{name}: only in revision B")
+
+    # Each kept edge pin must match exactly. A north pin keeps its layer, its x extent and its distance from the
+    # north edge, since that edge moves down in revision B.
+    counts = defaultdict(lambda: [0, 0])
+    north = {"A": [], "B": []}
+    north_shift = revision_b.die[3] - revision_a.die[3]
+    for name in sorted(names_a & names_b):
+        shapes_a = sorted(revision_a.shapes[name])
+        shapes_b = sorted(revision_b.shapes[name])
+        side_a = edge(revision_a, shapes_a)
+        side_b = edge(revision_b, shapes_b)
+        counts[side_a][0] += 1
+        if side_a != side_b:
+            differences.append(f"{name}: {side_a} edge in revision A, {side_b} in revision B")
+            continue
+        if side_a == "north":
+            north["A"].append((min(shape[1] for shape in shapes_a), name))
+            north["B"].append((min(shape[1] for shape in shapes_b), name))
+            shapes_a = [(layer, x1, y1 + north_shift, x2, y2 + north_shift) for layer, x1, y1, x2, y2 in shapes_a]
+        if shapes_a != shapes_b:
+            label = "A at B's edge" if side_a == "north" else "A"
+            differences.append(
+                f"{name} ({side_a}): {label} {describe(revision_a, shapes_a)}  B {describe(revision_b, shapes_b)}"
+            )
+            continue
+        counts[side_a][1] += 1
+
+    order_a = [name for _, name in sorted(north["A"])]
+    order_b = [name for _, name in sorted(north["B"])]
+    if order_a != order_b:
+        first = next(index for index, pair in enumerate(zip(order_a, order_b)) if pair[0] != pair[1])
+        differences.append(f"north pin order differs from position {first}: A {order_a[first]}, B {order_b[first]}")
+
+    # Summary
+    print(f"revision A  {revision_a.path}  die {microns(revision_a, revision_a.die[2])} x "
+          f"{microns(revision_a, revision_a.die[3])} um")
+    print(f"revision B  {revision_b.path}  die {microns(revision_b, revision_b.die[2])} x "
+          f"{microns(revision_b, revision_b.die[3])} um")
+    print(f"{'edge':<7} {'pins':>5} {'kept':>5}  rule")
+    rules = {
+        "west": "layer and coordinates",
+        "south": "layer and coordinates",
+        "east": "layer and coordinates",
+        "north": f"layer, x and order; y with the edge ({microns(revision_a, north_shift)} um)",
+        "none": "off every edge",
+    }
+    for side in ["west", "south", "east", "north", "none"]:
+        if side in counts:
+            total, kept = counts[side]
+            print(f"{side:<7} {total:>5} {kept:>5}  {rules[side]}")
+    print(f"north order {'kept' if order_a == order_b else 'changed'} ({len(order_a)} pins)")
+    if "none" in counts:
+        differences.append(f"{counts['none'][0]} pins lie on no single edge of revision A")
+
+    for line in differences[:40]:
+        print(f"  {line}")
+    if len(differences) > 40:
+        print(f"  ... {len(differences) - 40} more")
+    if differences:
+        print(f"PINS FAIL: {len(differences)} differences")
+        return 1
+    print(f"PINS PASS: {sum(total for total, _ in counts.values())} pins")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
