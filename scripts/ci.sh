@@ -54,7 +54,7 @@ step lanes3_sim env THREADS="$half" scripts/sim_lanes3.sh
 step xprop_rtl scripts/check_xprop.sh
 
 # Flow through global placement of both revisions, then the floorplan and scan targets
-step flow_gplace make flow-ci THREADS="$threads"
+step flow_gplace make -j2 flow-ci THREADS="$half"
 step floorplan_targets make check-floorplan-ci THREADS="$threads"
 signoff_step early_a signoff/cabimas_a.toml --early build/cabimas_a/4_gplace.odb --out build/signoff/ci_early_a \
     -j "$threads"
