@@ -336,7 +336,8 @@ Floorplan
 The die is a 2:1 rectangle. The SRAMs form two rows along the north and south core edges with their pins facing the
 core. The north row holds the banks of axes 0 and 1, the ``s1`` SRAM and the bank of axis 2 (R0); the south row holds
 the banks of axes 3 and 4, the ``s2`` SRAM and the bank of axis 5 (MX). One row is 3 x 416.64 + 702.83 = 1952.75 um
-of macros plus three channels of 80 um, 2192.75 um in all, which sets the core width.
+of macros plus three channels of at least 80 um, 2192.75 um in all, which is the narrowest core. The core is wider
+than that because the 2:1 die is sized from the cell area (below).
 
 Each lane's logic is placed in the band next to its own bank by a region. The front end lies on the west side next
 to its pins, ``srv_decouple`` and ``srv_output_queue`` on the east side next to theirs, and the sequencer, gain
@@ -350,8 +351,38 @@ the two figures of 46% and 55% cannot both hold (the review table, case 9). Util
 over the core area, without fill. In revision B the north row moves down with the edge and keeps its x positions, so
 the north pins keep their x and order and the west, south and east pins keep their coordinates.
 
-The sizes of both revisions, the synthesized area they come from and the measured utilization are recorded in the
-run records.
+The first full synthesis (run r02) gave 955,517 um2 of cells after scan replacement, 58,802 logic cells without
+buffers and ties (71,394 in all, with 8,069 flops and 83 clock gates), against the estimate of 0.70 mm2 and about
+31,000 cells. Each lane came out at 8,500 cells rather than 3,000, mostly the 24 x 18 multiplier (about 2,300
+cells), the nine-word history and the per-lane copies of the control word. The die was sized from that area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Revision
+     - A
+     - B
+   * - Die (um)
+     - 2471.0 x 1235.5
+     - 2471.0 x 1087.24
+   * - Core (um)
+     - 2450.40 x 1217.16, 2.983 mm2
+     - 2450.40 x 1069.74, 2.621 mm2
+   * - Utilization at sizing
+     - 48.5%
+     - 55.1%
+   * - Utilization after placement
+     - 53.4%
+     - 60.6%
+
+Because the cells need more room than planned, the channels between the macros are 166 um instead of 80 um, and
+the lane bands reach under the neighbouring banks. A strip of 18.9 um along each SRAM row is kept free for the
+state-SRAM read registers and the tie cells at the macro pins.
+
+The three-lane build synthesizes to 42,600 logic cells (53,680 in all), only 28% fewer than six lanes, because each
+lane then holds two banks, two histories and two sets of accumulators. Six lanes are kept: they meet the 128-cycle
+sample interval, which three lanes cannot (163 cycles), and leave 11 cycles of latency margin.
 
 Power and clock tree
 --------------------

@@ -1,0 +1,46 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at the slow corner (setup) and the fast corner
+(hold) in the functional mode, in ns, from the flow's own reports unless the row says sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 18 9 9 9 10 9 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01
+     - aea8ef5
+     - RTL: bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r02 A
+     - dc8dffe
+     - Detailed placement
+     - -0.010
+     - -0.028
+     - -0.514 (ideal clocks)
+     - -
+     - -
+     - 1,102,116
+   * - r02 B
+     - dc8dffe
+     - Detailed placement
+     - +0.030
+     - 0
+     - -0.503 (ideal clocks)
+     - -
+     - -
+     - 1,098,601

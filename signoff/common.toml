@@ -1,0 +1,63 @@
+# Entries shared by both revisions: macros, modes, inserted scan, crossings
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# Both resets assert asynchronously and are released by a two-flop synchronizer in their own domain
+[[crossing]]
+scheme = "other"
+from = ["rst_servo_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the pins hold the resets during scan"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_servo_n", "rst_reg_n"]
+modes = ["func"]
+reason = "outside pins, asynchronous to both clocks; each reaches only its own domain's reset synchronizer"
+
+# Request, acknowledge and reset levels of the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.xreq"]
+gated_by = ["u_regfile.reg_resetting_sync"]
+reason = "request level from clk_reg; the synchronized register-side reset clears it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.xack", "u_regfile.servo_resetting"]
+gated_by = ["u_regport.servo_resetting_sync"]
+reason = "acknowledge and reset levels from clk_servo; the synchronized servo reset clears the acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.reg_resetting"]
+reason = "register-side reset level into clk_servo"
+
+# Held words, stable while the synchronized level that qualifies them is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.hold_write", "u_regport.hold_addr", "u_regport.hold_wdata"]
+reason = "held from capture until the acknowledge returns; copied on the servo side when the synchronized request starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.rsp_rdata"]
+reason = "held from before the acknowledge rises until the next access; taken into reg_rdata when the synchronized acknowledge completes the access"
