@@ -37,4 +37,5 @@ xprop:
 	scripts/check_xprop.sh
 
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk

@@ -9,10 +9,10 @@ pins in the same order and x positions.
 Views
 -----
 
-``make views`` writes, for each revision, the GDS, the LEF abstract, Liberty timing views at the slow, typical and
-fast corners, the routed netlist, the extracted parasitics and the SDC of both modes into ``build/<level>/views``.
-Each timing view is written in an OpenROAD session of its own, with only its corner loaded, so that the fast view
-carries fast clock-to-output delays.
+``make final`` and ``make final-b`` write, for each revision, the routed database, the GDS, the DEF, the routed
+netlist and the parasitics extracted at the slow corner into ``build/<level>/``. The LEF abstract and the Liberty
+timing views are not written yet. When they are, each timing view is written in an OpenROAD session of its own, with
+only its corner loaded, so that the fast view carries fast clock-to-output delays.
 
 Clocks
 ------

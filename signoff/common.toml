@@ -48,8 +48,8 @@ reason = "acknowledge and reset levels from clk_servo; the synchronized servo re
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.reg_resetting"]
-reason = "register-side reset level into clk_servo"
+from = ["u_regport.resetting_q[1]"]
+reason = "register-side reset level into clk_servo; the flop drives the port reg_resetting"
 
 # Held words, stable while the synchronized level that qualifies them is seen
 [[crossing]]
@@ -61,3 +61,9 @@ reason = "held from capture until the acknowledge returns; copied on the servo s
 scheme = "qualified"
 from = ["u_regfile.rsp_rdata"]
 reason = "held from before the acknowledge rises until the next access; taken into reg_rdata when the synchronized acknowledge completes the access"
+
+# Byte address bits that the register map ignores
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes byte addresses of 32-bit words, so bits 1 and 0 are ignored (interface, Ports)"

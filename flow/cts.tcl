@@ -1,0 +1,159 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_db $::env(INPUT)
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] layers.tcl]
+source [file join [file dirname [info script]] figures.tcl]
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# Buffer chains
+# Setup repair can string dozens of single-fanout rebuffer cells along one side path and then give up on it, which
+# cost one lane more than a nanosecond. Every rebuffer cell that is fed by another and drives one load is removed,
+# here for the chains from placement and again after setup repair below.
+proc remove_buffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$input eq "NULL" || $output eq "NULL" || [llength [$output getITerms]] != 2} continue
+        set driver [$input getFirstOutput]
+        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+            lappend chained [$inst getName]
+        }
+    }
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
+    return [llength $chained]
+}
+
+set removed_chains [remove_buffer_chains]
+estimate_parasitics -placement
+repair_design
+
+# Memory clock pins off the tree
+# The tree builder gives macros a tree of their own, balanced only coarsely against the registers. The memory clock
+# pins are taken off the clock net here and joined to the register tree next to their read registers afterwards.
+set memory_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {A_CLK B_CLK}} continue
+        lappend memory_pins [list $inst [[$iterm getMTerm] getName]]
+        $iterm disconnect
+    }
+}
+if {[llength $memory_pins] != 10} {
+    error "expected 10 memory clock pins, found [llength $memory_pins]"
+}
+
+# Clock trees
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most eight sinks.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Clock input buffer
+# The port's driver is the weak buffer of the constraints, and it drives the long wire from the pin to the roots of
+# the register and clock-gate trees, which cost about 0.2 ns of insertion delay. A strong buffer just inside the pin
+# drives that wire instead.
+set dbu [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm clk_servo]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set buffer_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set buffer_y [expr {min(max([$pin_box yMin] / double($dbu), [$core yMin] / double($dbu) + 10.0), \
+    [$core yMax] / double($dbu) - 10.0)}]
+insert_buffer -net [[$clock_port getNet] getName] -buffer_cell sg13g2_buf_16 -buffer_name clk_servo_input_buffer \
+    -location [list $buffer_x $buffer_y]
+estimate_parasitics -placement
+
+# Memory clock pins back on the tree
+# Each memory joins the net that drives the leaf buffers of its read registers, so that it is clocked one buffer
+# ahead of them. That helps the read path and the large hold requirement of the memory inputs. Where that net has
+# no room under the fanout limit, the leaf net itself is taken.
+proc read_register_clock_nets {inst} {
+    set leaves {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load eq $iterm || [[$load getMTerm] getName] ne "D"} continue
+            set clock [[[$load getInst] findITerm CLK] getNet]
+            if {$clock ne "NULL"} {
+                dict incr leaves [$clock getName]
+            }
+        }
+    }
+    return $leaves
+}
+
+proc sink_count {net} {
+    return [expr {[llength [$net getITerms]] - 1}]
+}
+
+foreach inst [lsort -unique [lmap entry $memory_pins {lindex $entry 0}]] {
+    set pins [lmap entry $memory_pins {
+        if {[lindex $entry 0] ne $inst} continue
+        $inst findITerm [lindex $entry 1]
+    }]
+    set leaves [read_register_clock_nets $inst]
+    if {![dict size $leaves]} {
+        error "[$inst getName] has no read registers on a clock net"
+    }
+    set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+    set leaf [$block findNet $leaf_name]
+    set driver [[$leaf getFirstOutput] getInst]
+    set parent [[$driver findITerm A] getNet]
+    if {$parent ne "NULL" && [sink_count $parent] + [llength $pins] <= 8} {
+        set target $parent
+    } elseif {[sink_count $leaf] + [llength $pins] <= 8} {
+        set target $leaf
+    } else {
+        error "no clock net near [$inst getName] has room for its clock pins"
+    }
+    foreach iterm $pins {
+        $iterm connect $target
+    }
+}
+estimate_parasitics -placement
+
+# Port budgets on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+stage_report [file join $reports cts_before_repair.txt]
+
+# Setup and hold repair at both corners
+# The memory inputs need up to 1.4 ns of hold at the slow corner, which takes several delay cells a pin. Hold is
+# repaired once more with scan_en and test_mode held high, as in scan shift, so that the chains get their hold
+# buffers too. Releasing the two inputs instead would time them as data into every flop and crossing.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+incr removed_chains [remove_buffer_chains]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    > [file join $reports cts_setup_paths.txt]
+report_checks -path_delay min -scenes {slow fast} -sort_by_slack -group_path_count 5 -digits 3 \
+    > [file join $reports cts_hold_paths.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports cts_electrical.txt]
+stage_report [file join $reports cts.txt] [list removed_chain_buffers $removed_chains]
+tree_report [file join $reports cts_tree.txt]
+
+write_db $::env(OUTPUT)

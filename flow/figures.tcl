@@ -1,0 +1,83 @@
+# Tree figures
+# Arrivals are midway between early and late, as the port budgets count them. The memory pins are compared with
+# the read registers that they feed.
+proc tree_report {file} {
+    set block [ord::get_db_block]
+    set report [open $file w]
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    foreach clock {clk_servo clk_reg} {
+        foreach corner {slow fast} {
+            set times [lmap corners [dict values [dict get $latencies $clock]] {dict get $corners $corner}]
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            puts $report [format "%-10s %-5s sinks %5d  insertion %.3f  min %.3f  mean %.3f  skew %.3f ns" $clock \
+                $corner [llength $times] [expr {$high * 1e9}] [expr {$low * 1e9}] [expr {$mean * 1e9}] \
+                [expr {($high - $low) * 1e9}]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set registers {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[[$load getMTerm] getName] eq "D"} {
+                    lappend registers "[[$load getInst] getName]/CLK"
+                }
+            }
+        }
+        foreach pin_name {A_CLK B_CLK} {
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins "[$inst getName]/$pin_name"]
+            set memory [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_servo slow]
+            set offsets [lmap name $registers {
+                set clock_pin [get_pins $name]
+                expr {[dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] clk_servo slow] \
+                    - $memory}
+            }]
+            puts $report [format "%-45s %s slow %.3f ns, read registers %+.3f to %+.3f ns" [$inst getName] $pin_name \
+                [expr {$memory * 1e9}] [expr {[tcl::mathfunc::min {*}$offsets] * 1e9}] \
+                [expr {[tcl::mathfunc::max {*}$offsets] * 1e9}]]
+        }
+    }
+    close $report
+}
+
+# Slack at both corners, utilization and any further figures, one per line
+proc stage_report {file {extra {}}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match sg13g2_fill_* [$master getName]]} continue
+        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+
+    set report [open $file w]
+    foreach corner {slow fast} {
+        puts $report [format "%-24s %.3f" setup_wns_${corner}_ns [sta::worst_slack -scene $corner -max]]
+        puts $report [format "%-24s %.3f" setup_tns_${corner}_ns [sta::total_negative_slack -scene $corner -max]]
+        puts $report [format "%-24s %.3f" hold_wns_${corner}_ns [sta::worst_slack -scene $corner -min]]
+        puts $report [format "%-24s %.3f" hold_tns_${corner}_ns [sta::total_negative_slack -scene $corner -min]]
+    }
+    puts $report [format "%-24s %d" cells $cells]
+    puts $report [format "%-24s %.0f" cell_area_um2 $cell_area]
+    puts $report [format "%-24s %.2f" utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    foreach {name value} $extra {
+        puts $report [format "%-24s %s" $name $value]
+    }
+    close $report
+}
