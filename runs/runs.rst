@@ -44,3 +44,30 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - -
      - 1,098,601
+   * - r03 A
+     - ff57fa1
+     - Detailed routing, GDS
+     - -0.657
+     - -143.6
+     - -0.011 slow, -0.002 fast
+     - 0
+     - 0
+     - 1,203,624
+   * - r03 B
+     - ff57fa1
+     - Detailed routing, GDS
+     - -0.681
+     - -115.7
+     - -0.109 slow, -0.050 fast
+     - 0
+     - 0
+     - 1,198,168
+   * - r04 B
+     - ff57fa1
+     - Sign-off groups on r03 B
+     - -0.835 (sign-off)
+     - -157.3 (sign-off)
+     - -0.070 (sign-off, one SRAM input)
+     - -
+     - 0 (router's checker), 1 short
+     - 1,198,168
