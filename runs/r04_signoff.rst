@@ -10,14 +10,17 @@ written are listed at the end.
 What passed
 -----------
 
-In both revisions: equivalence of the final netlist with the synthesized one (revision B against revision A's
-netlist), the final netlist against the RTL, structure, crossings, size, placement, grid, antennas, parasitics,
-corners, sdc, constrained and exceptions. In revision B also macros, power, static drop and clocks:
+In both revisions: the ten bench runs on the final netlist from random and all-ones starts (gatesim), equivalence
+of the final netlist with the synthesized one (revision B against revision A's netlist), the final netlist against
+the RTL, structure, crossings, size, placement, grid, antennas, parasitics, corners, clocks, sdc, constrained and
+exceptions, macros, power and static drop:
 
 ::
 
-    cabimas_b: power_mw=68.947 (clock 32.7, sequential 31.3, macros 0.67) over the workload
+    cabimas_a: clock_latency_ns=2.168 clock_skew_ns=0.582 port_skew_ns=0.124 clock_slew_ps=58.6 hold_slack_ns=+0.021
     cabimas_b: clock_latency_ns=2.232 clock_skew_ns=0.469 port_skew_ns=0.140 clock_slew_ps=66.9
+    cabimas_a: power_mw=69.108 (clock 32.8) over the workload
+    cabimas_b: power_mw=68.947 (clock 32.7, sequential 31.3, macros 0.67) over the workload
 
 Each of those printed ``nothing fails under the pending row ...: remove the row``, which is how the pending list
 was cut down to what follows.
@@ -39,7 +42,9 @@ of 1.84 ns (1.5 ns of delay). The post-route repair left both. The clock tree al
 
 Electrical limits fail on 94 slew pins and 107 capacitance pins in revision A and on 11 and 104 in B, mostly the lane
 products that cross to the east side (``lane_product_q``, up to 460 fF) and the decoupling tree's inputs. The router
-found no violation in B, but the trace found one VDD to VSS short on Metal5 at (55.080, 321.585) um in the grid.
+found no violation, but the trace found one VDD to VSS short on Metal5 at (55.080, 321.585) um in the grid of both
+revisions, and LVS of revision B found VDD and VSS shorted at the pins of ``u_s1_ram`` (2053.92, 931.77) um, where the
+Metal5 straps cross the SRAM's supply pins.
 
 Fixes for the next run, in order:
 
@@ -50,11 +55,22 @@ Fixes for the next run, in order:
    the decoupling tree. That costs one cycle of the 11 cycles of latency margin.
 3. Rebuild the tree without the root delay chain, by hanging the SRAM clock pins on the register tree, and give the
    reset tree the same care as the clock.
-4. Run ``repair_design`` after routing, and find the Metal5 short in the grid script.
+4. Run ``repair_design`` after routing, and find the two supply shorts in the grid script.
 
 Not finished
 ------------
 
-DRC and LVS of both GDS (the kit's deck on a 2.7 mm2 die), gate simulation of both final netlists, and in revision A
-the routing, macros, power and drop checks were still running when the session's time ran out, so they have no
-result here. The whole run with ``--record`` has not been made.
+DRC of both GDS (the kit's deck on a 2.7 mm2 die) and LVS of revision A were still running when the session's time
+ran out, so they have no result here. The whole run with ``--record`` has not been made.
+
+Own checks on the final databases
+---------------------------------
+
+``runs/r04/pins.txt`` is the output of ``scripts/compare_pins.py`` on the two final DEFs: the 70 west, 85 south and
+26 east pins of revision B have revision A's layers and coordinates, and the 28 north pins keep their order and x
+positions, 148.26 um lower with the edge.
+
+``scripts/check_scan.sh build/cabimas_a/6_final.odb`` shifted a pattern through all nine chains of the final netlist
+of revision A (997 or 998 flops in chains 0 to 7, 90 in chain 8): ``SCAN PASS: 9 chains, 8069 flops``. It was not
+run on revision B's final netlist, and ``scripts/check_clock_tree.tcl`` and the four-state check were not run on
+the final databases.

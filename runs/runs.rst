@@ -71,3 +71,12 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (router's checker), 1 short
      - 1,198,168
+   * - r04 A
+     - ff57fa1
+     - Sign-off groups on r03 A
+     - -0.963 (sign-off)
+     - -192 (sign-off)
+     - +0.021 (sign-off)
+     - -
+     - 0 (router's checker), 1 short
+     - 1,203,624

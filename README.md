@@ -31,14 +31,17 @@ Figures of revision A unless a row says otherwise. Runs are recorded in `runs/`.
 | Servo clock insertion delay, slow corner | 2.7 ns | 2.374 ns (A), 2.324 ns (B) | r03 (`scripts/check_clock_tree.tcl` convention) |
 | Servo clock skew, slow corner | 0.6 ns | 0.580 ns (A), 0.474 ns (B) | r03 |
 | Slew, capacitance, fanout | Liberty and 8 | **94 slew and 107 capacitance pins over (A)** | r04 |
-| Static IR drop | 3% per rail | 0.054% (B), fed over every TopMetal1 pin, not at the chip's feed points | r04 |
+| Static IR drop | 3% per rail | **0.051% (A), 0.054% (B), fed over every TopMetal1 pin, not yet at the chip's feed points** | r04 |
+| Power over the workload | none | 69.1 mW (A), 68.9 mW (B) | r04 |
 | Utilization | about 46% (A), 55% (B) | **sized 48.5% / 55.1%; routed 56.8% / 64.4%** | r02, r03 |
 | Size | 62,000 planned cells | 58,802 logic cells (71,386 with buffers and ties) | r02 |
 | Equivalence, final to synthesized netlist and to RTL | proved | proved in both revisions; B against A's netlist | r04 |
-| Routing | no violation | 0 router violations both; **one VDD-VSS short on Metal5 in B** | r04 |
-| DRC, LVS | no marker | not finished | r04 |
-| Revision B's kept pins | unchanged | west 70, south 85, east 26 identical; north 28 keep order and x | `scripts/compare_pins.py` on r02 |
-| Scan chains | 9, shift through each | 997-998 flops in chains 0-7, 90 in chain 8, all shift | `scripts/check_scan.sh` on r02 |
+| Routing | no violation | 0 router violations; **one VDD-VSS short on Metal5 in both** | r04 |
+| DRC | no marker | not finished | r04 |
+| LVS | no error | **B: VDD-VSS short at the `u_s1_ram` supply pins**; A not finished | r04 |
+| Gate simulation of the final netlists | every run passes | passes in both revisions | r04 |
+| Revision B's kept pins | unchanged | west 70, south 85, east 26 identical; north 28 keep order and x | `scripts/compare_pins.py`, r04 |
+| Scan chains | 9, shift through each | 997-998 flops in chains 0-7, 90 in chain 8, all shift (A's final netlist) | `scripts/check_scan.sh`, r04 |
 
 Bold figures miss their limit and stand in `signoff/pending`.
 
