@@ -399,6 +399,6 @@ Verification
 ------------
 
 The testbench in ``tb/`` is self-checking and compares every command, flag and register read with the reference
-model. Its runs are listed in ``design.json``. The workload run offers sets back to back and prints the loop latency
-and the sample interval, which the locked goals read. ``doc/design_review.rst`` names the run that covers each
-finding.
+model. Its runs are listed in ``design.json``. The workload run offers a set every 128 cycles and prints the loop latency
+and the sample interval, which the specification's goals read. The design review table names the run that covers
+each finding.
