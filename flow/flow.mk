@@ -115,7 +115,8 @@ pdn$(2): floorplan$(2)
 
 gplace$(2): pdn$(2)
 	@STAGE_SETTINGS="$(GPLACE_SETTINGS)" REPORTS_DIR=$(1)/reports INPUT=$(1)/3_pdn.odb OUTPUT=$(1)/4_gplace.odb \
-	$(STAGE) gplace $(1)/4_gplace.odb $(1)/3_pdn.odb $(FLOW_DIR)/gplace.tcl $(OPENROAD_COMMON) \
+	$(STAGE) gplace $(1)/4_gplace.odb $(1)/3_pdn.odb $(FLOW_DIR)/gplace.tcl $(FLOW_DIR)/scan_stitch.tcl \
+		$(OPENROAD_COMMON) \
 		-- $(RUN_OPENROAD) $(FLOW_DIR)/gplace.tcl
 
 place$(2): gplace$(2)

@@ -23,7 +23,7 @@ rm -f "$out/netlist.v" "$out/chains.svh" "$out/scan_sim"
 # Chains and netlist from the database
 SCAN_DB=$database SCAN_OUT=$out openroad -no_init -exit -threads 1 tests/scan/chains.tcl > "$out/chains.log" 2>&1 \
     || true
-grep -E '^(chain|scan flops|SCAN)' "$out/chains.log" || true
+grep -E '^(chain|scan flops|links|SCAN)' "$out/chains.log" || true
 if [ ! -f "$out/chains.svh" ]; then
     if ! grep -q '^SCAN FAIL' "$out/chains.log"; then
         grep -E 'ERROR|Error' "$out/chains.log" | head -5 || true

@@ -62,6 +62,12 @@ scheme = "qualified"
 from = ["u_regfile.rsp_rdata"]
 reason = "held from before the acknowledge rises until the next access; taken into reg_rdata when the synchronized acknowledge completes the access"
 
+# Lockup latches on the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a scan chain passes from one clock-gate branch to another through a latch open while the launching branch's clock is low, so that skew between the branches cannot break shift hold"
+
 # Byte address bits that the register map ignores
 [[allow]]
 what = "unread_input"

@@ -7,19 +7,21 @@ set out $::env(SCAN_OUT)
 
 # Loads of a scan path
 # Port and repair buffers can sit anywhere on a scan path, so each link is followed through buffers, inverters and
-# delay cells until it reaches a flop's SCD pin or a scan_out port. Each hit carries the inversions on its way.
+# delay cells, through lockup latches, and through the AND gate with scan_en ahead of each scan_out port, until it
+# reaches a flop's SCD pin or a scan_out port. Each hit carries the inversions on its way and whether it passed a
+# lockup latch.
 proc scan_loads {start} {
     set hits {}
-    set pending [list [list $start 0]]
+    set pending [list [list $start 0 0]]
     set seen {}
     while {[llength $pending]} {
         set pending [lassign $pending entry]
-        lassign $entry net inverted
+        lassign $entry net inverted latched
         if {[dict exists $seen $net]} continue
         dict set seen $net 1
         foreach bterm [$net getBTerms] {
             if {[string match {scan_out\[*\]} [$bterm getName]]} {
-                lappend hits [list port $bterm $inverted]
+                lappend hits [list port $bterm $inverted $latched]
             }
         }
         foreach iterm [$net getITerms] {
@@ -27,12 +29,14 @@ proc scan_loads {start} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
-                lappend hits [list flop $inst $inverted]
-            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                lappend hits [list flop $inst $inverted $latched]
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || [string match scan_out_gate_* [$inst getName]]
+                      || ([string match scan_lockup_* [$inst getName]] && [[$iterm getMTerm] getName] eq "D")} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         set flip [string match sg13g2_inv* $master]
-                        lappend pending [list [$output getNet] [expr {$inverted ^ $flip}]]
+                        set latch [string match scan_lockup_* [$inst getName]]
+                        lappend pending [list [$output getNet] [expr {$inverted ^ $flip}] [expr {$latched || $latch}]]
                     }
                 }
             }
@@ -55,9 +59,32 @@ if {$chain_count == 0} {
     fail "no scan_in port"
 }
 
+# Clock gate ahead of a flop: the clock-gate cell reached from its clock pin through the tree's buffers and
+# inverters, or the clock's root. A link between flops behind different gates must pass a lockup latch.
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return "root [$net getName]"
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} {
+            return [$cell getName]
+        }
+        if {![regexp {^sg13g2_(buf|inv)} $master]} {
+            return "root [$net getName]"
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    return "root"
+}
+
 set on_chain {}
 set lengths {}
 set inversions {}
+set unlatched {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {$net eq "NULL"} {
@@ -74,8 +101,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {[llength $hits] > 1} {
             fail "chain $chain forks after $last into [llength $hits] scan paths"
         }
-        lassign [lindex $hits 0] kind object flip
+        lassign [lindex $hits 0] kind object flip latched
         set inverted [expr {$inverted ^ $flip}]
+        if {$kind eq "flop" && [llength $members] && !$latched
+            && [clock_gate [lindex $members end]] ne [clock_gate $object]} {
+            lappend unlatched "$last -> [$object getName]"
+        }
         if {$kind eq "port"} {
             if {[$object getName] ne "scan_out\[$chain\]"} {
                 fail "chain $chain ends at [$object getName]"
@@ -105,6 +136,10 @@ foreach inst [$block getInsts] {
     }
 }
 puts "scan flops [expr {[dict size $on_chain] + [llength $loose]}], on chains [dict size $on_chain]"
+puts "links between clock-gate branches without a lockup latch: [llength $unlatched]"
+if {[llength $unlatched]} {
+    fail "[llength $unlatched] links cross clock-gate branches without a lockup latch, first [lindex $unlatched 0]"
+}
 if {[llength $loose]} {
     fail "[llength $loose] scan flops are on no chain, first [lindex $loose 0]"
 }
