@@ -157,6 +157,89 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Clock-gate branches
+# The tree builder takes the clock gates for macros: it gives them a tree of their own and balances each gate's
+# branch against the register tree only coarsely. In r05 some history branches reached their registers 0.3 ns
+# before the earliest ungated register after routing, and A's skew came to 0.701 ns. Each branch whose earliest
+# register is clocked before the earliest ungated register is delayed here by a buffer at its gate's clock input,
+# one a round, until none is early. Late branches are left as they are.
+proc clock_gate_of {iterm} {
+    # The gate whose output reaches this clock pin through buffers, or NULL
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return NULL
+        }
+        set net [$input getNet]
+    }
+    return NULL
+}
+
+proc clock_gate_branches {clock} {
+    # Earliest late arrival of the ungated registers, and of each gate's registers
+    set free ""
+    set branches [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        set gate [clock_gate_of [$inst findITerm [get_property $pin lib_pin_name]]]
+        if {$gate eq "NULL"} {
+            if {$free eq "" || $arrival < $free} {
+                set free $arrival
+            }
+        } elseif {![dict exists $branches $gate] || $arrival < [dict get $branches $gate]} {
+            dict set branches $gate $arrival
+        }
+    }
+    return [list $free $branches]
+}
+
+proc balance_clock_gates {clock buffer_cell rounds} {
+    set block [ord::get_db_block]
+    set inserted 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        lassign [clock_gate_branches $clock] free branches
+        set early 0
+        dict for {gate arrival} $branches {
+            if {$arrival >= $free} continue
+            incr early
+            set pin [$gate findITerm CLK]
+            set source [$pin getNet]
+            set name "clock_gate_balance_${inserted}"
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+            lassign [$pin getAvgXY] found x y
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            $pin disconnect
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm X] connect $net
+            $pin connect $net
+            incr inserted
+        }
+        puts [format "clock gate balance round %d: %d of %d branches before the earliest ungated register (%.3f ns)" \
+            $round $early [dict size $branches] $free]
+        if {!$early} break
+    }
+    global_connect
+    estimate_parasitics -placement
+    return $inserted
+}
+
+set balance_buffers [balance_clock_gates clk_servo sg13g2_buf_2 4]
 stage_report [file join $reports cts_before_repair.txt]
 
 # Setup and hold repair at both corners
@@ -184,7 +267,7 @@ report_checks -path_delay min -scenes {slow fast} -sort_by_slack -group_path_cou
     > [file join $reports cts_hold_paths.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports cts_electrical.txt]
 stage_report [file join $reports cts.txt] [list removed_chain_buffers $removed_chains \
-    memory_clock_buffers [llength $memory_buffers]]
+    memory_clock_buffers [llength $memory_buffers] clock_gate_balance_buffers $balance_buffers]
 tree_report [file join $reports cts_tree.txt]
 
 write_db $::env(OUTPUT)

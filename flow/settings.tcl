@@ -18,6 +18,11 @@ foreach corner {slow fast} scale [list $::env(WIRE_CAP_SCALE_SLOW) $::env(WIRE_C
             eval "$line -corner $corner"
         }
     }
+    # Clock wires: the kit's estimate (2.49 ohm/um) is that of thin layers. In r05's routed revision A the clock nets
+    # above the leaves ran 40% on Metal3, 24% on Metal4, 18% each on Metal2 and Metal5, which averages 1.33 ohm/um
+    # and 0.159 fF/um. The tree builder balanced its long clock-gate branches on the kit's figure, and after routing
+    # they came 0.3 ns early. The measured mix is used instead, its capacitance scaled per corner as above.
+    set_wire_rc -clock -resistance 1.33E-03 -capacitance [expr {1.585E-04 * $scale}] -corner $corner
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
