@@ -109,7 +109,10 @@ Resets and test
 Both resets may be asserted at any time and in either order. Each is released inside the block through a two-flop
 synchronizer, so the chip need not synchronize them. ``test_mode`` bypasses the synchronizers and is held low in
 functional operation. ``scan_en`` is low in functional operation and high for scan shift. Scan chains 0 to 7 are in
-the ``clk_servo`` domain, chain 8 in the ``clk_reg`` domain.
+the ``clk_servo`` domain, chain 8 in the ``clk_reg`` domain. Each ``scan_out`` bit passes an AND gate with
+``scan_en``, so it reads 0 in functional operation. Where a chain passes from one clock-gate branch to another it
+goes through a lockup latch, open while the launching branch's clock is low; the latches add no shift cycle, so a
+chain is as long as its count of flops.
 
 Power
 -----
