@@ -353,7 +353,8 @@ set signal_top ""
 regexp {set_routing_layers\s+-signal\s+\S+-(\S+)} $text -> signal_top
 check "flow signal layers" [expr {$signal_top in {Metal2 Metal3 Metal4 Metal5}}] "top signal layer $signal_top"
 
-# Scan: every flop is a scan flop, and each chain runs from scan_in[i] to scan_out[i] within one clock
+# Scan: every flop is a scan flop, and each chain runs from scan_in[i] to scan_out[i] within one clock, through the
+# scan_out gate and any lockup latches
 source flow/setup.tcl
 read_sdc constraints/func.sdc
 proc driver_through_buffers {net} {
@@ -426,6 +427,15 @@ for {set chain 0} {$chain < 9} {incr chain} {
             break
         }
         set inst [lindex $source 1]
+        # The AND gate ahead of the port and the lockup latches between clock-gate branches are passed through
+        if {[string match scan_out_gate_* [$inst getName]]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        if {[string match scan_lockup_* [$inst getName]]} {
+            set net [[$inst findITerm D] getNet]
+            continue
+        }
         if {[$inst findITerm SCD] eq "NULL"} {
             set result "[$inst getName], not a scan flop"
             break
