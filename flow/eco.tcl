@@ -33,10 +33,133 @@ proc cell_places {} {
     return $places
 }
 
+# Timer reports for the capture-clock step, read as text through a temporary file
+proc report_text {args} {
+    set file [file tempfile path .rpt]
+    close $file
+    {*}$args > $path
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    file delete $path
+    return $text
+}
+
+proc failing_endpoints {margin count} {
+    set report [report_text report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 \
+        -slack_max $margin -format end]
+    set endpoints {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin required arrival slack]} {
+            lappend endpoints $pin
+        }
+    }
+    return $endpoints
+}
+
+proc output_slack {inst} {
+    set worst ""
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc reached_from_port {pin} {
+    set report [report_text report_checks -to $pin -path_delay max -format full]
+    if {![regexp {Startpoint: (\S+)} $report -> start]} {
+        return 1
+    }
+    return [expr {[llength [get_ports -quiet $start]] > 0}]
+}
+
+# Clock arrival at a register's clock pin at the slow corner, midway between early and late as
+# scripts/check_clock_tree.tcl takes it. With both corners loaded the timer's early arrival is the fast corner's, so
+# the slow corner's early arrival is taken from its late one: the functional constraints derate every clock-path
+# delay by 0.95 early and 1.05 late.
+proc clock_arrival {pin} {
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e10} {
+        return ""
+    }
+    return [expr {0.5 * $late * (1.0 + 0.95 / 1.05)}]
+}
+
+# Earliest and latest arrival of the servo clock at a register
+proc clock_arrival_range {} {
+    set earliest ""
+    set latest ""
+    foreach pin [all_registers -clock clk_servo -clock_pins] {
+        set arrival [clock_arrival $pin]
+        if {$arrival eq ""} continue
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return [list $earliest $latest]
+}
+
+# Capture clocks of failing setup endpoints
+# The misses left after routing end at registers whose own outputs have time to spare: in r05 every one of A's 55
+# failing endpoints had at least 0.83 ns of setup slack on the paths that it starts. Each such register takes its
+# clock through a buffer beside its clock pin, one a round, as long as its outputs keep twice the margin, the
+# missing slack and 0.15 ns. Registers that a port reaches are left alone, since their budgets count from the clock
+# tree's mean arrival. The delays stay inside the specification's clock limits with room to spare: no register is
+# clocked more than max_skew after the earliest one, nor later than max_insertion.
+proc delay_capture_clocks {margin buffer_cell rounds step max_skew max_insertion} {
+    set block [ord::get_db_block]
+    set inserted 0
+    set skipped [dict create]
+    lassign [clock_arrival_range] earliest latest
+    puts [format "capture delay: clock arrivals %.3f to %.3f ns before" $earliest $latest]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set delayed 0
+        foreach pin_name [failing_endpoints $margin 500] {
+            set pin [get_pins $pin_name]
+            set slack [get_property $pin slack_max]
+            set sta_inst [get_cells -of_objects $pin]
+            set inst [sta::sta_to_db_inst $sta_inst]
+            if {[dict exists $skipped [$inst getName]] || [[$inst getMaster] isBlock]} continue
+            set clock_pin [$inst findITerm CLK]
+            set out [output_slack $sta_inst]
+            set arrival [clock_arrival [get_pins -of_objects $sta_inst -filter "is_clock"]]
+            if {$clock_pin eq "NULL" || $out eq "" || $arrival eq "" || $out < 2 * $margin - $slack + 0.15
+                || $arrival + $step > min($earliest + $max_skew, $max_insertion) || [reached_from_port $pin]} {
+                dict set skipped [$inst getName] 1
+                continue
+            }
+            set source [$clock_pin getNet]
+            set name "capture_delay_${inserted}"
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+            lassign [$clock_pin getAvgXY] found x y
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            $clock_pin disconnect
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm X] connect $net
+            $clock_pin connect $net
+            incr inserted
+            incr delayed
+        }
+        puts [format "capture delay round %d: %d registers delayed, %d left alone" $round $delayed [dict size $skipped]]
+        if {!$delayed} break
+    }
+    lassign [clock_arrival_range] earliest latest
+    puts [format "capture delay: clock arrivals %.3f to %.3f ns after" $earliest $latest]
+    return $inserted
+}
+
 # Violations left on the routed database
 # Each repair here costs a full pass of the detailed router, so the stage only copies the database when nothing is
-# left to repair, or when the repair is switched off (ECO_REPAIR = 0). In run r05 the router stopped with DRT-1231
-# (pins without an access point, on nets that the repair had not touched), so the repair is off by default.
+# left to repair, or when the repair is switched off (ECO_REPAIR = 0).
 # The timer's own violation counters crash on this database (signal 11 in CheckFanouts), so the electrical report
 # is read instead.
 with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
@@ -45,6 +168,7 @@ set violations [expr {([worst_slack -max] < 0) + ([worst_slack -min] < 0) \
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set changed_cells {}
 set rerouted 0
+set capture_buffers 0
 if {$violations == 0 || !$::env(ECO_REPAIR)} {
     puts "eco: no repair, $violations kinds of violation left"
     set antennas [check_antennas -report_file [file join $reports eco_antennas.txt]]
@@ -52,10 +176,12 @@ if {$violations == 0 || !$::env(ECO_REPAIR)} {
     remove_fillers
     set places_before [cell_places]
 
-    # Repair on the extracted wires
+    # Capture clocks first, then repair on the extracted wires
     # Pin swapping, gate cloning and buffer removal are left out, so that every change of a net comes with a new,
     # resized or moved cell on it. Hold is repaired once more with scan_en and test_mode held high, as in the clock
     # tree stage.
+    puts "eco: capture clocks from [clock format [clock seconds] -format %T]"
+    set capture_buffers [delay_capture_clocks 0.05 sg13g2_buf_2 2 0.15 0.5 2.6]
     puts "eco: repair from [clock format [clock seconds] -format %T]"
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
@@ -122,16 +248,55 @@ if {$violations == 0 || !$::env(ECO_REPAIR)} {
     check_placement -verbose
 
     # Detailed routing
+    # On the repaired database the router stopped with DRT-1231 on pins of two nets that the repair had not touched
+    # (run r05, and again in a trial that had computed pin access first and found an access point on every pin).
+    # Those nets lose their wires and are routed again with the rest; the router's log goes to a file to be read.
     set route_args [list -output_drc [file join $reports eco_drc.rpt] -output_maze [file join $level eco_maze.log] \
         -droute_end_iter 64 -verbose 1]
-    puts "eco: detailed routing from [clock format [clock seconds] -format %T]"
-    detailed_route {*}$route_args
+    proc route_releasing_pins {route_args reports} {
+        set block [ord::get_db_block]
+        set released {}
+        for {set round 0} {$round < 4} {incr round} {
+            set log [file join $reports eco_route_$round.log]
+            puts "eco: detailed routing from [clock format [clock seconds] -format %T]"
+            if {![catch {tee -file $log [list detailed_route {*}$route_args]} message]} {
+                return $released
+            }
+            if {$message ne "DRT-1231"} {
+                error "detailed routing stopped: $message"
+            }
+            set handle [open $log]
+            set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+            close $handle
+            set nets {}
+            foreach {match pin} $pins {
+                set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+                if {$inst eq "NULL"} {
+                    error "DRT-1231 names $pin, which is not in the database"
+                }
+                set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    lappend nets [$net getName]
+                }
+            }
+            if {![llength $nets]} {
+                error "DRT-1231 without a routed net to release, see $log"
+            }
+            puts "eco: no access point on [expr {[llength $pins] / 2}] pins, wires of [join $nets {, }] released"
+            lappend released {*}$nets
+            global_route -congestion_iterations 100 -verbose
+        }
+        error "detailed routing stopped with DRT-1231 in four rounds"
+    }
+    set released [route_releasing_pins $route_args $reports]
+    incr rerouted [llength $released]
 
     # One round of repair for antennas left after routing, since each costs another pass of the router
     set antennas [check_antennas -report_file [file join $reports eco_antennas.txt]]
     if {$antennas > 0} {
         repair_antennas sg13g2_antennanp -iterations 1
-        detailed_route {*}$route_args
+        incr rerouted [llength [route_releasing_pins $route_args $reports]]
         set antennas [check_antennas -report_file [file join $reports eco_antennas.txt]]
     }
     filler_placement $fill_cells
@@ -147,6 +312,7 @@ write_verilog -remove_cells $fill_cells [file join $level 6_final.v]
 set spef [file join $level 6_final.spef]
 extracted_reports $spef eco [list \
     changed_cells [llength $changed_cells] \
+    capture_delay_buffers $capture_buffers \
     rerouted_nets $rerouted \
     overflow [count_lines [file join $reports eco_congestion.rpt] {violation type}] \
     drc_violations [count_lines [file join $reports eco_drc.rpt] {violation type}] \

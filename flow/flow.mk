@@ -60,7 +60,15 @@ WIRE_CAP_SCALE_SLOW ?= 1.15
 WIRE_CAP_SCALE_FAST ?= 0.91
 
 # Repair on the routed database (1) or a plain copy to the final database (0)
+# Off by default: in trials on r05's routed A the repair met setup by its own timing, but detailed routing then
+# stopped with DRT-1231 in three rounds running, each time on pins of other nets (runs/r06_signoff.rst).
 ECO_REPAIR ?= 0
+
+# Liberty that sign-off reads (the platform's copy of the kit's cells), used by the repair on the routed database so
+# that it works on sign-off's misses: on r05's routed A it gives sign-off's -0.07 ns, where the kit's newer Liberty,
+# read by the other stages, gives -0.30 ns.
+SIGNOFF_STD_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SIGNOFF_STD_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 SDC_FUNC := constraints/func.sdc
 CONSTRAINTS := $(SDC_FUNC) constraints/shared.tcl constraints/crossing.tcl /opt/signoff/sdc.tcl
