@@ -135,7 +135,15 @@ foreach clock {clk_servo clk_reg} first {0 8} count {8 1} {
         [$gate findITerm B] connect $scan_enable
         set gated [odb::dbNet_create $block "scan_out_gated_$index"]
         [$gate findITerm X] connect $gated
-        $port connect $gated
+        # The port gets its own buffer: buffer_ports leaves out a port that the constraints hold constant, as
+        # scan_en = 0 does here, and in r06 sign-off found eight scan_out ports driven by the gate itself.
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$index"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $gated
+        set buffered [odb::dbNet_create $block "scan_out_buffered_$index"]
+        [$buffer findITerm X] connect $buffered
+        $port connect $buffered
         lappend chain_lines [format "chain %d %-9s %5d flops %3d lockup latches  first %s  last %s" $index $clock \
             [llength $members] $chain_lockups [[lindex $members 0] getName] [[lindex $members end] getName]]
     }
