@@ -61,7 +61,7 @@ WIRE_CAP_SCALE_FAST ?= 0.91
 
 # Repair on the routed database (1) or a plain copy to the final database (0)
 # Off by default: in trials on r05's routed A the repair met setup by its own timing, but detailed routing then
-# stopped with DRT-1231 in three rounds running, each time on pins of other nets (runs/r06_signoff.rst).
+# stopped with DRT-1231 in three rounds running, each time on pins of other nets (record of run r06).
 ECO_REPAIR ?= 0
 
 # Liberty that sign-off reads (the platform's copy of the kit's cells), used by the repair on the routed database so

@@ -98,3 +98,21 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router), 11,590 TV1 (deck)
      - 1,235,002
+   * - r06 A
+     - 0f32e04 (RTL), a16defa (flow)
+     - Routing, GDS, whole sign-off
+     - -0.215 (sign-off); -0.320 flow
+     - -0.766 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0 (router), clean (deck)
+     - 1,236,786
+   * - r06 B
+     - 0f32e04 (RTL), a16defa (flow)
+     - Routing, GDS, whole sign-off
+     - -0.131 (sign-off); -0.343 flow
+     - -1.351 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0 (router), clean (deck)
+     - 1,237,098

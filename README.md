@@ -7,14 +7,17 @@ and sends twelve 20-bit actuator commands to the amplifier link. It is one flat 
 eight SRAMs, delivered in two outline revisions: A, and B with the north 12% of the height removed.
 
 **Status: not signed off.** The RTL is frozen at commit 0f32e04. Both revisions of that RTL were taken to GDS in run
-r05 and checked as a whole with `signoff run`: setup misses by 0.067 ns (A) and 0.075 ns (B) at the slow corner, DRC finds the power grid's TopVia1 cuts too small, and revision A's clock skew is 0.70 ns against 0.6 ns. The misses are listed below and in `signoff/pending`.
+r06 and checked as a whole with `signoff run`: setup misses by 0.215 ns (A) and 0.131 ns (B) at the slow corner on 18
+endpoints each, and eight `scan_out` ports lack a port buffer (fixed in the flow after the run, not yet in a layout).
+DRC and LVS are clean in both, and the servo clock skew is 0.38 ns (A) and 0.34 ns (B). The misses are listed below and in `signoff/pending`.
 
-![Revision A after detailed routing, run r05: SRAM rows on the north and south edges, grid straps on Metal5 and TopMetal1](runs/layout_a.png)
+![Revision A after detailed routing, run r06: SRAM rows on the north and south edges, grid straps on Metal5 and TopMetal1](runs/layout_a.png)
 
 ## Targets against results
 
-Figures of revision A unless a row says otherwise. Runs are recorded in `runs/`; r05 is the RTL of commit 0f32e04
-with the flow of commit 44e29ce through routing and the repair stage as committed with the run record (repair switched off).
+Figures of revision A unless a row says otherwise. Runs are recorded in `runs/`; r06 is the RTL of commit 0f32e04
+with the flow of commit a16defa through routing and the repair stage of commit 4f4332f with its repair switched off
+(its record in `runs/`). Commit 015e2d6 (scan-out port buffers) came after r06.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -23,24 +26,24 @@ with the flow of commit 44e29ce through routing and the repair stage as committe
 | Sample interval | 128 cycles | 128 at a 128-cycle strobe period; 121 back to back | r01 |
 | Coverage | 90% of lines and branches | 97.8% lines, 95.5% branches | commit 8d523d5 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (three survivors argued equivalent) | commit 8d523d5 |
-| Setup after placement, slow corner, scaled estimates | WNS no worse than -0.36 ns | -0.271 ns (A), -0.306 ns (B) | r05 |
-| Setup, sign-off, slow corner, 5% OCV | 0 | **-0.067 ns, 55 endpoints (A); -0.075 ns, 3 endpoints (B)** | r05 |
-| Hold and recovery, sign-off, all corners | 0 | met in both | r05 |
-| Servo clock insertion delay, slow corner | 2.7 ns | 2.557 ns (A), 2.504 ns (B) | r05 (`scripts/check_clock_tree.tcl`) |
-| Servo clock skew, slow corner | 0.6 ns | **0.701 ns (A)**; 0.553 ns (B) | r05 (`scripts/check_clock_tree.tcl`) |
-| Slew, capacitance, fanout | Liberty and 8 | met in both | r05 |
-| Static IR drop | 3% per rail | 0.047% (B), fed at the chip's TopMetal2 crossings (492 and 492 points in A, 451 and 410 in B); A passes | r05 |
-| Power over the workload | none | 70.6 mW (A), 70.7 mW (B; clock 33.2, sequential 32.3, macros 0.67) | r05 |
-| Utilization | about 46% (A), 55% (B) | **sized 48.4% / 55.1%; placed 53.5% / 60.8%; routed 57.7% / 65.4%** | r05 |
-| Size | 62,000 planned cells | 8,244 flops; 78,985 cells after routing (A), fill excluded | r05 |
-| Equivalence, final to synthesized netlist and to RTL | proved | proved in both revisions; B against A's netlist | r05 |
-| Routing | no violation | 0 router violations, no short or open in either revision (the Metal5 short of r04 is gone) | r05 |
-| DRC | no marker | **TopVia1 width (TV1.a): 13,600 markers (A), 11,550 (B); TopVia1 spacing (TV1.b): 40 (B); all in the grid's Metal5 to TopMetal1 vias** | r05 |
-| LVS | no error | clean in both (the r04 short in B is gone) | r05 |
-| Gate simulation of the final netlists | every run passes | passes in both revisions | r05 |
-| Four-state reset check | no unknown control output | passes on the RTL; **five of fifteen control outputs unknown in every cycle after reset on both final netlists (A, B), cause not found** | r05 (`scripts/check_xprop.sh`) |
-| Revision B's kept pins | unchanged | west 70, south 85, east 26 identical; north 28 keep order and x | r05 (`scripts/compare_pins.py`) |
-| Scan chains | 9, shift through each | 1,019 or 1,020 flops in chains 0 to 7, 90 in chain 8, all shift in both revisions | r05 (`scripts/check_scan.sh`) |
+| Setup after placement, slow corner, scaled estimates | WNS no worse than -0.36 ns | -0.287 ns (A), -0.306 ns (B) | r06 |
+| Setup, sign-off, slow corner, 5% OCV | 0 | **-0.215 ns, 18 endpoints (A); -0.131 ns, 18 endpoints (B)** | r06 |
+| Hold and recovery, sign-off, all corners | 0 | met in both | r06 |
+| Servo clock insertion delay, slow corner | 2.7 ns | 2.229 ns (A), 2.121 ns (B) | r06 (`scripts/check_clock_tree.tcl`) |
+| Servo clock skew, slow corner | 0.6 ns | 0.380 ns (A), 0.340 ns (B) | r06 (`scripts/check_clock_tree.tcl`) |
+| Slew, capacitance, fanout, port buffers | Liberty and 8; a buffer at every port | slew, capacitance and fanout met in both; **eight `scan_out` ports driven by the scan_en gate with no buffer (A, B)** | r06 |
+| Static IR drop | 3% per rail | 0.051% (A), 0.047% (B), fed at the chip's TopMetal2 crossings (492 and 492 points in A, 451 and 410 in B) | r06 |
+| Power over the workload | none | 70.8 mW (A), 70.7 mW (B) | r06 |
+| Utilization | about 46% (A), 55% (B) | **placed 53.6% / 61.0%; routed 57.6% / 65.5%** | r06 |
+| Size | 62,000 planned cells | 8,244 flops and 121 lockup latches; 79,188 cells after routing (A), fill excluded | r06 |
+| Equivalence, final to synthesized netlist and to RTL | proved | proved in both revisions; B against A's netlist | r06 |
+| Routing | no violation | 0 router violations, no short or open in either revision | r06 |
+| DRC | no marker | clean in both (the kit's extra rules left out above 10,000 cells, as the release bar does) | r06 |
+| LVS | no error | clean in both | r06 |
+| Gate simulation of the final netlists | every run passes | passes in both revisions | r06 |
+| Four-state reset check | no unknown control output | passes on the RTL and on both final netlists (r05's unknowns were the scan outputs of chains ending on unreset flops) | r06 (`scripts/check_xprop.sh`) |
+| Revision B's kept pins | unchanged | west 70, south 85, east 26 identical; north 28 keep order and x | r06 (`scripts/compare_pins.py`) |
+| Scan chains | 9, shift through each; lockup latch between clock-gate branches | 1,019 or 1,020 flops in chains 0 to 7, 90 in chain 8, all shift in both revisions; 121 (A) and 117 (B) lockup latches, no step between branches without one | r06 (`scripts/check_scan.sh`) |
 
 Bold figures miss their limit and stand in `signoff/pending`.
 
@@ -48,7 +51,7 @@ Bold figures miss their limit and stand in `signoff/pending`.
 
 The RTL was frozen at commit 0f32e04, after the changes that the first routed run called for (select copies in the
 lanes and the state buses, framing flags from registers in the front end). From here an RTL change needs a reason
-from a report, a review or a failing test. The outline of run r05, for the limits:
+from a report, a review or a failing test. The outline of runs r05 and r06, for the limits:
 
 | Revision | Die (um) | Core (um), lower left at (10.08, 7.56) |
 |---|---|---|
@@ -81,7 +84,7 @@ The machine's `signoff` command is the project's sign-off and must be installed.
 |---|---|
 | `make ci` | The test command. Model self-test, program check, sign-off of function (bench, coverage, mutants), three-lane run, four-state check, flow through global placement of both revisions, floorplan targets, early sign-off of both levels. `.ci/run` installs what it needs and calls it. |
 | `make place place-b` | Flow of revision A or B through detailed placement |
-| `make final final-b` | Clock tree, routing, the repair stage on the routed database, and GDS |
+| `make final final-b` | Clock tree, routing, the repair stage on the routed database (a copy unless `ECO_REPAIR=1`; its repair stops with DRT-1231, see run r06), and GDS |
 | `make signoff` | Both revisions from a clean checkout to GDS, then `signoff run` and the own layout checks |
 | `make views views-b` | Hand-off views of revision A or B from its final database (LEF, Liberty at both corners, netlist, GDS, SPEF, SDC) in `build/cabimas_a/views/` or `build/cabimas_b/views/` |
 | `make cases` | Regenerates the test programs from the model |
