@@ -165,3 +165,9 @@ Own checks on the final databases: ``scripts/compare_pins.py`` (209 pins kept, P
 ``scripts/check_clock_tree.tcl`` (insertion 2.229 / 2.121 ns, skew 0.380 / 0.340 ns, CLOCK TREE PASS in both),
 ``scripts/check_xprop.sh`` on both final netlists (XPROP PASS), ``make sources`` (the feed points match both
 layouts).
+
+CI: ``.ci/run`` on a clean clone with an empty HOME and ``THREADS=3`` failed at 4ca00df on the floorplan targets
+(the check's backward chain trace stopped at the new scan-out gate; fixed in 98abd19) and passed at 015e2d6 with 9
+steps passed and 0 failed. The later commits change records, comments and ``signoff/pending`` only.
+
+Not run on r06: ``make views`` (hand-off views), the repair stage with its repair on, and the kit's extra DRC rules.
