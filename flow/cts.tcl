@@ -3,6 +3,7 @@ read_db $::env(INPUT)
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layers.tcl]
 source [file join [file dirname [info script]] figures.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 # Transition limit of the flow
 # The kit's limit of 2.5 ns let single small buffers drive 285 fF at a 1.8 ns slew in the first routed run, which
@@ -206,7 +207,6 @@ proc clock_gate_branches {clock} {
 }
 
 proc balance_clock_gates {clock buffer_cell rounds} {
-    set block [ord::get_db_block]
     set inserted 0
     for {set round 0} {$round < $rounds} {incr round} {
         estimate_parasitics -placement
@@ -215,19 +215,7 @@ proc balance_clock_gates {clock buffer_cell rounds} {
         dict for {gate arrival} $branches {
             if {$arrival >= $free} continue
             incr early
-            set pin [$gate findITerm CLK]
-            set source [$pin getNet]
-            set name "clock_gate_balance_${inserted}"
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
-            lassign [$pin getAvgXY] found x y
-            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-            $buffer setPlacementStatus PLACED
-            set net [odb::dbNet_create $block ${name}_net]
-            $net setSigType CLOCK
-            $pin disconnect
-            [$buffer findITerm A] connect $source
-            [$buffer findITerm X] connect $net
-            $pin connect $net
+            clock_pin_buffer [$gate findITerm CLK] $buffer_cell "clock_gate_balance_${inserted}"
             incr inserted
         }
         puts [format "clock gate balance round %d: %d of %d branches before the earliest ungated register (%.3f ns)" \
@@ -243,18 +231,21 @@ set balance_buffers [balance_clock_gates clk_servo sg13g2_buf_2 4]
 stage_report [file join $reports cts_before_repair.txt]
 
 # Setup and hold repair at both corners
-# The memory inputs need up to 1.4 ns of hold at the slow corner, which takes several delay cells a pin. Hold is
-# repaired once more with scan_en and test_mode held high, as in scan shift, so that the chains get their hold
-# buffers too. Releasing the two inputs instead would time them as data into every flop and crossing.
+# What the resizer leaves of setup is then met by useful skew: in r06 the lane paths that still missed here (-0.173
+# ns in A, -0.132 in B) were launched up to 0.26 ns after their capture, and the same paths missed at sign-off. The
+# capture clocks of endpoints within 0.1 ns of missing are delayed in up to three steps of one buffer, with every
+# register kept within 0.45 ns of the earliest and under 2.6 ns (the specification allows 0.6 and 2.7 at the slow
+# corner; the margin covers the difference between these placement estimates and the routed tree). Hold is repaired
+# after that, in both modes.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 incr removed_chains [remove_buffer_chains]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set capture_buffers [delay_capture_clocks cts_capture_delay 0.1 sg13g2_buf_2 3 0.15 0.45 2.6 \
+    {estimate_parasitics -placement}]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering
+repair_hold_both_modes
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -267,7 +258,8 @@ report_checks -path_delay min -scenes {slow fast} -sort_by_slack -group_path_cou
     > [file join $reports cts_hold_paths.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports cts_electrical.txt]
 stage_report [file join $reports cts.txt] [list removed_chain_buffers $removed_chains \
-    memory_clock_buffers [llength $memory_buffers] clock_gate_balance_buffers $balance_buffers]
+    memory_clock_buffers [llength $memory_buffers] clock_gate_balance_buffers $balance_buffers \
+    capture_delay_buffers $capture_buffers]
 tree_report [file join $reports cts_tree.txt]
 
 write_db $::env(OUTPUT)

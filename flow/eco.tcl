@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layers.tcl]
 source [file join [file dirname [info script]] figures.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 # Transition limit of the flow, as in the clock tree stage
 set_max_transition 0.75 [current_design]
@@ -33,130 +34,6 @@ proc cell_places {} {
     return $places
 }
 
-# Timer reports for the capture-clock step, read as text through a temporary file
-proc report_text {args} {
-    set file [file tempfile path .rpt]
-    close $file
-    {*}$args > $path
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    file delete $path
-    return $text
-}
-
-proc failing_endpoints {margin count} {
-    set report [report_text report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 \
-        -slack_max $margin -format end]
-    set endpoints {}
-    foreach line [split $report \n] {
-        if {[regexp {^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin required arrival slack]} {
-            lappend endpoints $pin
-        }
-    }
-    return $endpoints
-}
-
-proc output_slack {inst} {
-    set worst ""
-    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-        set slack [get_property $pin slack_max]
-        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-
-proc reached_from_port {pin} {
-    set report [report_text report_checks -to $pin -path_delay max -format full]
-    if {![regexp {Startpoint: (\S+)} $report -> start]} {
-        return 1
-    }
-    return [expr {[llength [get_ports -quiet $start]] > 0}]
-}
-
-# Clock arrival at a register's clock pin at the slow corner, midway between early and late as
-# scripts/check_clock_tree.tcl takes it. With both corners loaded the timer's early arrival is the fast corner's, so
-# the slow corner's early arrival is taken from its late one: the functional constraints derate every clock-path
-# delay by 0.95 early and 1.05 late.
-proc clock_arrival {pin} {
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $late] || abs($late) > 1e10} {
-        return ""
-    }
-    return [expr {0.5 * $late * (1.0 + 0.95 / 1.05)}]
-}
-
-# Earliest and latest arrival of the servo clock at a register
-proc clock_arrival_range {} {
-    set earliest ""
-    set latest ""
-    foreach pin [all_registers -clock clk_servo -clock_pins] {
-        set arrival [clock_arrival $pin]
-        if {$arrival eq ""} continue
-        if {$earliest eq "" || $arrival < $earliest} {
-            set earliest $arrival
-        }
-        if {$latest eq "" || $arrival > $latest} {
-            set latest $arrival
-        }
-    }
-    return [list $earliest $latest]
-}
-
-# Capture clocks of failing setup endpoints
-# The misses left after routing end at registers whose own outputs have time to spare: in r05 every one of A's 55
-# failing endpoints had at least 0.83 ns of setup slack on the paths that it starts. Each such register takes its
-# clock through a buffer beside its clock pin, one a round, as long as its outputs keep twice the margin, the
-# missing slack and 0.15 ns. Registers that a port reaches are left alone, since their budgets count from the clock
-# tree's mean arrival. The delays stay inside the specification's clock limits with room to spare: no register is
-# clocked more than max_skew after the earliest one, nor later than max_insertion.
-proc delay_capture_clocks {margin buffer_cell rounds step max_skew max_insertion} {
-    set block [ord::get_db_block]
-    set inserted 0
-    set skipped [dict create]
-    lassign [clock_arrival_range] earliest latest
-    puts [format "capture delay: clock arrivals %.3f to %.3f ns before" $earliest $latest]
-    for {set round 0} {$round < $rounds} {incr round} {
-        set delayed 0
-        foreach pin_name [failing_endpoints $margin 500] {
-            set pin [get_pins $pin_name]
-            set slack [get_property $pin slack_max]
-            set sta_inst [get_cells -of_objects $pin]
-            set inst [sta::sta_to_db_inst $sta_inst]
-            if {[dict exists $skipped [$inst getName]] || [[$inst getMaster] isBlock]} continue
-            set clock_pin [$inst findITerm CLK]
-            set out [output_slack $sta_inst]
-            set arrival [clock_arrival [get_pins -of_objects $sta_inst -filter "is_clock"]]
-            if {$clock_pin eq "NULL" || $out eq "" || $arrival eq "" || $out < 2 * $margin - $slack + 0.15
-                || $arrival + $step > min($earliest + $max_skew, $max_insertion) || [reached_from_port $pin]} {
-                dict set skipped [$inst getName] 1
-                continue
-            }
-            set source [$clock_pin getNet]
-            set name "capture_delay_${inserted}"
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
-            lassign [$clock_pin getAvgXY] found x y
-            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-            $buffer setPlacementStatus PLACED
-            set net [odb::dbNet_create $block ${name}_net]
-            $net setSigType CLOCK
-            $clock_pin disconnect
-            [$buffer findITerm A] connect $source
-            [$buffer findITerm X] connect $net
-            $clock_pin connect $net
-            incr inserted
-            incr delayed
-        }
-        puts [format "capture delay round %d: %d registers delayed, %d left alone" $round $delayed [dict size $skipped]]
-        if {!$delayed} break
-    }
-    lassign [clock_arrival_range] earliest latest
-    puts [format "capture delay: clock arrivals %.3f to %.3f ns after" $earliest $latest]
-    return $inserted
-}
-
 # Violations left on the routed database
 # Each repair here costs a full pass of the detailed router, so the stage only copies the database when nothing is
 # left to repair, or when the repair is switched off (ECO_REPAIR = 0).
@@ -181,14 +58,11 @@ if {$violations == 0 || !$::env(ECO_REPAIR)} {
     # resized or moved cell on it. Hold is repaired once more with scan_en and test_mode held high, as in the clock
     # tree stage.
     puts "eco: capture clocks from [clock format [clock seconds] -format %T]"
-    set capture_buffers [delay_capture_clocks 0.05 sg13g2_buf_2 2 0.15 0.5 2.6]
+    set capture_buffers [delay_capture_clocks eco_capture_delay 0.05 sg13g2_buf_2 2 0.15 0.5 2.6]
     puts "eco: repair from [clock format [clock seconds] -format %T]"
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-    repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-    set_case_analysis 1 [get_ports {scan_en test_mode}]
-    repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_hold_both_modes
 
     # Legalize only the new and resized cells
     # Cells that the repair left alone are locked while the detailed placer runs, so that their wires stay valid.

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layers.tcl]
 source [file join [file dirname [info script]] figures.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 # Transition limit of the flow, as in the clock tree stage
 set_max_transition 0.75 [current_design]
@@ -23,10 +24,7 @@ stage_report [file join $reports route_global.txt]
 # made no progress in ten minutes, because each of its moves updates the global routes.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_hold_both_modes
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [file join $reports route_congestion_repair.rpt]
