@@ -12,6 +12,25 @@ set_max_transition 0.75 [current_design]
 set reports $::env(REPORTS_DIR)
 set level [file dirname $::env(OUTPUT)]
 
+# Useful skew once more, on the legalized placement
+# The clock tree stage delays capture clocks before its hold repair and legalization, which then cost the lane
+# paths up to 0.09 ns again (trial of this step on r06's B: -0.088 ns, -0.449 ns in all, from the clock tree
+# stage's database). Endpoints that still miss get one more buffer at their clock pin, under the same limits on the
+# clock's spread and insertion, and setup, hold and legalization follow; in the trial that left -0.023 ns (-0.242 ns in all).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+stage_report [file join $reports route_skew_before.txt]
+set late_capture_buffers [delay_capture_clocks route_capture_delay 0.0 sg13g2_buf_2 2 0.15 0.45 2.6 \
+    {estimate_parasitics -placement}]
+if {$late_capture_buffers} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+    repair_hold_both_modes
+    detailed_placement
+    check_placement -verbose
+}
+estimate_parasitics -placement
+stage_report [file join $reports route_skew.txt] [list capture_delay_buffers $late_capture_buffers]
+
 # Global routing
 # The router stops with an error if any overflow is left after its congestion iterations.
 global_route -congestion_iterations 100 -congestion_report_file [file join $reports route_congestion.rpt] -verbose
