@@ -17,6 +17,10 @@ set level [file dirname $::env(OUTPUT)]
 # paths up to 0.09 ns again (trial of this step on r06's B: -0.088 ns, -0.449 ns in all, from the clock tree
 # stage's database). Endpoints that still miss get one more buffer at their clock pin, under the same limits on the
 # clock's spread and insertion, and setup, hold and legalization follow; in the trial that left -0.023 ns (-0.242 ns in all).
+# The detailed placer puts every cell back in its row's orientation, which undoes the clock tree stage's mirroring:
+# in r07's first route stage on A, legalization after this step took the wire length up by 1.4% and setup from
+# -0.030 ns (-0.054 ns in all) to -0.076 ns (-2.003 ns in all). Each legalization in this stage is therefore followed
+# by optimize_mirroring; on the same database that left -0.028 ns (-0.056 ns in all).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 stage_report [file join $reports route_skew_before.txt]
@@ -26,6 +30,7 @@ if {$late_capture_buffers} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
     repair_hold_both_modes
     detailed_placement
+    optimize_mirroring
     check_placement -verbose
 }
 estimate_parasitics -placement
@@ -45,6 +50,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_hold_both_modes
 detailed_placement
+optimize_mirroring
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [file join $reports route_congestion_repair.rpt]
 
