@@ -27,15 +27,24 @@ foreach inst [$block getInsts] {
 
 # Die size
 # Revision B loses the north strip and must reach the target utilization, so the 2:1 die of revision A is sized
-# from B's core: (2H - 2 inset_x) (kept H - 2 inset_y) = area / utilization. The cell area is the synthesized one,
-# before scan flops and tie cells.
+# from B's core: (2H - 2 inset_x) (kept H - 2 inset_y) = area / utilization. The cell area is the synthesized one
+# times CELL_GROWTH, the routed cell area over the synthesized one, so that the routed layout lands at the target:
+# runs up to r07 sized the die on the synthesized area alone, and their routed utilization came out 10 points over.
+# The sized area is kept on the block for the floorplan check.
 set synth_area [[odb::dbDoubleProperty_find $block synth_cell_area_um2] getValue]
+set sized_area [expr {$synth_area * $::env(CELL_GROWTH)}]
+set property [odb::dbDoubleProperty_find $block sized_cell_area_um2]
+if {$property eq "NULL"} {
+    odb::dbDoubleProperty_create $block sized_cell_area_um2 $sized_area
+} else {
+    $property setValue $sized_area
+}
 set site_width 0.48
 set row_height 3.78
 set inset_x [expr {21 * $site_width}]
 set inset_y [expr {2 * $row_height}]
 set kept [expr {1.0 - $::env(NORTH_STRIP)}]
-set needed [expr {($synth_area + $macro_area) / $::env(UTILIZATION_B)}]
+set needed [expr {($sized_area + $macro_area) / $::env(UTILIZATION_B)}]
 set a [expr {2.0 * $kept}]
 set b [expr {-(4.0 * $inset_y + 2.0 * $kept * $inset_x)}]
 set c [expr {4.0 * $inset_x * $inset_y - $needed}]
@@ -354,7 +363,8 @@ puts $report [format "core_area_um2       %.0f" $core_area]
 puts $report [format "synth_area_um2      %.0f" $synth_area]
 puts $report [format "cell_area_um2       %.0f" $cell_area]
 puts $report [format "macro_area_um2      %.0f" $macro_area]
-puts $report [format "sizing_util_pct     %.2f" [expr {100.0 * ($synth_area + $macro_area) / $core_area}]]
+puts $report [format "sized_area_um2      %.0f" $sized_area]
+puts $report [format "sizing_util_pct     %.2f" [expr {100.0 * ($sized_area + $macro_area) / $core_area}]]
 puts $report [format "utilization_pct     %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $report [format "channel_um          %.2f" $channel]
 puts $report [format "region_density      %.3f" $density]

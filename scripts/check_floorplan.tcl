@@ -197,12 +197,13 @@ foreach revision {a b} {
         }
     }
     set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-    set property [odb::dbDoubleProperty_find $block synth_cell_area_um2]
-    check "$revision synthesized area known" [expr {$property ne "NULL"}] ""
+    set property [odb::dbDoubleProperty_find $block sized_cell_area_um2]
+    check "$revision sized cell area known" [expr {$property ne "NULL"}] ""
     if {$property ne "NULL"} {
         set sized [expr {100.0 * ([$property getValue] + $macro_area) / $core_area}]
         check "$revision utilization at sizing" [within $sized [dict get $limits utilization_$revision]] \
-            [format "%.2f%% (synthesized cells and macros over the core)" $sized]
+            [format "%.2f%% (synthesized cells times the expected growth to routing, and macros, over the core)" \
+            $sized]
     }
     set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
     puts [format "     %-28s %.2f%%" "$revision utilization placed" $placed]
