@@ -116,3 +116,21 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router), clean (deck)
      - 1,237,098
+   * - r07 A
+     - 0f32e04 (RTL), 78cc302 (flow)
+     - Routing, GDS, whole sign-off
+     - +0.080 (sign-off); -0.168 flow
+     - 0 (sign-off)
+     - +0.045 (sign-off)
+     - 0
+     - 0 (router), clean (deck)
+     - 1,243,983
+   * - r07 B
+     - 0f32e04 (RTL), 78cc302 (flow)
+     - Routing, GDS, whole sign-off
+     - +0.105 (sign-off); -0.140 flow
+     - 0 (sign-off)
+     - +0.042 (sign-off)
+     - 0
+     - 0 (router), clean (deck)
+     - 1,239,204
