@@ -63,6 +63,62 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -repair_clock_nets -apply_ndr none
+
+# Clock nets over the fanout limit
+# The tree builder gave revision B's clk_reg root buffer 16 loads in run r08 (sign-off's fanout limit is 8), where A's
+# root drove 4. Each clock net driven by a cell with more loads than the limit gets a level of buffers: the loads,
+# taken in order of their angle around the driver, are split into the fewest groups under the limit, and each group
+# is driven by a buffer at its centre. The buffers are named clock_split_N. On r08's clock tree database of B this
+# left the root 2 loads and each new buffer 8 (trial, not yet in a layout).
+proc split_wide_clock_nets {limit buffer_cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set inserted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set loads [lmap iterm [$net getITerms] {expr {$iterm eq $driver ? [continue] : $iterm}}]
+        set count [llength $loads]
+        if {$count <= $limit} continue
+        lassign [$driver getAvgXY] found x0 y0
+        set ordered {}
+        foreach load $loads {
+            lassign [$load getAvgXY] found x y
+            lappend ordered [list [expr {atan2($y - $y0, $x - $x0)}] $load $x $y]
+        }
+        set ordered [lsort -real -index 0 $ordered]
+        set groups [expr {($count + $limit - 1) / $limit}]
+        set size [expr {($count + $groups - 1) / $groups}]
+        for {set first 0} {$first < $count} {incr first $size} {
+            set group [lrange $ordered $first [expr {$first + $size - 1}]]
+            set sx 0.0
+            set sy 0.0
+            foreach entry $group {
+                set sx [expr {$sx + [lindex $entry 2]}]
+                set sy [expr {$sy + [lindex $entry 3]}]
+            }
+            set name "clock_split_${inserted}"
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation [expr {int($sx / [llength $group])}] [expr {int($sy / [llength $group])}]
+            $buffer setPlacementStatus PLACED
+            set group_net [odb::dbNet_create $block ${name}_net]
+            $group_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            foreach entry $group {
+                set load [lindex $entry 1]
+                $load disconnect
+                $load connect $group_net
+            }
+            [$buffer findITerm X] connect $group_net
+            incr inserted
+        }
+        puts [format "clock net %s: %d loads split under %d buffers" [$net getName] $count $groups]
+    }
+    return $inserted
+}
+
+set split_buffers [split_wide_clock_nets 8 sg13g2_buf_16]
 set_propagated_clock [all_clocks]
 
 # Clock input buffer
@@ -259,7 +315,7 @@ report_checks -path_delay min -scenes {slow fast} -sort_by_slack -group_path_cou
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports cts_electrical.txt]
 stage_report [file join $reports cts.txt] [list removed_chain_buffers $removed_chains \
     memory_clock_buffers [llength $memory_buffers] clock_gate_balance_buffers $balance_buffers \
-    capture_delay_buffers $capture_buffers]
+    capture_delay_buffers $capture_buffers clock_split_buffers $split_buffers]
 tree_report [file join $reports cts_tree.txt]
 
 write_db $::env(OUTPUT)
