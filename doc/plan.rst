@@ -352,15 +352,18 @@ enter through the south channel between bank 4 and the ``s2`` SRAM, and the nort
 West and east pins lie between 200 um and 800 um from the south edge.
 
 The macros take 6 x 49,488 + 2 x 96,267 = 489,462 um2. Revision B removes the north 12% of the height. The die is
-sized from the synthesized cell area for 55% utilization in revision B, which gives about 48% in revision A, because
-the two figures of 46% and 55% cannot both hold (the review table, case 9). Utilization is the cell and macro area
-over the core area, without fill. In revision B the north row moves down with the edge and keeps its x positions, so
+sized for 55% utilization in revision B, which gives about 48% in revision A, because the two figures of 46% and 55%
+cannot both hold (the review table, case 9). Utilization is the cell and macro area over the core area, without
+fill. The cell area that sizes the die is the synthesized one times 1.29, the growth from synthesis to the routed
+layout (scan flops, tie cells, the clock tree and repair buffers) measured on revision B in run r07, whose die was
+sized on the synthesized area alone and routed at 65.6%. In revision B the north row moves down with the edge and keeps its x positions, so
 the north pins keep their x and order and the west, south and east pins keep their coordinates.
 
 The first full synthesis (run r02) gave 955,517 um2 of cells after scan replacement, 58,802 logic cells without
 buffers and ties (71,394 in all, with 8,069 flops and 83 clock gates), against the estimate of 0.70 mm2 and about
 31,000 cells. Each lane came out at 8,500 cells rather than 3,000, mostly the 24 x 18 multiplier (about 2,300
-cells), the nine-word history and the per-lane copies of the control word. The die was sized from that area.
+cells), the nine-word history and the per-lane copies of the control word. The frozen RTL synthesizes to 962,104
+um2, and the table gives the outline sized from it from run r08 on.
 
 .. list-table::
    :header-rows: 1
@@ -370,19 +373,19 @@ cells), the nine-word history and the per-lane copies of the control word. The d
      - A
      - B
    * - Die (um)
-     - 2471.0 x 1235.5
-     - 2471.0 x 1087.24
-   * - Core (um)
-     - 2450.40 x 1217.16, 2.983 mm2
-     - 2450.40 x 1069.74, 2.621 mm2
-   * - Utilization at sizing
-     - 48.5%
+     - 2701.50 x 1350.75
+     - 2701.50 x 1188.66
+   * - Core (um), lower left at (10.08, 7.56)
+     - 2681.28 x 1334.34, 3.578 mm2
+     - 2681.28 x 1171.80, 3.142 mm2
+   * - Utilization at sizing (expected routed cell area)
+     - 48.4%
      - 55.1%
-   * - Utilization after placement
-     - 53.4%
-     - 60.6%
+   * - Utilization after placement (run r08)
+     - 45.1%
+     - 51.3%
 
-Because the cells need more room than planned, the channels between the macros are 166 um instead of 80 um, and
+Because the cells need more room than planned, the channels between the macros are 243 um instead of 80 um, and
 the lane bands reach under the neighbouring banks. A strip of 18.9 um along each SRAM row is kept free for the
 state-SRAM read registers and the tie cells at the macro pins.
 

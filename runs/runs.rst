@@ -134,3 +134,21 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router), clean (deck)
      - 1,239,204
+   * - r08 A
+     - 0f32e04 (RTL), ad22d41 (flow)
+     - Routing, GDS, whole sign-off: SIGNOFF PASS
+     - +0.036 (sign-off); -0.170 flow
+     - 0 (sign-off)
+     - +0.042 (sign-off)
+     - 0
+     - 0 (router), clean (deck)
+     - 1,258,689
+   * - r08 B
+     - 0f32e04 (RTL), ad22d41 (flow)
+     - Routing, GDS, whole sign-off
+     - -0.035 (sign-off); -0.264 flow
+     - -0.102 (sign-off)
+     - +0.045 (sign-off)
+     - 0
+     - 0 (router), clean (deck)
+     - 1,250,359
