@@ -79,7 +79,8 @@ with r07's points (492 of each rail, which lie on the western part of the new gr
 used, and A was run whole again with the new points. B's run was stopped early and started again with them.
 
 Verdicts: **SIGNOFF PASS cabimas_a** (29 groups passed). **SIGNOFF FAIL cabimas_b**: antenna, electrical and slack
-failed, the other 26 groups passed. The worst paths are in ``runs/r08/worst_paths_a.txt`` and
+failed, the other 26 groups passed. With B's three rows in ``signoff/pending``, ``signoff run --only
+antenna,electrical,slack`` on the same database gave OPEN in all three groups (``build/signoff/r08_pending_b``). The worst paths are in ``runs/r08/worst_paths_a.txt`` and
 ``worst_paths_b.txt``, and the figures in ``runs/signoff.csv``.
 
 .. list-table::
