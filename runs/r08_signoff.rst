@@ -140,6 +140,9 @@ both final netlists (XPROP PASS), ``scripts/check_scan.sh`` (9 chains, 8,244 flo
 branches without a lockup latch, SCAN PASS in both), ``make sources`` (after regeneration, the feed points match
 both layouts).
 
+CI: ``.ci/run`` on a clean clone with an empty HOME passed at 597f435 and ca679c1 (``THREADS=3``) and at a7758e3
+(``THREADS=8``), each with 9 steps passed and 0 failed. The later commit changes this record only.
+
 Not run on r08: the repair stage with its repair on, and the kit's extra DRC rules.
 ``make views`` (hand-off views) was started after commit 112bdab had changed the clock tree stage, which made it
 rerun that stage; it was stopped before any stage finished, so no views of r08 were written.
