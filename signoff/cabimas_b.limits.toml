@@ -100,3 +100,8 @@ max = 64
 [[goal]]
 figure = "bench_sample_interval_cycles"
 max = 128
+
+# Outline: the 2:1 die sized for the utilization of the specification (2701.50 x 1188.66 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3212000
