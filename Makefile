@@ -1,6 +1,6 @@
 # Cabimas-SRV build: RTL checks, test programs, layout flow and sign-off
 SHELL := /bin/bash
-THREADS ?= 8
+THREADS ?= 6
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 

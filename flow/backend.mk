@@ -25,9 +25,9 @@ route$(2): cts$(2)
 
 eco$(2): route$(2)
 	@STAGE_SETTINGS="$(OPENROAD_SETTINGS) ECO_REPAIR" REPORTS_DIR=$(1)/reports INPUT=$(1)/6_route.odb \
-	OUTPUT=$(1)/6_final.odb STD_LIB_SLOW=$(SIGNOFF_STD_LIB_SLOW) STD_LIB_FAST=$(SIGNOFF_STD_LIB_FAST) \
+	OUTPUT=$(1)/6_final.odb \
 	$(STAGE) eco $(1)/6_final.odb $(1)/6_route.odb $(1)/6_route_slow.spef $(1)/6_route_fast.spef \
-		$(FLOW_DIR)/eco.tcl $(BACKEND_COMMON) $(SIGNOFF_STD_LIB_SLOW) $(SIGNOFF_STD_LIB_FAST) \
+		$(FLOW_DIR)/eco.tcl $(BACKEND_COMMON) \
 		-- $(RUN_OPENROAD) $(FLOW_DIR)/eco.tcl
 
 final$(2): eco$(2)

@@ -38,7 +38,7 @@ proc remove_buffer_chains {} {
 
 set removed_chains [remove_buffer_chains]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::max_wire_um
 
 # Memory clock pins off the tree
 # The tree builder gives macros a tree of their own, balanced only coarsely against the registers. The memory clock
@@ -293,14 +293,14 @@ stage_report [file join $reports cts_before_repair.txt]
 # register kept within 0.45 ns of the earliest and under 2.6 ns (the specification allows 0.6 and 2.7 at the slow
 # corner; the margin covers the difference between these placement estimates and the routed tree). Hold is repaired
 # after that, in both modes.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
 incr removed_chains [remove_buffer_chains]
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering
+repair_design -max_wire_length $::max_wire_um
+repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_buffering
 set capture_buffers [delay_capture_clocks cts_capture_delay 0.1 sg13g2_buf_2 3 0.15 0.45 2.6 \
     {estimate_parasitics -placement}]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_buffering
 repair_hold_both_modes
 detailed_placement
 optimize_mirroring

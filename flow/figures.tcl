@@ -45,6 +45,33 @@ proc tree_report {file} {
     close $report
 }
 
+# Nets over the fanout limit, counted as sign-off counts them
+# Sign-off holds every net to the kit's fanout limit of 8, clock nets too, and leaves antenna diodes out of the count.
+# The timer's own report counts the diodes and treats each clock net as it was built, so the figure is counted here
+# from the database: loads are the input pins of cells other than diodes, and the block's output ports.
+proc fanout_violations {{limit 8}} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set loads [llength [$net getBTerms]]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "OUTPUT"} {
+                incr loads -1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "NULL" \
+                && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+                incr loads
+            }
+        }
+        if {$loads > $limit} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
 # Slack at both corners, utilization and any further figures, one per line
 proc stage_report {file {extra {}}} {
     set block [ord::get_db_block]
@@ -67,6 +94,7 @@ proc stage_report {file {extra {}}} {
     set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 
     set report [open $file w]
+    set fanout_nets [fanout_violations]
     foreach corner {slow fast} {
         puts $report [format "%-24s %.3f" setup_wns_${corner}_ns [sta::worst_slack -scene $corner -max]]
         puts $report [format "%-24s %.3f" setup_tns_${corner}_ns [sta::total_negative_slack -scene $corner -max]]
@@ -76,6 +104,7 @@ proc stage_report {file {extra {}}} {
     puts $report [format "%-24s %d" cells $cells]
     puts $report [format "%-24s %.0f" cell_area_um2 $cell_area]
     puts $report [format "%-24s %.2f" utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    puts $report [format "%-24s %d" fanout_violations [llength $fanout_nets]]
     foreach {name value} $extra {
         puts $report [format "%-24s %s" $name $value]
     }

@@ -4,7 +4,9 @@ flow_saved_goal := $(.DEFAULT_GOAL)
 
 FLOW_DIR := flow
 BUILD_DIR ?= build
-THREADS ?= 8
+# Threads of every layout stage. The placer and router give the same result only at the same count, and the
+# recorded runs use this one.
+THREADS ?= 6
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
@@ -24,17 +26,22 @@ DESIGN_TOP ?= cabimas_srv
 LANES ?= 6
 
 # Kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_SP := RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_TP := RM_IHPSG13_2P_256x32_c2_bm_bist
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 STD_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM_SP).lef $(KIT)/sg13g2_sram/lef/$(SRAM_TP).lef
-STD_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-STD_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# Standard cells: synthesis maps with the kit's Liberty (revision 0.1.4); every stage from scan insertion on times
+# with the copy that sign-off reads (the platform's, revision 0.1.3), whose delays are 0.2 to 0.25 ns shorter on the
+# long paths. Both give the same cells, functions and areas, so the synthesized netlist, and with it the outline
+# sized on its area, is the one that the outline goal was set on (plan, Timing models).
+SYNTH_STD_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 MACRO_LIBS_SLOW := $(foreach macro,$(SRAM_SP) $(SRAM_TP),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 MACRO_LIBS_FAST := $(foreach macro,$(SRAM_SP) $(SRAM_TP),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
-PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_VIEWS := $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) $(STD_LIB_SLOW) $(STD_LIB_FAST) $(MACRO_LIBS_SLOW) \
 	$(MACRO_LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl
 
@@ -64,15 +71,7 @@ WIRE_CAP_SCALE_SLOW ?= 1.15
 WIRE_CAP_SCALE_FAST ?= 0.91
 
 # Repair on the routed database (1) or a plain copy to the final database (0)
-# Off by default: in trials on r05's routed A the repair met setup by its own timing, but detailed routing then
-# stopped with DRT-1231 in three rounds running, each time on pins of other nets (record of run r06).
-ECO_REPAIR ?= 0
-
-# Liberty that sign-off reads (the platform's copy of the kit's cells), used by the repair on the routed database so
-# that it works on sign-off's misses: on r05's routed A it gives sign-off's -0.07 ns, where the kit's newer Liberty,
-# read by the other stages, gives -0.30 ns.
-SIGNOFF_STD_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SIGNOFF_STD_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+ECO_REPAIR ?= 1
 
 SDC_FUNC := constraints/func.sdc
 CONSTRAINTS := $(SDC_FUNC) constraints/shared.tcl constraints/crossing.tcl /opt/signoff/sdc.tcl
@@ -103,8 +102,9 @@ RUN_OPENROAD := $(OPENROAD) -no_init -exit -threads $(THREADS)
 # Synthesis and scan flops, shared by both revisions
 synth:
 	@TMPDIR=/tmp STAGE_SETTINGS="$(SYNTH_SETTINGS)" REPORTS_DIR=$(LEVEL_A)/reports NETLIST_OUT=$(LEVEL_A)/1_synth.v \
+	STD_LIB_SLOW=$(SYNTH_STD_LIB_SLOW) \
 	$(STAGE) synth $(LEVEL_A)/1_synth.v $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(ABC_SCRIPT) \
-		$(STD_LIB_SLOW) $(MACRO_LIBS_SLOW) -- $(YOSYS) -c $(FLOW_DIR)/synth.tcl
+		$(SYNTH_STD_LIB_SLOW) $(MACRO_LIBS_SLOW) -- $(YOSYS) -c $(FLOW_DIR)/synth.tcl
 
 scan: synth
 	@STAGE_SETTINGS="$(SCAN_SETTINGS)" REPORTS_DIR=$(LEVEL_A)/reports NETLIST=$(LEVEL_A)/1_synth.v \

@@ -20,13 +20,13 @@ check_placement -verbose
 # Electrical repair on the legal placement, with the test inputs released as in global placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -max_wire_length $::max_wire_um
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 # Setup repair at the slow corner
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
 
 # repair_timing strings dozens of rebuffer cells in series on some side paths and then cannot repair through them.
 # Every rebuffer cell that drives only another one and is driven by one is removed, and a second pass sizes
@@ -54,7 +54,7 @@ if {[llength $chained]} {
     remove_buffers {*}$chained
 }
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -28,9 +28,9 @@ if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
     set skew_limit $::env(CLOCK_SKEW_LIMIT)
 }
 
-# Slow corner
+# Slow corner, with the standard cells' Liberty that sign-off and the layout stages read
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
