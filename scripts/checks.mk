@@ -1,4 +1,5 @@
-# Layout checks of both revisions that sign-off does not make: scan shift, servo clock tree and kept pins
+# Layout checks of both revisions that sign-off does not make: scan shift, servo clock tree, kept pins and
+# utilization
 
 SHELL := /bin/bash
 BUILD_DIR ?= build
@@ -15,9 +16,9 @@ CHECK_LOGS ?= $(BUILD_DIR)/checks
 CHECK_CLOCK := $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/check_clock_tree.tcl
 CLOCK_LINES := ^(database|parasitics|group|flops|SRAMs|insertion|skew|late|CLOCK|Error|\[ERROR)
 
-.PHONY: check-scan check-clock check-pins check-layout sources
+.PHONY: check-scan check-clock check-pins check-utilization check-layout sources
 
-check-layout: check-scan check-clock check-pins
+check-layout: check-scan check-clock check-pins check-utilization
 
 # Both revisions run, and the target fails if either does
 check-scan:
@@ -38,6 +39,11 @@ check-clock:
 
 check-pins:
 	$(PYTHON) scripts/compare_pins.py $(CHECK_DB_A) $(CHECK_DB_B)
+
+check-utilization:
+	@CHECK_DB_A=$(CHECK_DB_A) CHECK_DB_B=$(CHECK_DB_B) $(OPENROAD) -no_init -exit -threads 1 \
+		scripts/check_utilization.tcl 2>&1 | grep -E '^(ok|FAIL|UTILIZATION|\[ERROR)'; \
+	exit $${PIPESTATUS[0]}
 
 # Sign-off's feed points, regenerated from both routed DEFs and compared with signoff/
 # The first line names the DEF that a file was made from, so it is left out of the comparison.
