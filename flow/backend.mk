@@ -9,7 +9,7 @@ GDS_VIEWS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds
 	$(KIT)/sg13g2_sram/gds/$(SRAM_TP).gds
 BACKEND_COMMON := $(OPENROAD_COMMON) $(FLOW_DIR)/figures.tcl $(FLOW_DIR)/repair.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 
-.PHONY: cts cts-b route route-b eco eco-b final final-b signoff views views-b
+.PHONY: cts cts-b route route-b eco eco-b final final-b signoff release views views-b check-views
 
 # Per revision: clock tree and repair, routing, repair on the routed database, GDS
 define backend_stages
@@ -40,23 +40,48 @@ endef
 $(eval $(call backend_stages,$(LEVEL_A),))
 $(eval $(call backend_stages,$(LEVEL_B),-b))
 
-# Sign-off of both revisions and the project's own layout checks
-# Every part runs even when an earlier one fails, and the target fails if any did.
-signoff: final final-b
+# Sign-off of both revisions, with their hand-off views, and the project's own layout checks
+# The feed points are compared first, since sign-off reads them. Both levels run side by side, each on
+# SIGNOFF_JOBS cores (SIGNOFF_FLAGS adds --record), and then every own check of both final layouts. Only SIGNOFF PASS
+# counts: an open verdict, whose misses are all pending, fails the target too. Every part runs even when an earlier
+# one fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_FLAGS ?=
+
+define signoff_and_checks
 	@failed=; $(MAKE) --no-print-directory sources || failed=" sources"; \
-	$(SIGNOFF) run signoff/cabimas_a.toml --out $(BUILD_DIR)/signoff/cabimas_a || failed="$$failed signoff-a"; \
-	$(SIGNOFF) run signoff/cabimas_b.toml --out $(BUILD_DIR)/signoff/cabimas_b || failed="$$failed signoff-b"; \
+	mkdir -p $(BUILD_DIR)/signoff; \
+	$(SIGNOFF) run signoff/cabimas_a.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(1) --out $(BUILD_DIR)/signoff/cabimas_a \
+		> $(BUILD_DIR)/signoff/cabimas_a.log 2>&1 & level_a=$$!; \
+	$(SIGNOFF) run signoff/cabimas_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(1) --out $(BUILD_DIR)/signoff/cabimas_b \
+		> $(BUILD_DIR)/signoff/cabimas_b.log 2>&1 & level_b=$$!; \
+	wait $$level_a || failed="$$failed signoff-a"; wait $$level_b || failed="$$failed signoff-b"; \
+	for level in cabimas_a cabimas_b; do \
+		verdict=$$(tail -n 1 $(BUILD_DIR)/signoff/$$level.log); echo "$$level: $$verdict"; \
+		case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed $$level-not-signed-off";; esac; \
+	done; \
 	$(MAKE) --no-print-directory check-scan || failed="$$failed check-scan"; \
 	$(MAKE) --no-print-directory check-clock CHECK_SPEF_A=$(LEVEL_A)/6_final_slow.spef \
 		CHECK_SPEF_B=$(LEVEL_B)/6_final_slow.spef || failed="$$failed check-clock"; \
 	$(MAKE) --no-print-directory check-pins || failed="$$failed check-pins"; \
+	$(MAKE) --no-print-directory check-utilization || failed="$$failed check-utilization"; \
 	scripts/check_xprop.sh $(LEVEL_A)/6_final.v || failed="$$failed xprop-a"; \
 	scripts/check_xprop.sh $(LEVEL_B)/6_final.v || failed="$$failed xprop-b"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both revisions and every own check passed"
+	$(2) \
+	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; \
+	echo "$@: both revisions and every own check passed"
+endef
+
+signoff: views views-b
+	$(call signoff_and_checks,,)
+
+# Release: the sign-off build, judged by the release bars, and the views' own check
+release: views views-b
+	$(call signoff_and_checks,--release,$(MAKE) --no-print-directory check-views || failed="$$failed check-views";)
 
 # Hand-off views of each revision
-# One OpenROAD session a corner, each writing the abstract and that corner's timing view. The rest are copies.
+# One OpenROAD session a corner, each writing that corner's timing view, the slow one the abstract too. The rest
+# are copies.
 VIEWS_COMMON := $(FLOW_DIR)/views.tcl $(CONSTRAINTS)
 VIEWS_SDC := $(SDC_FUNC) constraints/shift.sdc constraints/shared.tcl constraints/crossing.tcl
 
