@@ -1,6 +1,9 @@
 # Cabimas-SRV build: RTL checks, test programs, layout flow and sign-off
 SHELL := /bin/bash
+# Threads of the layout stages: every recorded run, make signoff and CI's placement use this one count, since the
+# placer and router repeat a result only at the same count. CI_JOBS sets the cores of CI's other steps.
 THREADS ?= 6
+CI_JOBS ?= 8
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
@@ -10,7 +13,7 @@ all: ci
 
 # The test command: model, programs, bench, mutants, coverage, flow through global placement, early sign-off
 ci:
-	THREADS=$(THREADS) scripts/ci.sh
+	CI_JOBS=$(CI_JOBS) scripts/ci.sh
 
 # Test programs from the reference model
 cases:

@@ -3,7 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
+# Cores of the sign-off and simulation steps; the layout stages keep the flow's own THREADS, which the recorded runs
+# use, so that CI places exactly as they do.
+threads=${CI_JOBS:-8}
 half=$(( threads > 1 ? threads / 2 : 1 ))
 passed=0
 failed=0
@@ -53,10 +55,10 @@ signoff_step signoff_function signoff/cabimas_a.toml --only lock,design,bench,co
 step lanes3_sim env THREADS="$half" scripts/sim_lanes3.sh
 step xprop_rtl scripts/check_xprop.sh
 
-# Flow through global placement of both revisions, then the floorplan and scan targets. Both use one thread
-# count, since a stage whose command changes is run again.
-step flow_gplace make -j2 flow-ci THREADS="$half"
-step floorplan_targets make check-floorplan-ci THREADS="$half"
+# Flow through global placement of both revisions, then the floorplan and scan targets, at the flow's thread
+# count.
+step flow_gplace make -j2 flow-ci
+step floorplan_targets make check-floorplan-ci
 signoff_step early_a signoff/cabimas_a.toml --early build/cabimas_a/4_gplace.odb --out build/signoff/ci_early_a \
     -j "$threads"
 signoff_step early_b signoff/cabimas_b.toml --early build/cabimas_b/4_gplace.odb --out build/signoff/ci_early_b \
