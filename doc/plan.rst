@@ -406,6 +406,23 @@ The tree is rooted at the ``clk_servo`` pin in a north channel and reaches the f
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew at the slow corner in both revisions. We aim for 2.2 ns
 and 0.3 ns.
 
+Timing models
+-------------
+
+Synthesis maps with the kit's standard-cell Liberty (revision 0.1.4). Every layout stage from scan insertion on, the
+repair on the routed database, the hand-off views and the clock-tree check time with the copy that sign-off reads
+(revision 0.1.3 in the flow's platform), at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, with the
+kit's SRAM views at the same voltages (the fast one at -55 C). Both Liberty revisions give the same cells, functions and areas, so the
+synthesized netlist, and with it the outline sized on its area, stays the one that the outline goal was set on;
+0.1.4 reads the long lane paths 0.2 to 0.25 ns slower, and up to run r08 the layout stages repaired against it,
+spending area on misses that sign-off did not see.
+
+Repair before routing works to a setup margin of 0.25 ns, which covers what the placement estimates miss: in run r08
+revision B lost 0.14 ns from the tree stage's estimate to extraction. Hold is repaired to 0.05 ns in both modes. The
+repair stage on the routed database reads the extracted wires of both corners, with sign-off's capacitance scaling,
+and repairs what is left; its figures are meant to lie within about 25 ps of sign-off's, and each run record gives
+both.
+
 Verification
 ------------
 
