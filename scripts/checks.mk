@@ -12,11 +12,13 @@ CHECK_DB_B ?= $(BUILD_DIR)/cabimas_b/6_final.odb
 CHECK_SPEF_A ?=
 CHECK_SPEF_B ?=
 CHECK_LOGS ?= $(BUILD_DIR)/checks
+CHECK_VIEWS_A ?= $(BUILD_DIR)/cabimas_a/views
+CHECK_VIEWS_B ?= $(BUILD_DIR)/cabimas_b/views
 
 CHECK_CLOCK := $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/check_clock_tree.tcl
 CLOCK_LINES := ^(database|parasitics|group|flops|SRAMs|insertion|skew|late|CLOCK|Error|\[ERROR)
 
-.PHONY: check-scan check-clock check-pins check-utilization check-layout sources
+.PHONY: check-scan check-clock check-pins check-utilization check-views check-views-self-test check-layout sources
 
 check-layout: check-scan check-clock check-pins check-utilization
 
@@ -58,3 +60,19 @@ sources:
 		fi; \
 	done; \
 	exit $$failed
+
+# Hand-off views of both revisions against their final databases and extracted parasitics, and the pin comparison
+# of the two abstracts. Both revisions run, and the target fails if either does.
+check-views:
+	@failed=0; \
+	VIEWS_CHECK_OUT=$(CHECK_LOGS)/views_a scripts/check_views.sh $(CHECK_DB_A) $(CHECK_VIEWS_A) \
+		$(CHECK_DB_A:.odb=_slow.spef) $(CHECK_DB_A:.odb=_fast.spef) || failed=1; \
+	VIEWS_CHECK_OUT=$(CHECK_LOGS)/views_b scripts/check_views.sh $(CHECK_DB_B) $(CHECK_VIEWS_B) \
+		$(CHECK_DB_B:.odb=_slow.spef) $(CHECK_DB_B:.odb=_fast.spef) || failed=1; \
+	$(PYTHON) scripts/compare_pins.py --table $(CHECK_VIEWS_A)/cabimas_srv.lef $(CHECK_VIEWS_B)/cabimas_srv.lef || failed=1; \
+	exit $$failed
+
+# The views check on damaged copies of revision A's views, each of which it must fail
+check-views-self-test:
+	@VIEWS_CHECK_OUT=$(CHECK_LOGS)/views_self_test scripts/check_views.sh --self-test $(CHECK_DB_A) $(CHECK_VIEWS_A) \
+		$(CHECK_DB_A:.odb=_slow.spef) $(CHECK_DB_A:.odb=_fast.spef)

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Pin comparison of the two outline revisions: compare_pins.py REVISION_A REVISION_B (each a .odb or a .def)."""
+"""Pin comparison of the two outline revisions: compare_pins.py [--table] REVISION_A REVISION_B (.odb, .def or .lef).
+
+With --table the edges are summarized in a reStructuredText table for the integration notes.
+"""
 
 import os
 import re
@@ -112,6 +115,160 @@ def read_def(path):
     return layout
 
 
+# Statements that an abstract may carry inside a PIN, beside its ports, and that say nothing of the shapes
+LEF_PIN_STATEMENTS = {
+    "TAPERRULE", "DIRECTION", "USE", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "SHAPE", "MUSTJOIN",
+    "PROPERTY",
+}
+LEF_MACRO_STATEMENTS = {"CLASS", "FOREIGN", "SYMMETRY", "SITE", "SOURCE", "EEQ", "FIXEDMASK", "PROPERTY"}
+LEF_HEADER_STATEMENTS = {
+    "VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE", "MANUFACTURINGGRID", "USEMINSPACING",
+    "CLEARANCEMEASURE", "FIXEDMASK",
+}
+
+
+class LefReader:
+    """Tokens of one abstract, read statement by statement"""
+
+    def __init__(self, path):
+        self.path = path
+        with open(path) as handle:
+            text = re.sub(r"#[^\n]*", "", handle.read())
+        self.tokens = re.findall(r'"[^"]*"|;|[^\s;]+', text)
+        self.position = 0
+
+    def fail(self, message):
+        sys.exit(f"PINS FAIL: {self.path}: {message}")
+
+    def more(self):
+        return self.position < len(self.tokens)
+
+    def peek(self):
+        if not self.more():
+            self.fail("ends early")
+        return self.tokens[self.position]
+
+    def take(self):
+        word = self.peek()
+        self.position += 1
+        return word
+
+    def statement(self):
+        words = []
+        while (word := self.take()) != ";":
+            words.append(word)
+        return words
+
+    def number(self, word):
+        try:
+            return float(word)
+        except ValueError:
+            self.fail(f"{word} is not a number")
+
+    def close(self, kind, name):
+        if self.take() != name:
+            self.fail(f"{kind} {name} is not closed")
+
+    def macro(self, name):
+        size = None
+        origin = (0.0, 0.0)
+        pins = {}
+        while (word := self.take()) != "END":
+            if word == "SIZE":
+                words = self.statement()
+                if len(words) != 3 or words[1] != "BY":
+                    self.fail(f"SIZE {' '.join(words)}")
+                size = (self.number(words[0]), self.number(words[2]))
+            elif word == "ORIGIN":
+                words = self.statement()
+                origin = (self.number(words[0]), self.number(words[1]))
+            elif word == "PIN":
+                pin = self.take()
+                pins[pin] = self.pin(pin)
+            elif word == "OBS":
+                while self.peek() != "END":
+                    self.statement()
+                self.take()
+            elif word in LEF_MACRO_STATEMENTS:
+                self.statement()
+            else:
+                self.fail(f"unexpected {word} in MACRO {name}")
+        self.close("MACRO", name)
+        return size, origin, pins
+
+    def pin(self, name):
+        use = "SIGNAL"
+        shapes = []
+        while (word := self.take()) != "END":
+            if word == "USE":
+                use = self.statement()[0]
+            elif word == "PORT":
+                layer = None
+                while self.peek() != "END":
+                    words = [self.take()] + self.statement()
+                    if words[0] == "LAYER":
+                        layer = words[1]
+                    elif words[0] == "RECT":
+                        values = words[3:] if words[1] == "MASK" else words[1:]
+                        if layer is None or len(values) != 4:
+                            self.fail(f"PIN {name}: RECT {' '.join(words[1:])}")
+                        shapes.append((layer, *(self.number(value) for value in values)))
+                    elif words[0] != "CLASS":
+                        # A polygon, via or iterated shape would be left out of the comparison
+                        self.fail(f"PIN {name}: {words[0]} shapes are not read")
+                self.take()
+            elif word.startswith("ANTENNA") or word in LEF_PIN_STATEMENTS:
+                self.statement()
+            else:
+                self.fail(f"unexpected {word} in PIN {name}")
+        self.close("PIN", name)
+        return use, shapes
+
+
+def read_lef(path):
+    """One abstract: SIZE gives the die, and the RECT shapes of each signal PIN its shapes."""
+    layout = Layout(path)
+    reader = LefReader(path)
+    units = None
+    macros = []
+    while reader.more():
+        word = reader.take()
+        if word == "UNITS":
+            while reader.peek() != "END":
+                words = reader.statement()
+                if words[:2] == ["DATABASE", "MICRONS"] and len(words) == 3:
+                    units = int(reader.number(words[2]))
+            reader.take()
+            reader.close("UNITS", "UNITS")
+        elif word == "MACRO":
+            macros.append(reader.macro(reader.take()))
+        elif word == "END" and reader.peek() == "LIBRARY":
+            reader.take()
+        elif word in LEF_HEADER_STATEMENTS:
+            reader.statement()
+        else:
+            reader.fail(f"unexpected {word} outside a MACRO")
+    if units is None:
+        reader.fail("no UNITS DATABASE MICRONS")
+    if len(macros) != 1:
+        reader.fail(f"{len(macros)} macros, one expected")
+    size, origin, pins = macros[0]
+    if size is None:
+        reader.fail("the MACRO has no SIZE")
+
+    # Database units, with the macro's ORIGIN at the lower left corner of the die
+    layout.units = units
+    layout.die = (0, 0, round(size[0] * units), round(size[1] * units))
+    for name, (use, shapes) in pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        for layer, x1, y1, x2, y2 in shapes:
+            xs = [round((x + origin[0]) * units) for x in (x1, x2)]
+            ys = [round((y + origin[1]) * units) for y in (y1, y2)]
+            layout.shapes[name].append((layer, min(xs), min(ys), max(xs), max(ys)))
+    return layout
+
+
 def read_layout(path):
     if not os.path.exists(path):
         sys.exit(f"PINS FAIL: {path} is missing")
@@ -119,7 +276,9 @@ def read_layout(path):
         return read_odb(path)
     if path.endswith(".def") or path.endswith(".def.gz"):
         return read_def(path)
-    sys.exit(f"PINS FAIL: {path} is neither .odb nor .def")
+    if path.endswith(".lef"):
+        return read_lef(path)
+    sys.exit(f"PINS FAIL: {path} is neither .odb, .def nor .lef")
 
 
 def edge(layout, shapes):
@@ -148,21 +307,75 @@ def describe(layout, shapes):
     )
 
 
+def along_edge(layout, side, shapes):
+    """Extent of a pin's shapes along its edge"""
+    if side in ("west", "east"):
+        return min(shape[2] for shape in shapes), max(shape[4] for shape in shapes)
+    return min(shape[1] for shape in shapes), max(shape[3] for shape in shapes)
+
+
+def edge_table(revision_a, revision_b, changed, order_kept):
+    """reStructuredText table of the pins by edge, as the integration notes carry it"""
+    summary = {}
+    for label, layout in (("A", revision_a), ("B", revision_b)):
+        for name, shapes in layout.shapes.items():
+            side = edge(layout, shapes)
+            entry = summary.setdefault(side, {"A": [], "B": [], "layers": set()})
+            entry[label].append(along_edge(layout, side, shapes) if side != "none" else None)
+            entry["layers"].update(shape[0] for shape in shapes)
+
+    def extent(layout, spans):
+        spans = [span for span in spans if span]
+        if not spans:
+            return "none"
+        return f"{microns(layout, min(low for low, _ in spans))} to {microns(layout, max(high for _, high in spans))}"
+
+    header = ["Edge", "Pins", "Layers", "Along the edge in A (um)", "Along the edge in B (um)", "A and B"]
+    rows = []
+    for side in ["west", "south", "east", "north", "none"]:
+        if side not in summary:
+            continue
+        entry = summary[side]
+        pins = len(entry["A"]) if len(entry["A"]) == len(entry["B"]) else f"{len(entry['A'])} (A), {len(entry['B'])} (B)"
+        if side == "none":
+            agreement = "off every edge"
+        elif changed[side]:
+            agreement = "1 pin differs" if changed[side] == 1 else f"{changed[side]} pins differ"
+        elif side == "north":
+            agreement = "same order and x" if order_kept else "order changed"
+        else:
+            agreement = "identical"
+        rows.append([side.capitalize(), str(pins), ", ".join(sorted(entry["layers"])),
+                     extent(revision_a, entry["A"]), extent(revision_b, entry["B"]), agreement])
+
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return lines
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: compare_pins.py REVISION_A REVISION_B (.odb or .def)")
-    revision_a = read_layout(sys.argv[1])
-    revision_b = read_layout(sys.argv[2])
+    arguments = [argument for argument in sys.argv[1:] if argument != "--table"]
+    table = len(arguments) < len(sys.argv) - 1
+    if len(arguments) != 2:
+        sys.exit("usage: compare_pins.py [--table] REVISION_A REVISION_B (.odb, .def or .lef)")
+    revision_a = read_layout(arguments[0])
+    revision_b = read_layout(arguments[1])
     if revision_a.units != revision_b.units:
         sys.exit(f"PINS FAIL: database units differ ({revision_a.units} and {revision_b.units})")
 
     differences = []
+    changed = defaultdict(int)
     names_a = set(revision_a.shapes)
     names_b = set(revision_b.shapes)
     for name in sorted(names_a - names_b):
         differences.append(f"{name}: only in revision A")
+        changed[edge(revision_a, revision_a.shapes[name])] += 1
     for name in sorted(names_b - names_a):
         differences.append(f"{name}: only in revision B")
+        changed[edge(revision_b, revision_b.shapes[name])] += 1
 
     # Each kept edge pin must match exactly. A north pin keeps its layer, its x extent and its distance from the
     # north edge, since that edge moves down in revision B.
@@ -177,6 +390,7 @@ def main():
         counts[side_a][0] += 1
         if side_a != side_b:
             differences.append(f"{name}: {side_a} edge in revision A, {side_b} in revision B")
+            changed[side_a] += 1
             continue
         if side_a == "north":
             north["A"].append((min(shape[1] for shape in shapes_a), name))
@@ -187,6 +401,7 @@ def main():
             differences.append(
                 f"{name} ({side_a}): {label} {describe(revision_a, shapes_a)}  B {describe(revision_b, shapes_b)}"
             )
+            changed[side_a] += 1
             continue
         counts[side_a][1] += 1
 
@@ -201,7 +416,13 @@ def main():
           f"{microns(revision_a, revision_a.die[3])} um")
     print(f"revision B  {revision_b.path}  die {microns(revision_b, revision_b.die[2])} x "
           f"{microns(revision_b, revision_b.die[3])} um")
-    print(f"{'edge':<7} {'pins':>5} {'kept':>5}  rule")
+    if table:
+        print()
+        for line in edge_table(revision_a, revision_b, changed, order_a == order_b):
+            print(line)
+        print()
+    else:
+        print(f"{'edge':<7} {'pins':>5} {'kept':>5}  rule")
     rules = {
         "west": "layer and coordinates",
         "south": "layer and coordinates",
@@ -210,10 +431,11 @@ def main():
         "none": "off every edge",
     }
     for side in ["west", "south", "east", "north", "none"]:
-        if side in counts:
+        if side in counts and not table:
             total, kept = counts[side]
             print(f"{side:<7} {total:>5} {kept:>5}  {rules[side]}")
-    print(f"north order {'kept' if order_a == order_b else 'changed'} ({len(order_a)} pins)")
+    if not table:
+        print(f"north order {'kept' if order_a == order_b else 'changed'} ({len(order_a)} pins)")
     if "none" in counts:
         differences.append(f"{counts['none'][0]} pins lie on no single edge of revision A")
 
