@@ -18,7 +18,8 @@ CHECK_VIEWS_B ?= $(BUILD_DIR)/cabimas_b/views
 CHECK_CLOCK := $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/check_clock_tree.tcl
 CLOCK_LINES := ^(database|parasitics|group|flops|SRAMs|insertion|skew|late|CLOCK|Error|\[ERROR)
 
-.PHONY: check-scan check-clock check-pins check-utilization check-views check-views-self-test check-layout sources
+.PHONY: check-scan check-clock check-pins check-utilization check-views check-views-self-test check-layout sources \
+	unit-pictures
 
 check-layout: check-scan check-clock check-pins check-utilization
 
@@ -76,3 +77,12 @@ check-views:
 check-views-self-test:
 	@VIEWS_CHECK_OUT=$(CHECK_LOGS)/views_self_test scripts/check_views.sh --self-test $(CHECK_DB_A) $(CHECK_VIEWS_A) \
 		$(CHECK_DB_A:.odb=_slow.spef) $(CHECK_DB_A:.odb=_fast.spef)
+
+# Placement pictures of both final layouts, cells coloured by unit (runs/ keeps copies of the recorded run's)
+PYTHON_EXE ?= python3
+unit-pictures:
+	@for revision in a b; do \
+		$(PYTHON_EXE) scripts/unit_picture.py --def $(BUILD_DIR)/cabimas_$$revision/6_final.def \
+			--lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) --out $(BUILD_DIR)/cabimas_$$revision/reports/units.png \
+			|| exit 1; \
+	done
