@@ -6,8 +6,13 @@ source [file join [file dirname [info script]] layers.tcl]
 source [file join [file dirname [info script]] figures.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
-# Transition limit of the flow, as in the clock tree stage
-set_max_transition 0.75 [current_design]
+# Electrical limits are sign-off's (Liberty and SDC), not the flow's tighter transition limit of 0.75 ns
+# Cells and nets that the repair adds have no extracted wires until the database is routed again, and the timer
+# takes them as ideal (EST-0027). In run r09's first repair stage, repair_design split 47 long and 249 slow nets to
+# the flow's limit with 163 buffers, among them a single sg13g2_buf_1 that then drove 94 fF on the state bus into
+# lane 0, and revision B went from -0.190 ns before the repair to -0.683 ns after routing again. The repair here
+# therefore adds no net that carries a long wire: it delays capture clocks at the register, sizes cells on their
+# own nets, adds hold cells next to their loads, and buffers only for sign-off's own electrical misses.
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -38,10 +43,15 @@ proc cell_places {} {
 # Each repair here costs a full pass of the detailed router, so the stage only copies the database when nothing is
 # left to repair, or when the repair is switched off (ECO_REPAIR = 0).
 # The timer's own violation counters crash on this database (signal 11 in CheckFanouts), so the electrical report
-# is read instead.
+# is read instead. Fanout is also counted as sign-off counts it, and antennas by the checker.
 with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set antennas_before [check_antennas -report_file [file join $reports eco_antennas_before.txt]]
+set fanout_before [fanout_violations]
 set violations [expr {([worst_slack -max] < 0) + ([worst_slack -min] < 0) \
-    + [regexp -all {VIOLATED} $electrical]}]
+    + [regexp -all {VIOLATED} $electrical] + [llength $fanout_before] + $antennas_before}]
+puts "eco: $violations kinds of violation before: setup [worst_slack -max], hold [worst_slack -min],\
+    [regexp -all {VIOLATED} $electrical] electrical, fanout over the limit on [llength $fanout_before] nets\
+    ([join $fanout_before {, }]), $antennas_before antenna nets"
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set changed_cells {}
 set rerouted 0
@@ -60,8 +70,9 @@ if {$violations == 0 || !$::env(ECO_REPAIR)} {
     puts "eco: capture clocks from [clock format [clock seconds] -format %T]"
     set capture_buffers [delay_capture_clocks eco_capture_delay 0.05 sg13g2_buf_2 2 0.15 0.5 2.6]
     puts "eco: repair from [clock format [clock seconds] -format %T]"
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    repair_design
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal
     repair_hold_both_modes
 
     # Legalize only the new and resized cells
@@ -98,33 +109,37 @@ if {$violations == 0 || !$::env(ECO_REPAIR)} {
             }
         }
     }
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
+    # Routing again from the global routes
+    # Releasing only the touched nets failed on this block: in a trial on r08's routed B (14 delayed capture clocks,
+    # 97 buffers, 128 resized cells, 8 hold buffers; 693 nets released), the detailed router stopped with DRT-1231
+    # twice on pins of untouched neighbours (a clock leaf buffer's output, a scan input), 11 and 15 minutes into each
+    # attempt on three threads, and its first pass over the kept wires left 50,821 violations, twice the 22,781 of a
+    # first pass from nothing in the route stage. Every signal and clock wire is therefore released, the global routes
+    # are made again, and the detailed router starts as in the route stage, whose runs have never met DRT-1231.
+    set touched_nets [dict size $touched]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr rerouted
         }
-        incr rerouted
     }
-
-    # Global routes
-    # The routed database keeps no global routes. In a trial on the first routed database, an incremental run on top
-    # of it rerouted the touched nets in maze mode for over half an hour, while a full run took 17 seconds. The
-    # detailed router then took 38 minutes on three threads and left no violation.
-    puts "eco: global routing from [clock format [clock seconds] -format %T], $rerouted nets without wires"
+    puts "eco: global routing from [clock format [clock seconds] -format %T], $touched_nets nets touched,\
+        $rerouted wires released"
     global_route -congestion_iterations 100 -congestion_report_file [file join $reports eco_congestion.rpt] -verbose
 
-    # Antennas on the new routes
-    # In a trial on the first routed database the rerouted nets left 39 antenna violations after detailed routing,
-    # and each round of repair there costs another pass of the router, so diodes go in on the global routes.
+    # Antennas on the new routes, as in the route stage, since each round after detailed routing costs another pass
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
     check_placement -verbose
 
+    # Fill goes in before detailed routing, as in the route stage, so that the router sees its rails
+    filler_placement $fill_cells
+    global_connect
+
     # Detailed routing
-    # On the repaired database the router stopped with DRT-1231 on pins of two nets that the repair had not touched
-    # (run r05, and again in a trial that had computed pin access first and found an access point on every pin).
-    # Those nets lose their wires and are routed again with the rest; the router's log goes to a file to be read.
+    # Should the router still stop with DRT-1231, the nets of the pins that it names lose their wires and it runs
+    # again; its log goes to a file to be read.
     set route_args [list -output_drc [file join $reports eco_drc.rpt] -output_maze [file join $level eco_maze.log] \
         -droute_end_iter 64 -verbose 1]
     proc route_releasing_pins {route_args reports} {
@@ -166,14 +181,17 @@ if {$violations == 0 || !$::env(ECO_REPAIR)} {
     set released [route_releasing_pins $route_args $reports]
     incr rerouted [llength $released]
 
-    # One round of repair for antennas left after routing, since each costs another pass of the router
+    # Antennas left after routing: up to three rounds of diodes, as in the route stage, each followed by routing
     set antennas [check_antennas -report_file [file join $reports eco_antennas.txt]]
-    if {$antennas > 0} {
+    # Diodes need free sites, so the fill is taken out for each round.
+    for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
+        remove_fillers
         repair_antennas sg13g2_antennanp -iterations 1
+        filler_placement $fill_cells
+        global_connect
         incr rerouted [llength [route_releasing_pins $route_args $reports]]
         set antennas [check_antennas -report_file [file join $reports eco_antennas.txt]]
     }
-    filler_placement $fill_cells
     global_connect
 }
 
