@@ -152,3 +152,21 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router), clean (deck)
      - 1,250,359
+   * - r09 A
+     - 0f32e04 (RTL), 070bcc8 (flow)
+     - Repair stage on the routed database, GDS, views, whole sign-off: SIGNOFF PASS
+     - +0.009 (sign-off and flow)
+     - 0 (sign-off)
+     - +0.012 (sign-off)
+     - 0
+     - 0 (router), clean (deck)
+     - 1,300,030
+   * - r09 B
+     - 0f32e04 (RTL), 070bcc8 (flow)
+     - Repair stage on the routed database, GDS, views, whole sign-off
+     - -0.116 (sign-off and flow)
+     - -0.531 (sign-off)
+     - +0.048 (sign-off)
+     - 0
+     - 0 (router), clean (deck)
+     - 1,280,397

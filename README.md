@@ -6,66 +6,84 @@ position-scheduled gain, eight biquads per axis and a decoupling matrix on six l
 and sends twelve 20-bit actuator commands to the amplifier link. It is one flat block in IHP SG13G2 at 140 MHz with
 eight SRAMs, delivered in two outline revisions: A, and B with the north 12% of the height removed.
 
-**Status: not signed off.** The RTL is frozen at commit 0f32e04. Run r08 took both revisions of that RTL to GDS in
-the outline sized on the expected routed cell area, and `signoff run` gave **SIGNOFF PASS for revision A** (setup
-+0.036 ns, hold +0.042 ns, routed utilization 48.9%). Revision B failed three groups: setup -0.035 ns on 4
-endpoints, one antenna net (ratio 270 against 200), and the fanout of the `clk_reg` root buffer (16 against 8), for
-which the flow has a fix since commit 112bdab that no layout has yet. B's other 26 groups passed, DRC and LVS
-included, at 55.4% routed utilization. The previous run r07, in the smaller outline, passed every group in both
-revisions but routed at 57.8% and 65.6%. Open items stand in `signoff/pending`; records are in `runs/`. Hand-off
-views (`make views`) have not been written from r07 or r08, and the repair stage on the routed database is not
-usable yet (`eco_repair` in `signoff/pending`).
+![Revision A's placement in run r09, cells coloured by unit: the front end on the west, the lanes in bands beside their coefficient banks along the north and south edges, the sequencer, gain scheduler, state control and register file in the middle, decoupling and output queue on the east](runs/units_a.png)
 
-![Revision A after detailed routing, run r08: SRAM rows on the north and south edges, grid straps on Metal5 and TopMetal1](runs/layout_a.png)
+**Status: not signed off.** The RTL is frozen at commit 0f32e04. Run r09 (flow of commit 070bcc8) took
+both revisions from an empty `build/` to GDS and views, with every layout stage timed on sign-off's Liberty and the
+repair stage on the routed database switched on, and `make signoff` gave **SIGNOFF PASS for revision A** (setup
++0.009 ns, hold +0.012 ns). Revision B misses setup by **0.116 ns** on 19 endpoints of the state bus into lane 0;
+its other groups pass, and r08's antenna and clock-fanout misses are closed. The flow's final timing equals
+sign-off's to the picosecond in both revisions. One own check fails: A's routed utilization is 50.02% against a
+band of 46 to 50%. B's miss stands in `signoff/pending`; records are in `runs/` (`runs/r09_signoff.rst`).
 
 ## Targets against results
 
-Figures of revision A unless a row says otherwise. Runs are recorded in `runs/`; r08 is the RTL of commit 0f32e04
-with the flow of commit ad22d41 (the repair stage a copy, its repair switched off), and its record is
-`runs/r08_signoff.rst`. Commit 112bdab (clock nets split under the fanout limit) came after r08.
+Figures of the run named in the last column; r09 is the RTL of commit 0f32e04 with the flow of commit 070bcc8, recorded in `runs/r09_signoff.rst` and `runs/signoff.csv`. The flow's thread count is 6 for every layout stage
+(`THREADS`), in recorded runs, `make signoff` and CI's placement steps alike.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Loop latency, six lanes | 64 cycles | 53 cycles | r01, again on commit 8d523d5 |
-| Loop latency, three lanes | 80 cycles | 65 cycles | r01 (`scripts/sim_lanes3.sh`), passes on 0f32e04 |
-| Sample interval | 128 cycles | 128 at a 128-cycle strobe period; 121 back to back | r01 |
-| Coverage | 90% of lines and branches | 97.8% lines, 95.5% branches | commit 8d523d5 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (three survivors argued equivalent) | commit 8d523d5 |
-| Setup after placement, slow corner, scaled estimates | WNS no worse than -0.36 ns | -0.091 ns (A), -0.191 ns (B) | r08 |
-| Setup, sign-off, slow corner, 5% OCV | 0 | +0.036 ns (A); **-0.035 ns, 4 endpoints (B)** | r08 |
-| Hold and recovery, sign-off, all corners | 0 | met in both (hold +0.042 ns in A, +0.045 ns in B) | r08 |
-| Servo clock insertion delay, slow corner | 2.7 ns | 2.313 ns (A), 2.367 ns (B) | r08 (`scripts/check_clock_tree.tcl`) |
-| Servo clock skew, slow corner | 0.6 ns | 0.464 ns (A), 0.392 ns (B) | r08 (`scripts/check_clock_tree.tcl`) |
-| Slew, capacitance, fanout, port buffers | Liberty and 8; a buffer at every port | met in A; in B **`clkbuf_0_clk_reg` drives 16** | r08 |
-| Antennas | ratio 200 | clean in A; **one net of B at 270** | r08 |
-| Static IR drop | 3% per rail | 0.057% (A), 0.071% (B), fed at the chip's TopMetal2 crossings (616 and 585 points in A, 528 and 495 in B) | r08 |
-| Power over the workload | none | 71.7 mW (A), 72.6 mW (B) | r08 |
-| Utilization | about 46% (A), 55% (B) | placed 45.1% / 51.3%; routed 48.9% / 55.4% (the design review's about 48% for A, since both figures cannot hold) | r08 |
-| Size | 62,000 planned cells | 8,244 flops and 116 lockup latches; 80,372 cells after routing (A), fill excluded | r08 |
-| Equivalence, final to synthesized netlist and to RTL | proved | proved in both revisions; B against A's netlist | r08 |
-| Routing | no violation | 0 router violations, no short or open in either revision | r08 |
-| DRC | no marker | clean in both (the kit's extra rules left out above 10,000 cells, as the release bar does) | r08 |
-| LVS | no error | clean in both | r08 |
-| Gate simulation of the final netlists | every run passes | passes in both revisions | r08 |
-| Four-state reset check | no unknown control output | passes on the RTL and on both final netlists | r08 (`scripts/check_xprop.sh`) |
-| Revision B's kept pins | unchanged | west 70, south 85, east 26 identical; north 28 keep order and x | r08 (`scripts/compare_pins.py`) |
-| Scan chains | 9, shift through each; lockup latch between clock-gate branches | 1,019 or 1,020 flops in chains 0 to 7, 90 in chain 8, all shift in both revisions; 116 (A) and 115 (B) lockup latches, no step between branches without one | r08 (`scripts/check_scan.sh`) |
+| Loop latency, six lanes | 64 cycles | 53 cycles | r09 (sign-off bench) |
+| Loop latency, three lanes | 80 cycles | 65 cycles | r01 (`scripts/sim_lanes3.sh`), passes in CI on every commit |
+| Sample interval | 128 cycles | 128 at a 128-cycle strobe period; 121 back to back | r09 (sign-off bench), r01 |
+| Coverage | 90% of lines and branches | 97.8% lines, 95.5% branches | r09 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 19 of 20 (95%); the survivors (lane 4's accumulate carry term, the register file's `start`) are the two argued in run r01's record | r09 |
+| Size | synthesized cells within 1.5 x 62,000; the specification's about 31,000 instances | 71,451 synthesized cells (59,009 logic cells; ratio 1.15); 82,572 (A) and 81,687 (B) routed cells without fill, against the plan's corrected 71,394 synthesized (r02) | r09 |
+| Setup after placement, slow corner, scaled estimates | WNS no worse than -0.36 ns | -0.004 ns (A), -0.011 ns (B) | r09 |
+| Setup, sign-off, slow corner, 5% OCV | 0 | +0.009 ns (A); **-0.116 ns, 19 endpoints (B)** | r09 |
+| Hold and recovery, sign-off, all corners and modes | 0 | met in both (hold +0.012 ns in A, +0.048 ns in B) | r09 |
+| Flow's final timing against sign-off's | within about 25 ps | equal to 1 ps in setup and hold, both revisions | r09 |
+| Servo clock insertion delay, slow corner | 2.7 ns | 2.444 ns (A), 2.406 ns (B) | r09 (`scripts/check_clock_tree.tcl`) |
+| Servo clock skew, slow corner | 0.6 ns | 0.562 ns (A), 0.418 ns (B) | r09 (`scripts/check_clock_tree.tcl`) |
+| Slew, capacitance, fanout, port buffers | Liberty and 8; a buffer at every port | met in both | r09 |
+| Antennas | ratio 200 | clean in both | r09 |
+| Static IR drop | 3% per rail | 0.056% (A), 0.068% (B), fed at the chip's TopMetal2 crossings (616 and 585 points in A, 528 and 495 in B) | r09 |
+| Power over the workload | none | 73.0 mW (A), 72.7 mW (B) | r09 |
+| Utilization | about 46% (A), 55% (B); own band 46-50% and 53-57% | placed 46.9% / 52.9%; routed **50.02%** / 56.33% (about 48% planned for A, since both figures cannot hold) | r09 (`scripts/check_utilization.tcl`) |
+| Outline | die at most 3,650,000 um2 (A), 3,212,000 um2 (B) | 3,649,051 and 3,211,165 um2 | r09 |
+| Equivalence, final to synthesized netlist and to RTL | proved | proved in both revisions; B against A's netlist | r09 |
+| Routing | no violation | 0 router violations, no short or open in either revision | r09 |
+| DRC | no marker | clean in both (the kit's extra rules left out above 10,000 cells, as the release bar does) | r09 |
+| LVS | no error | clean in both | r09 |
+| Gate simulation of the final netlists | every run passes | passes in both revisions | r09 |
+| Four-state reset check | no unknown control output | passes on the RTL and on both final netlists | r09 (`scripts/check_xprop.sh`) |
+| Revision B's kept pins | unchanged | west 70, south 85, east 26 identical; north 28 keep order and x | r09 (`scripts/compare_pins.py`) |
+| Scan chains | 9, shift through each; lockup latch between clock-gate branches | 1,019 or 1,020 flops in chains 0 to 7, 90 in chain 8, all shift in both revisions; no step between branches without a lockup latch | r09 (`scripts/check_scan.sh`) |
+| Hand-off views | read back, pins equal to the layout, timing within 10 ps + 1% of the routed block | VIEWS CHECK PASSED in both revisions, every compared port within 1 ps | r09 (`make check-views`) |
 
-Bold figures miss their limit and stand in `signoff/pending`.
+Bold figures miss their limit. B's setup stands in `signoff/pending`; the utilization band is the project's own
+check, which `make signoff` fails on.
 
-## RTL freeze
+## Closed and open
+
+Closed in r09: B's antenna miss and the `clk_reg` root fanout of r08; the flow's timing models (sign-off's Liberty
+in every layout stage, final figures equal to sign-off's); the repair stage on the routed database (on by default,
+every wire routed again, no DRT-1231 stop); one thread count; hand-off views with their own check, committed and
+held to the build.
+
+Open:
+
+- **B's setup, -0.116 ns** on the state bus from `u_s1_ram` into lane 0. Three attempts are recorded (r08,
+  and the repair stage in two forms in r09). The path crosses the die through six buffers of the 400 um wire
+  limit that r09 added to cure r08's antenna miss; a run without that limit (the repair stage now cleans
+  antennas after its own routing) is the next attempt.
+- **A's routed utilization, 50.02%**, over the own band of 46 to 50% by 0.02 points, from the same limit's
+  buffers (about 2,500 in placement) and 489 delayed capture clocks.
+- A's servo clock skew is 0.562 ns against 0.6 ns after the repair stage's capture delays.
+- `make release` and `signoff run --release` were not run: B does not sign off.
+- The kit's extra DRC rules were not run (over 10,000 cells, as the release bar allows).
+
+## RTL freeze and outline
 
 The RTL was frozen at commit 0f32e04, after the changes that the first routed run called for (select copies in the
 lanes and the state buses, framing flags from registers in the front end). From here an RTL change needs a reason
-from a report, a review or a failing test. The outline of run r08 (commit ad22d41 on), for the limits:
+from a report, a review or a failing test. The outline (run r08 on), for the limits, whose goals hold the die area
+to it:
 
 | Revision | Die (um) | Core (um), lower left at (10.08, 7.56) |
 |---|---|---|
 | A | 2701.50 x 1350.75 | 2681.28 x 1334.34 |
 | B | 2701.50 x 1188.66 | 2681.28 x 1171.80 |
-
-Runs r05 to r07 used a die of 2476.50 x 1238.25 um (A) and 2476.50 x 1089.66 um (B), sized on the synthesized cell
-area alone.
 
 ## Repository
 
@@ -77,15 +95,17 @@ area alone.
 | `tests/` | Generated test programs (`cases/`), model self-test, four-state and scan benches |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` and `flow/backend.mk` |
-| `scripts/` | CI driver and own checks (floorplan targets, scan shift, clock tree, kept pins, four-state reset, feed points, worst paths) |
+| `scripts/` | CI driver and own checks (floorplan targets, scan shift, clock tree, kept pins, utilization, views, four-state reset, feed points, worst paths, placement picture) |
 | `signoff/` | Sign-off configuration of both revisions, the locked limits, the feed points and the open items |
+| `views/` | Hand-off abstracts and timing views of both revisions, generated by `flow/views.tcl` and held to the build by sign-off |
 | `doc/` | Plan (the specification), interface, design review, integration notes |
 | `runs/` | Run table, run records and layout pictures |
 
 ## Tools
 
 The machine's `signoff` command is the project's sign-off and must be installed. The flow also needs Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, `jq` and the IHP SG13G2 kit in `$PDK_ROOT`.
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, `jq` and the IHP SG13G2
+kit in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`.
 
 ## Commands
 
@@ -93,9 +113,11 @@ The machine's `signoff` command is the project's sign-off and must be installed.
 |---|---|
 | `make ci` | The test command. Model self-test, program check, sign-off of function (bench, coverage, mutants), three-lane run, four-state check, flow through global placement of both revisions, floorplan targets, early sign-off of both levels. `.ci/run` installs what it needs and calls it. |
 | `make place place-b` | Flow of revision A or B through detailed placement |
-| `make final final-b` | Clock tree, routing, the repair stage on the routed database (a copy unless `ECO_REPAIR=1`; its repair stops with DRT-1231, see run r06), and GDS |
-| `make signoff` | Both revisions from a clean checkout to GDS, then `signoff run` and the own layout checks |
+| `make final final-b` | Clock tree, routing, the repair stage on the routed database (`ECO_REPAIR=1`, the default), and GDS |
 | `make views views-b` | Hand-off views of revision A or B from its final database (LEF, Liberty at both corners, netlist, GDS, SPEF, SDC) in `build/cabimas_a/views/` or `build/cabimas_b/views/` |
+| `make signoff` | Both revisions from a clean checkout to GDS and views, `signoff run` of both side by side (`SIGNOFF_FLAGS=--record` records), and every own layout check; fails unless both give SIGNOFF PASS and every check passes |
+| `make release` | The same with `signoff run --release` and the views' own check (`make check-views`) |
+| `make check-layout`, `make check-views`, `make unit-pictures` | Own checks of the final layouts, of the views, and the placement pictures |
 | `make cases` | Regenerates the test programs from the model |
 
 Every stage is rerun when its inputs, its command or its settings change, the thread count included, so a run is
