@@ -1,138 +1,678 @@
 Integration notes
 =================
 
-Cabimas-SRV is delivered as one hard block in two outline revisions. Revision A is the chip's baseline. Revision B is
-the same netlist in an outline with the north 12% of the height removed, for the floorplan in which the trace-memory
-block grows. Both carry the same pins on the west, south and east edges at the same coordinates, and the same north
-pins in the same order and x positions.
+Cabimas-SRV is delivered as one flat hard block in two outline revisions. Revision A is the chip's baseline.
+Revision B is the same netlist in an outline with the north 12% of the height removed, for the floorplan in which the
+trace-memory block grows. Both carry the same pins on the west, south and east edges at the same coordinates, and the
+same north pins in the same order and x positions.
+
+Layout figures on this page come from run r09, the latest run that routed both revisions, and each names it. In that
+run revision A passed sign-off but missed the project's own utilization check by 0.02 points (section Outline and
+pins). Revision B did not sign off, because it missed setup by 0.116 ns at the slow corner (section Revision B).
+Sign-off's DRC ran without the kit's extra rules, which it leaves out for a design of over 10,000 cells. The release
+run's figures will replace those of r09.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 36 24
+
+   * - Revision
+     - Die (um)
+     - Core (um), lower left at (10.08, 7.56)
+     - Utilization, placed and routed (run r09)
+   * - A
+     - 2701.50 x 1350.75
+     - 2681.28 x 1334.34
+     - 46.9%, 50.0%
+   * - B
+     - 2701.50 x 1188.66
+     - 2681.28 x 1171.80
+     - 52.9%, 56.3%
+
+Utilization is the cell and macro area over the core area, without fill. The specification asks for about 46% in A
+and 55% in B. Both cannot hold, so the die is sized for 55% in B (the plan, section Floorplan). The project's own
+check holds the routed figure to 46.0 to 50.0% in A and 53.0 to 57.0% in B. Run r09's A, at 50.02%, lies just
+above its band and fails that check. B passes it.
+
+All 209 signal pins are rectangles 0.20 um wide along the edge and 0.72 um deep, touching the die's edge. They lie on
+Metal3 on the west and east edges and on Metal2 on the south and north edges. The north pins lie at the north edge of
+each revision, from y = 1350.03 to 1350.75 um in A and from 1187.94 to 1188.66 um in B. The west and east pins lie
+between 204 and 796 um, inside the lower 88% of A's height.
+
+We compared the pins with ``scripts/compare_pins.py``. In run r09 the two final databases keep every west, south and
+east pin exactly and the north pins in their order and x positions, and each revision's pins are exactly those of run
+r08. The first table is the script's summary of r09's two abstracts. Its ranges are those of the pin shapes, so they
+reach 0.10 um past the outermost centres in the second table.
+
+.. table:: Pins by edge in the abstracts (run r09)
+
+   =====  ====  ======  ========================  ========================  ================
+   Edge   Pins  Layers  Along the edge in A (um)  Along the edge in B (um)  A and B
+   =====  ====  ======  ========================  ========================  ================
+   West   70    Metal3  204.020 to 796.000        204.020 to 796.000        identical
+   South  85    Metal2  1091.420 to 1323.940      1091.420 to 1323.940      identical
+   East   26    Metal3  211.580 to 788.440        211.580 to 788.440        identical
+   North  28    Metal2  445.340 to 2258.980       445.340 to 2258.980       same order and x
+   =====  ====  ======  ========================  ========================  ================
+
+The second table gives each pin's centre along its edge, as y above the die's south edge for the west and east pins
+and as x from the die's west edge for the south and north pins. Bus bits rise with the coordinate.
+
+.. Pin table: written from run r09's routed databases of both revisions, which give the same table as each other
+   and as run r08's.
+
+.. list-table:: Signal pins (run r09, both revisions)
+   :header-rows: 1
+   :widths: 10 40 12 38
+
+   * - Edge
+     - Pins
+     - Layer
+     - Centre along the edge (um)
+   * - West
+     - ``met_valid``
+     - Metal3
+     - 204.12
+   * - West
+     - ``met_last``
+     - Metal3
+     - 212.94
+   * - West
+     - ``met_data[0]`` to ``met_data[31]``
+     - Metal3
+     - 221.34 to 487.20
+   * - West
+     - ``met_ready``
+     - Metal3
+     - 495.60
+   * - West
+     - ``trj_valid``
+     - Metal3
+     - 504.42
+   * - West
+     - ``trj_last``
+     - Metal3
+     - 512.82
+   * - West
+     - ``trj_data[0]`` to ``trj_data[31]``
+     - Metal3
+     - 521.22 to 787.08
+   * - West
+     - ``trj_ready``
+     - Metal3
+     - 795.90
+   * - South
+     - ``reg_addr[0]`` to ``reg_addr[15]``
+     - Metal2
+     - 1091.52 to 1133.28
+   * - South
+     - ``reg_write``
+     - Metal2
+     - 1135.68
+   * - South
+     - ``reg_req``
+     - Metal2
+     - 1138.56
+   * - South
+     - ``reg_wdata[0]`` to ``reg_wdata[31]``
+     - Metal2
+     - 1141.44 to 1226.88
+   * - South
+     - ``clk_reg``
+     - Metal2
+     - 1229.76
+   * - South
+     - ``rst_reg_n``
+     - Metal2
+     - 1232.64
+   * - South
+     - ``reg_ack``
+     - Metal2
+     - 1235.52
+   * - South
+     - ``reg_rdata[0]`` to ``reg_rdata[31]``
+     - Metal2
+     - 1237.92 to 1323.84
+   * - East
+     - ``act_ready``
+     - Metal3
+     - 211.68
+   * - East
+     - ``act_valid``
+     - Metal3
+     - 234.78
+   * - East
+     - ``act_index[0]`` to ``act_index[3]``
+     - Metal3
+     - 257.88 to 326.76
+   * - East
+     - ``act_data[0]`` to ``act_data[19]``
+     - Metal3
+     - 349.86 to 788.34
+   * - North
+     - ``scan_in[0]`` to ``scan_in[3]``
+     - Metal2
+     - 445.44, 504.00, 563.04, 621.60
+   * - North
+     - ``scan_out[0]`` to ``scan_out[3]``
+     - Metal2
+     - 474.72, 533.28, 592.32, 650.88
+   * - North
+     - ``sample_strobe``
+     - Metal2
+     - 1102.08
+   * - North
+     - ``status_enabled``
+     - Metal2
+     - 1125.60
+   * - North
+     - ``status_busy``
+     - Metal2
+     - 1149.12
+   * - North
+     - ``rst_servo_n``
+     - Metal2
+     - 1172.64
+   * - North
+     - ``clk_servo``
+     - Metal2
+     - 1196.16
+   * - North
+     - ``scan_en``
+     - Metal2
+     - 1219.20
+   * - North
+     - ``test_mode``
+     - Metal2
+     - 1242.72
+   * - North
+     - ``status_overrun``
+     - Metal2
+     - 1266.24
+   * - North
+     - ``status_framing``
+     - Metal2
+     - 1289.76
+   * - North
+     - ``status_saturation``
+     - Metal2
+     - 1313.28
+   * - North
+     - ``scan_in[4]`` to ``scan_in[8]``
+     - Metal2
+     - 2047.68, 2094.72, 2141.76, 2188.32, 2235.36
+   * - North
+     - ``scan_out[4]`` to ``scan_out[8]``
+     - Metal2
+     - 2071.20, 2118.24, 2165.28, 2211.84, 2258.88
+
+.. End of the pin table.
+
+Clocks
+------
+
+``clk_servo`` (140 MHz) enters on the north edge and ``clk_reg`` (50 MHz) on the south edge. The two are
+asynchronous. The specification limits the servo clock's insertion delay to 2.7 ns and its skew to 0.6 ns at the slow
+corner in both revisions. The chip balances the servo clock leaves of this block with those of the metrology and
+amplifier-link blocks, which exchange data with it synchronously. For that the table gives, at both corners, the
+arrival of the rising edge at the block's leaves, counted from the block's clock pin.
+
+.. Clock table: run r09. It is replaced by the release run's figures.
+
+.. list-table:: Clock arrival at the leaves in ns (run r09)
+   :header-rows: 1
+   :widths: 12 10 9 11 11 9 16 22
+
+   * - Clock
+     - Revision
+     - Corner
+     - Earliest leaf
+     - Latest leaf
+     - Skew
+     - Mean of the registers
+     - SRAM clock pins
+   * - ``clk_servo``
+     - A
+     - slow
+     - 1.883
+     - 2.444
+     - 0.562
+     - 2.094
+     - 1.975 to 2.028
+   * - ``clk_servo``
+     - A
+     - fast
+     - 0.860
+     - 1.070
+     - 0.210
+     - 0.937
+     - 0.875 to 0.912
+   * - ``clk_servo``
+     - B
+     - slow
+     - 1.987
+     - 2.406
+     - 0.418
+     - 2.170
+     - 2.014 to 2.048
+   * - ``clk_servo``
+     - B
+     - fast
+     - 0.880
+     - 1.068
+     - 0.188
+     - 0.965
+     - 0.888 to 0.906
+   * - ``clk_reg``
+     - A
+     - slow
+     - 0.706
+     - 0.748
+     - 0.041
+     - 0.715
+     -
+   * - ``clk_reg``
+     - A
+     - fast
+     - 0.285
+     - 0.304
+     - 0.019
+     - 0.290
+     -
+   * - ``clk_reg``
+     - B
+     - slow
+     - 0.530
+     - 0.541
+     - 0.011
+     - 0.534
+     -
+   * - ``clk_reg``
+     - B
+     - fast
+     - 0.219
+     - 0.228
+     - 0.009
+     - 0.223
+     -
+
+The figures were read from r09's final databases with sign-off's standard-cell Liberty and each corner's parasitics,
+one corner at a time. Each leaf's arrival is taken midway between its early and late arrival under the 5% derate, as
+the port budgets count it, and the mean is the one that sign-off's ``mean_clock_arrival`` gives. The
+``clk_servo`` leaves are 8,154 flops, the lockup latches (116 in A, 115 in B) and the ten SRAM clock pins (``A_CLK``
+of the six banks, ``A_CLK`` and ``B_CLK`` of the two state SRAMs). The SRAM pins lie inside the range of the flops at
+both corners. With the derate applied, the earliest early arrival and the latest late arrival are 1.789 and 2.567 ns
+(A, slow), 0.817 and 1.123 ns (A, fast), 1.888 and 2.526 ns (B, slow) and 0.836 and 1.121 ns (B, fast). ``clk_reg``
+reaches 90 flops.
+
+Run r09's own clock-tree check read the same slow-corner figures and passed in both revisions. Revision A's servo
+skew of 0.562 ns leaves only 38 ps to the 0.6 ns limit.
+
+The mean of the registers is the reference of the port budgets (next section). The chip's tree should deliver the
+edge to the neighbours' port registers at this mean, at both corners.
+
+Port budgets
+------------
+
+A budget is the part of the cycle that lies outside the block. It counts from the mean clock arrival at the block's
+registers, not from the clock pin, because the chip balances these leaves with its neighbours. The constraints get
+that reference from ``at_mean_arrival``, a procedure of the sign-off tool's ``sdc.tcl``. On a built tree (with
+``::clock_tree_built`` set to 1) it names the register whose arrival lies nearest the mean at every corner, and the
+constraints pass it as ``-reference_pin``. The mean is taken over the flops and latches, midway between early and late
+arrival, and the SRAM clock pins and clock gates are left out. Before the tree exists the budgets count from the clock
+pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Ports
+     - Clock
+     - Budget outside, in and out
+   * - ``met_valid``, ``met_last``, ``met_data``, ``met_ready``
+     - ``clk_servo``
+     - 3.2 ns
+   * - ``trj_valid``, ``trj_last``, ``trj_data``, ``trj_ready``
+     - ``clk_servo``
+     - 2.9 ns
+   * - ``act_valid``, ``act_index``, ``act_data``, ``act_ready``
+     - ``clk_servo``
+     - 3.6 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``clk_reg``
+     - 8 ns of 20 ns
+   * - ``sample_strobe``, ``status_*``, ``rst_servo_n``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk_servo``
+     - Half the period, 3.571 ns
+   * - ``rst_reg_n``, ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_reg``
+     - Half the period, 10 ns
+   * - Every port in scan shift
+     - Its own clock at 40 ns
+     - 20 ns
+
+Minimum outside delays are 0 in both directions. ``scan_en`` and ``test_mode`` are held at 0 by case analysis in the
+functional mode. The block is timed with an ``sg13g2_buf_2`` driving every input, 20 fF on every output, a 5% derate
+early and late on cells and wires, and a clock uncertainty of 0.2 ns for setup and 0.05 ns for hold.
+
+For example, in revision A at the slow corner the mean is 2.094 ns (run r09), so a metrology word must reach its pins
+within 2.094 + 3.2 = 5.294 ns of the ``clk_servo`` edge at the block's clock pin. In the other direction the chip has
+3.6 ns from ``act_data`` to the amplifier link's register, that register's setup included, when its clock arrives
+with the same 2.094 ns. Sign-off also checks that the registers on port paths lie close to the mean, within 0.5 ns
+for ``clk_servo`` and 0.6 ns for ``clk_reg`` in the functional mode. In run r09 the farthest ``clk_servo`` port
+register lay 0.243 ns (A) and 0.207 ns (B) from the mean at the slow corner.
+
+Register-port crossing
+----------------------
+
+``clk_reg`` comes from the motion processor and is asynchronous to ``clk_servo``. At the top the two should be
+asynchronous clock groups, because nothing outside the block relates them. The block crosses between them with a
+four-phase request and acknowledge. The ``clk_reg`` side captures direction, address and write data into registers
+without reset and raises a request level, which the servo side takes through a two-flop synchronizer. The servo side
+performs the access once, holds the read data in a register without reset and raises an acknowledge level, which
+returns through a two-flop synchronizer. Each side's reset also reaches the other side through a two-flop
+synchronizer. The held words are stable for at least two cycles of the receiving clock before the level that
+qualifies them, so they need only a 7 ns bound on their delay, and the constraints give them that bound and no hold
+check. The chip needs no constraint of its own for these paths, which are internal to the block. The plan, section
+Clocks and resets, and the interface page, section Register port, give the whole protocol.
+
+Resets
+------
+
+Both resets may be asserted at any time and in either order. Each asserts asynchronously and is released inside the
+block through a two-flop synchronizer in its own domain, so the chip need not synchronize them. The release needs the
+domain's clock running. The table gives what a reset of one domain alone shows at the ports. Edges are counted in the
+named clock from the change of the reset pin. Where a synchronizer samples a change close to an edge, it can take one
+edge more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Event
+     - What the ports show
+   * - ``rst_servo_n`` low
+     - At once, ``met_ready``, ``trj_ready`` and ``act_valid`` are low, ``act_data`` and ``act_index`` are 0, and
+       all five ``status_*`` outputs are low. A set in flight and the commands in the queue are lost. Every
+       register of the address map takes its reset value, so ``CTRL.ENABLE`` is 0, page 0 is active and the flags
+       and the set count are cleared. The coefficient banks keep their contents. On the
+       register side, within three ``clk_reg`` edges, no new access is captured and an access not yet acknowledged
+       is dropped without ``reg_ack``. Only an access whose acknowledge was already on its way can still complete
+       in those edges. ``reg_ack`` then stays low and ``reg_rdata`` keeps its last value.
+   * - ``rst_servo_n`` released
+     - At the third ``clk_servo`` edge ``met_ready`` and ``trj_ready`` rise. The front end then takes words and drops
+       them until ``CTRL.ENABLE`` is set and a strobe opens a set. At the same edge ``status_busy`` rises while the
+       96 filter states are cleared (24 cycles), and it falls at the 29th edge. The register side captures a
+       request again at the third ``clk_reg`` edge after the servo side's reset indication ends, which is eight
+       cycles after the internal release (ten ``clk_servo`` edges after the pin). At the nominal clocks that is
+       110 to 135 ns after the pin rises. A request held from the first cycle after the release is captured then and
+       completes normally. The first set can open at the first strobe after software has set ``CTRL.ENABLE`` and
+       ``status_busy`` has fallen.
+   * - ``rst_reg_n`` low
+     - At once ``reg_ack`` is low and ``reg_rdata`` is 0, and no access is captured. The servo side sees the reset
+       within three ``clk_servo`` edges. An access that it has already started completes there (a write takes
+       effect) without acknowledge. An access whose request was still in the synchronizer is either performed once
+       or not at all, and is never acknowledged. The streams, the lanes, the registers and the ``status_*``
+       outputs are not affected.
+   * - ``rst_reg_n`` released
+     - A request held from the first cycle after the release is captured at the fifth ``clk_reg`` edge, after the
+       synchronizer has released and the port has seen the servo side's state, and completes normally.
+
+The block has no output that reports a reset in progress. Software sees a servo reset as ``CTRL.ENABLE`` at 0 and a
+set count of 0. ``test_mode`` high bypasses both synchronizers, so the reset pins act directly. It is for scan test
+only. The interface page, section Resets, specifies the same behaviour at the registers.
+
+Power
+-----
+
+Standard cells take power on Metal1 rails along the rows. Metal5 straps 2.0 um wide run east to west across the core
+in pairs, VSS centred at y = 22.68 + 30.24k um and VDD at y = 26.46 + 30.24k um, one row apart. They cross the SRAMs'
+Metal4 supply pins and the TopMetal1 straps. A has 44 pairs and B 39. TopMetal1 straps 5.0 um wide run north to south
+over the whole height of the core at a pitch of 60 um for each net, VSS centred at x = 40.08 + 60k um (45 straps) and
+VDD at x = 55.08 + 60k um (44 straps), so a VSS strap and the next VDD strap are 10 um apart. They run from y =
+7.34 um to 1342.12 um in A and to 1179.58 um in B, and they are the block's VDD and VSS pins. Signals use Metal1 to
+Metal5 only. The positions were read from run r09's databases, are those of run r08, and follow from the grid
+settings in ``flow/pdn.tcl``.
+
+The chip feeds the block from TopMetal2 straps that run east to west across it, one VDD and one VSS strap every
+100 um in y. The block assumes that the chip's VDD straps are centred at y = 40 + 100k um and its VSS straps at
+y = 90 + 100k um above the die's south edge, for whole k, and the chip grid must be placed to match. The rule is the
+same in both revisions because they share the south edge. Each chip strap is joined by vias to every TopMetal1 strap
+of its own net that it crosses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Revision
+     - Chip straps crossed
+     - Feed points, VDD and VSS
+     - Static drop, VDD and VSS (run r09)
+   * - A
+     - 14 VDD (y = 40 to 1340), 13 VSS (y = 90 to 1290)
+     - 616, 585
+     - 0.049%, 0.056%
+   * - B
+     - 12 VDD (y = 40 to 1140), 11 VSS (y = 90 to 1090)
+     - 528, 495
+     - 0.044%, 0.068%
+
+Revision A's top VDD strap at y = 1340 um lies only 2.12 um below the north end of the TopMetal1 straps, so its vias
+must sit in the part of it south of y = 1342.12 um. Every other chip strap centre lies at least 32 um from the ends of
+the TopMetal1 straps.
+
+The sign-off drop analysis feeds each net at exactly those crossings, one point at the centre of each TopMetal1 strap
+under a chip strap of the same net. ``scripts/power_sources.py`` takes the points from the routed DEF into the
+sign-off configuration of each revision, and ``make sources`` fails when they no longer match the layout.
+
+The static IR-drop limit of 3% per rail is the block's own share of the chip's budget, from the TopMetal1 feed points
+to the cells. The drop in the chip's TopMetal2 grid, the package and the bumps adds to it and is budgeted at the chip
+level. In run r09 the block used at most 0.068% of its 3%. The power over the workload at the typical corner was
+73.0 mW in A and 72.7 mW in B (run r09). It is an estimate, because it rests on the SRAMs' typical Liberty model.
+
+Above the block
+---------------
+
+TopMetal2 is left entirely to the chip over the whole block, for its supply straps at the positions above and for
+its own wiring. The block has no metal on TopMetal2 and no obstruction there. On TopMetal1 it has only its supply
+straps, which are pins of the abstract. The 40 um between a VDD strap and the next VSS strap holds no metal and is not
+obstructed. Metal1 to Metal5 are obstructed over the whole die, so the chip cannot route on them across the block and
+reaches the signal pins from outside its edges.
+
+Scan and test
+-------------
+
+Scan is full, with nine chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are in the
+``clk_servo`` domain and chain 8 in the ``clk_reg`` domain, so no chain crosses a clock. In scan shift both clocks run
+at 40 ns (25 MHz) with ``scan_en`` and ``test_mode`` high. ``scan_en`` also drives the test enable of every clock
+gate. ``test_mode`` bypasses the reset synchronizers so that the reset pins hold the resets. Both are held low in
+functional operation.
+
+.. list-table:: Scan chains (run r09)
+   :header-rows: 1
+   :widths: 12 20 20 48
+
+   * - Chain
+     - Clock
+     - Flops
+     - Lockup latches, A and B
+   * - 0
+     - ``clk_servo``
+     - 1,019
+     - 29, 27
+   * - 1
+     - ``clk_servo``
+     - 1,019
+     - 18, 16
+   * - 2
+     - ``clk_servo``
+     - 1,019
+     - 9, 16
+   * - 3
+     - ``clk_servo``
+     - 1,020
+     - 16, 16
+   * - 4
+     - ``clk_servo``
+     - 1,019
+     - 0, 0
+   * - 5
+     - ``clk_servo``
+     - 1,019
+     - 20, 22
+   * - 6
+     - ``clk_servo``
+     - 1,019
+     - 6, 3
+   * - 7
+     - ``clk_servo``
+     - 1,020
+     - 18, 15
+   * - 8
+     - ``clk_reg``
+     - 90
+     - 0, 0
+
+Every one of the 8,244 flops is on a chain. Where a chain passes from one clock-gate branch to another it goes
+through a lockup latch (``sg13g2_dllrq_1``), open while the launching branch's clock is low, so that skew between the
+branches cannot break shift hold. The latches add no shift cycle, so a chain takes as many shift cycles as it has
+flops. The chains are stitched after global placement in each revision, so their order and their latches differ
+between A and B, and test patterns must be generated from each revision's own netlist. The chains and latches of
+run r09 are those of run r08. Run r09's scan check shifted a pattern through every chain of both final netlists, and
+the length that it measured on each chain equalled the chain's flop count.
+
+In functional operation every ``scan_out`` bit reads 0. The last flop of each chain passes an AND gate with
+``scan_en`` and a buffer of its own before the port.
+
+Only the functional and scan-shift modes are constrained. Capture cycles with ``test_mode`` high are not timed as a
+mode of their own.
 
 Views
 -----
 
 ``make final`` and ``make final-b`` write, for each revision, the routed database, the GDS, the DEF, the routed
-netlist and the extracted parasitics into ``build/<level>/``. The parasitics come as one nominal SPEF
-(``6_final.spef``) and two copies with the capacitance unit of each corner (``6_final_slow.spef`` and
-``6_final_fast.spef``, 1.12 and 0.88 pF), as sign-off reads them.
-
-Hand-off views
-~~~~~~~~~~~~~~
-
-``make views`` and ``make views-b`` collect what the chip team takes over in ``build/cabimas_a/views/`` and
-``build/cabimas_b/views/``. Both start from the revision's final routed database and are not part of
-``make signoff``.
+netlist and the extracted parasitics into ``build/cabimas_a/`` or ``build/cabimas_b/``. ``make views`` and
+``make views-b`` collect from the revision's final database what the chip team takes over, in
+``build/cabimas_a/views/`` and ``build/cabimas_b/views/``. ``make signoff`` builds the views of both revisions before
+it runs sign-off, so every sign-off build has its views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 36 44 20
 
    * - File
      - Contents
+     - Corner
    * - ``cabimas_srv.gds``
      - Layout, a copy of ``6_final.gds``
+     -
    * - ``cabimas_srv.v``
      - Routed netlist without fill cells, a copy of ``6_final.v``
+     -
    * - ``cabimas_srv.lef``
-     - Abstract from OpenROAD's ``write_abstract_lef -bloat_occupied_layers``
-   * - ``cabimas_srv_slow.lib``, ``cabimas_srv_fast.lib``
-     - Timing models from OpenROAD's ``write_timing_model``, one for each corner
+     - Abstract from OpenROAD's ``write_abstract_lef -bloat_occupied_layers``, with the obstructions limited as
+       below
+     -
+   * - ``cabimas_srv_slow.lib``
+     - Timing model from OpenROAD's ``write_timing_model``
+     - 1.08 V, 125 °C
+   * - ``cabimas_srv_fast.lib``
+     - Timing model from OpenROAD's ``write_timing_model``
+     - 1.32 V, -40 °C for cells and -55 °C for SRAMs
    * - ``cabimas_srv_slow.spef``, ``cabimas_srv_fast.spef``
-     - Extracted parasitics as sign-off reads them at each corner
+     - Extracted parasitics with the capacitance unit of each corner (1.12 pF and 0.88 pF)
+     - slow, fast
    * - ``func.sdc``, ``shift.sdc``, ``shared.tcl``, ``crossing.tcl``
      - Constraints of functional mode and scan shift, with the files that they source
+     -
 
-The abstract has the size of the die. Its 209 signal pins lie on Metal2 and Metal3 at the die's edges, and its VDD
-and VSS pins are the block's TopMetal1 straps. Every layer from Metal1 to TopMetal1 is obstructed over the whole
-block, so the chip routes across it on TopMetal2 only and reaches the supply pins with vias from there.
+The abstract has the size of the die. Its 209 signal pins lie on Metal2 and Metal3 at the die's edges, and its VDD and
+VSS pins are the block's TopMetal1 straps. It obstructs Metal1 to Metal5 over the whole die and nothing above them,
+so TopMetal1 carries only the supply pins and TopMetal2 is free (section Above the block).
 
-Each timing model is written in an OpenROAD session of its own with only that corner loaded. The slow model uses the
-kit's slow Liberty (1.08 V and 125 °C for cells and SRAMs) with ``6_final_slow.spef``, and the fast model the fast
-Liberty (1.32 V, -40 °C for cells and -55 °C for SRAMs) with ``6_final_fast.spef``. These two SPEF files are the
-flow's extraction with the capacitance unit set to 1.12 pF and 0.88 pF, which is how sign-off reads the extraction at
-the two corners. Both models are read from ``func.sdc`` after ``set ::clock_tree_built 1``, with the clocks
-propagated. Each clock port therefore carries the block's insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, and the clock-to-output delays count from the clock port. ``scan_en`` and
-``test_mode`` are held low by case analysis in that mode and have no arcs, and VDD and VSS appear as inputs without
-arcs.
+Each timing model is written in an OpenROAD session of its own with only that corner loaded, because with a second
+corner loaded the fast model took the slow corner's clock-to-output delays. The abstract is written once, in the slow
+session. Both models are read from ``func.sdc`` after ``set ::clock_tree_built 1``, with the clocks propagated. Each
+clock port therefore carries ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs from the built tree, and the
+clock-to-output delays count from the clock port. ``scan_en`` and ``test_mode`` are held low by case analysis in that
+mode and have no arcs, and VDD and VSS appear as pins without arcs. The first line of the abstract and the comment of
+each library name the generator and the database that they were written from.
 
 The driving cells that ``shared.tcl`` sets on every input are taken off before a model is written, because
 ``write_timing_model`` would add the driver of the clock port to every arc, and the chip times its own drivers. The
-copied ``shared.tcl`` keeps them for timing the block on its own.
+copied ``shared.tcl`` keeps them for timing the block on its own. The parasitics are read a second time just before
+the model is written. The first timing update, made under the SDC's 20 fF output load, leaves every port net reduced
+with that load, and the model kept the reduction, so its clock-to-output delays counted the load twice and read 45 to
+55 ps late at the slow corner.
+
+Every layout stage from scan insertion on, the repair on the routed database, the views and the clock-tree check
+time with the standard-cell Liberty that sign-off reads, the flow platform's copy of revision 0.1.3. The kit's
+revision 0.1.4 is used for synthesis only (the plan, section Timing models). The SRAMs are timed with the kit's macro
+Liberty at each corner.
+
+The LEF and the two Liberty files of each revision are also committed, under ``views/cabimas_a/`` and
+``views/cabimas_b/``. They are generated files and are never edited by hand. Sign-off's ``rebuilt`` check compares
+each with the one that the build has just written, the Liberty figures within 1%, so the committed copies always
+belong to the committed design. The committed files were written from run r09's final databases. They are byte for
+byte the files that r09's build wrote, and r09's sign-off passed the ``rebuilt`` check in both revisions.
+
+``make check-views`` reads each view back, the abstract into OpenROAD and the timing models into OpenSTA. It holds the
+abstract's signal pins, supply pins and obstructions to the final database. At each corner it compares the setup,
+hold and clock-to-output slack of 30 ports, taken from every interface, between the routed block timed flat and the
+model, within 10 ps plus 1% of the arc. It ends with the pin table by edge of the two abstracts (section Outline and
+pins). ``make release`` runs it and ``make signoff`` does not. It was run on r09's views after sign-off, and every
+item passed in both revisions. The model's slack agreed with the flat timing within 1 ps at every compared port. Its
+self-test, ``make check-views-self-test``, was not run on them.
 
 ``func.sdc`` and ``shift.sdc`` source ``shared.tcl`` and ``crossing.tcl`` from their own folder, and
-``/opt/signoff/sdc.tcl`` by its full path. That file belongs to the sign-off tool and is not copied. It provides
-``at_mean_arrival``, which makes the port budgets count from the mean clock arrival at the block's registers (see
-Clocks). Reading the SDC therefore needs the sign-off tool installed in ``/opt/signoff``, and
-``::clock_tree_built`` set to 1 beforehand on the routed block. Without that variable the budgets count from the clock
-port instead.
+``/opt/signoff/sdc.tcl`` by its full path. That file belongs to the sign-off tool and is not copied. Reading the SDC
+therefore needs the sign-off tool installed in ``/opt/signoff``, and ``::clock_tree_built`` set to 1 beforehand on the
+routed block. Without that variable the budgets count from the clock port instead.
 
-The folder also holds the logs of the two OpenROAD sessions (``logs/``) and the content stamps with which make skips an
-unchanged view (``stamps/``). Neither is part of the hand-off.
+The folder also holds the logs of the two OpenROAD sessions (``logs/``) and the content stamps with which make skips
+an unchanged view (``stamps/``). Neither is part of the hand-off.
 
-Clocks
-------
+Some of what the views carry rests on estimates:
 
-``clk_servo`` (140 MHz) enters on the north edge and ``clk_reg`` (50 MHz) on the south edge. The two are asynchronous.
-The servo clock tree has at most 2.7 ns of insertion delay and 0.6 ns of skew at the slow corner in both revisions.
-The chip balances the servo clock leaves of this block with those of the metrology and amplifier-link blocks, which
-exchange data with it synchronously. Port budgets count from the mean clock arrival at the block's registers, so the
-chip's tree should deliver the same mean arrival to its neighbours' port registers.
+- The corner parasitics are one nominal extraction with every capacitance scaled by 1.12 (slow) or 0.88 (fast), to
+  stand for sign-off's corner extraction. They are not extractions of their own.
+- The SRAM timing is the kit's macro Liberty. The macros' insides are not extracted, and the fast SRAM view is at
+  -55 °C where the cells are at -40 °C.
+
+Revision B
+----------
+
+Revision B keeps A's synthesized netlist, proved equivalent, and the same limits. Its outline, north pins, grid,
+feed points, utilization, clock figures and lockup latches are given with A's in the sections above. The west, south
+and east pins and the south SRAM row are the same in both revisions. The table lists what else differs in run r09.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 54
+   :widths: 30 30 40
 
-   * - Ports
-     - Budget outside
-     - Notes
-   * - ``met_*``
-     - 3.2 ns
-     - Both directions, minimum 0
-   * - ``trj_*``
-     - 2.9 ns
-     - Both directions, minimum 0
-   * - ``act_*``
-     - 3.6 ns
-     - Both directions, minimum 0
-   * - ``reg_*``
-     - 8 ns of 20 ns
-     - Against ``clk_reg``
-   * - ``sample_strobe``, ``status_*``
-     - half the period
-     -
-   * - Scan and test pins
-     - half the period
-     - 40 ns in scan shift
+   * - Item
+     - A
+     - B
+   * - North SRAM row, lower edge
+     - y = 1223.12 um
+     - y = 1060.58 um, same x
+   * - Cells after routing, fill excluded
+     - 82,572
+     - 81,687
+   * - Sign-off's worst setup slack (slow corner) and hold slack (fast corner)
+     - +0.009 ns, +0.012 ns
+     - -0.116 ns, +0.048 ns
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, not signed off
+   * - Own layout checks (scan, clock tree, pins, utilization, four-state simulation)
+     - Utilization 50.02%, over its 50.0% bound. The others passed.
+     - All passed
 
-Resets and test
----------------
-
-Both resets may be asserted at any time and in either order. Each is released inside the block through a two-flop
-synchronizer, so the chip need not synchronize them. ``test_mode`` bypasses the synchronizers and is held low in
-functional operation. ``scan_en`` is low in functional operation and high for scan shift. Scan chains 0 to 7 are in
-the ``clk_servo`` domain, chain 8 in the ``clk_reg`` domain. Each ``scan_out`` bit passes an AND gate with
-``scan_en``, so it reads 0 in functional operation. Where a chain passes from one clock-gate branch to another it
-goes through a lockup latch, open while the launching branch's clock is low; the latches add no shift cycle, so a
-chain is as long as its count of flops.
-
-Power
------
-
-The block uses Metal1 to Metal5 for signals, Metal5 for its east-west straps and TopMetal1 for its north-south
-straps. TopMetal2 is free for the chip. The chip feeds the block from TopMetal2 straps that run east to west across
-it, one VDD and one VSS strap every 100 um in y, each joined by vias to every TopMetal1 strap of the same net that it
-crosses.
-
-The block assumes that the chip's VDD straps are centred at y = 40 + 100k um and its VSS straps at y = 90 + 100k um
-above the die's south edge, for whole k, and the chip grid must be placed to match. The rule is the same in both
-revisions because they share the south edge. Revision A is then crossed by 12 VDD and 12 VSS straps, and revision B
-by 11 VDD and 10 VSS straps. Every strap centred over the block crosses all TopMetal1 straps of its net. No strap
-centre comes within 12 um of the end of a TopMetal1 strap, so the crossings stay the same for chip straps up to 24 um
-wide.
-
-The sign-off drop analysis feeds each net at exactly those crossings, one point at the centre of each TopMetal1 strap
-under a chip strap of the same net. ``scripts/power_sources.py`` takes the points from the routed DEF into
-``signoff/cabimas_a.sources.toml`` and ``signoff/cabimas_b.sources.toml``, and ``make sources`` fails when they no
-longer match the layout.
-
-The static IR-drop limit of 3% per rail is the block's own share, from the TopMetal1 feed points to the cells. The
-drop in the chip's TopMetal2 grid, the package and the bumps adds to it and is budgeted at the chip level.
+Revision B's setup misses 19 of its 17,105 endpoints at the slow corner, by 0.531 ns in all. The worst path runs
+from the state SRAM's read register ``u_s1_ram.a_rdata_q[24]`` into lane 0's preload register
+``g_lane[0].u_lane.g_preload[0].preload_word_q[8]``. B's antenna and fanout checks passed; their groups were marked
+failed in that run only because sign-off's pending list still named r08's misses, and those rows are now removed.
