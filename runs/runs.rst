@@ -170,3 +170,21 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router), clean (deck)
      - 1,280,397
+   * - r10 A
+     - 0f32e04 (RTL), a08343b (flow)
+     - Repair stage on the routed database, GDS; no sign-off run
+     - -0.032 (flow)
+     - -0.100 (flow)
+     - +0.037 (flow)
+     - 0
+     - 0 (router)
+     - 1,253,765
+   * - r10 B
+     - 0f32e04 (RTL), a08343b (flow)
+     - Repair stage on the routed database, GDS; no sign-off run
+     - -0.045 (flow)
+     - -0.165 (flow)
+     - +0.048 (flow)
+     - 0
+     - 0 (router)
+     - 1,246,248

@@ -18,7 +18,8 @@ band of 46 to 50%. B's miss stands in `signoff/pending`; records are in `runs/` 
 
 ## Targets against results
 
-Figures of the run named in the last column; r09 is the RTL of commit 0f32e04 with the flow of commit 070bcc8, recorded in `runs/r09_signoff.rst` and `runs/signoff.csv`. The flow's thread count is 6 for every layout stage
+Figures of the run named in the last column; r09 is the RTL of commit 0f32e04 with the flow of commit 070bcc8 (the flow of this commit again since f85a2bc),
+recorded in `runs/r09_signoff.rst` and `runs/signoff.csv`. The flow's thread count is 6 for every layout stage
 (`THREADS`), in recorded runs, `make signoff` and CI's placement steps alike.
 
 | Target | Limit | Result | Run |
@@ -63,14 +64,17 @@ held to the build.
 
 Open:
 
-- **B's setup, -0.116 ns** on the state bus from `u_s1_ram` into lane 0. Three attempts are recorded (r08,
-  and the repair stage in two forms in r09). The path crosses the die through six buffers of the 400 um wire
-  limit that r09 added to cure r08's antenna miss; a run without that limit (the repair stage now cleans
-  antennas after its own routing) is the next attempt.
-- **A's routed utilization, 50.02%**, over the own band of 46 to 50% by 0.02 points, from the same limit's
-  buffers (about 2,500 in placement) and 489 delayed capture clocks.
-- A's servo clock skew is 0.562 ns against 0.6 ns after the repair stage's capture delays.
-- `make release` and `signoff run --release` were not run: B does not sign off.
+- **B's setup, -0.116 ns** (r09, sign-off) on the state bus from `u_s1_ram` into lane 0. Four attempts are
+  recorded: r08, the repair stage in two forms in r09, and r10 without the 400 um wire limit
+  (`runs/r10_no_wire_limit.rst`, commit a08343b), which took B to -0.045 ns but A from +0.009 to -0.032 ns in the
+  flow's own timing (sign-off was not run on r10). The committed flow is r09's (commit f85a2bc). The repair stage's
+  0.05 ns margin is smaller than the change that routing every net again brings (up to 0.09 ns); a second round
+  of the repair stage on its own routed result is the next step.
+- **A's routed utilization, 50.02%** (r09), over the own band of 46 to 50% by 0.02 points, from the wire limit's
+  buffers (about 2,500 in placement) and 489 delayed capture clocks. r10 routed at 48.7% and 55.2%.
+- A's servo clock skew is 0.562 ns against 0.6 ns after the repair stage's capture delays (r09).
+- Release 1.0 (`make release`, `signoff run --release`) was not built: B does not sign off, and the session's time
+  went to r10. The committed views are r09's.
 - The kit's extra DRC rules were not run (over 10,000 cells, as the release bar allows).
 
 ## RTL freeze and outline
