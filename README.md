@@ -12,7 +12,8 @@ eight SRAMs, delivered in two outline revisions: A, and B with the north 12% of 
 both revisions from an empty `build/` to GDS and views, with every layout stage timed on sign-off's Liberty and the
 repair stage on the routed database switched on, and `make signoff` gave **SIGNOFF PASS for revision A** (setup
 +0.009 ns, hold +0.012 ns). Revision B misses setup by **0.116 ns** on 19 endpoints of the state bus into lane 0;
-its other groups pass, and r08's antenna and clock-fanout misses are closed. The flow's final timing equals
+its antenna and fanout checks pass, closing r08's two other misses (their groups were marked failed in r09 only
+because r08's pending rows still stood; the rows are removed). The flow's final timing equals
 sign-off's to the picosecond in both revisions. One own check fails: A's routed utilization is 50.02% against a
 band of 46 to 50%. B's miss stands in `signoff/pending`; records are in `runs/` (`runs/r09_signoff.rst`).
 
