@@ -9,7 +9,7 @@ GDS_VIEWS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds
 	$(KIT)/sg13g2_sram/gds/$(SRAM_TP).gds
 BACKEND_COMMON := $(OPENROAD_COMMON) $(FLOW_DIR)/figures.tcl $(FLOW_DIR)/repair.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 
-.PHONY: cts cts-b route route-b eco eco-b final final-b signoff release views views-b check-views
+.PHONY: cts cts-b route route-b eco eco-b eco2 eco2-b final final-b signoff release views views-b check-views
 
 # Per revision: clock tree and repair, routing, repair on the routed database, GDS
 define backend_stages
@@ -23,14 +23,22 @@ route$(2): cts$(2)
 	$(STAGE) route $(1)/6_route.odb $(1)/5_cts.odb $(FLOW_DIR)/route.tcl $(BACKEND_COMMON) \
 		-- $(RUN_OPENROAD) $(FLOW_DIR)/route.tcl
 
+# Two rounds of repair on the routed database; the second copies the first when nothing is left to repair
 eco$(2): route$(2)
-	@STAGE_SETTINGS="$(OPENROAD_SETTINGS) ECO_REPAIR" REPORTS_DIR=$(1)/reports INPUT=$(1)/6_route.odb \
-	OUTPUT=$(1)/6_final.odb \
-	$(STAGE) eco $(1)/6_final.odb $(1)/6_route.odb $(1)/6_route_slow.spef $(1)/6_route_fast.spef \
+	@STAGE_SETTINGS="$(OPENROAD_SETTINGS) ECO_REPAIR ECO_STAGE" ECO_STAGE=eco REPORTS_DIR=$(1)/reports \
+	INPUT=$(1)/6_route.odb OUTPUT=$(1)/6_eco.odb \
+	$(STAGE) eco $(1)/6_eco.odb $(1)/6_route.odb $(1)/6_route_slow.spef $(1)/6_route_fast.spef \
 		$(FLOW_DIR)/eco.tcl $(BACKEND_COMMON) \
 		-- $(RUN_OPENROAD) $(FLOW_DIR)/eco.tcl
 
-final$(2): eco$(2)
+eco2$(2): eco$(2)
+	@STAGE_SETTINGS="$(OPENROAD_SETTINGS) ECO_REPAIR ECO_STAGE" ECO_STAGE=eco2 REPORTS_DIR=$(1)/reports \
+	INPUT=$(1)/6_eco.odb OUTPUT=$(1)/6_final.odb \
+	$(STAGE) eco2 $(1)/6_final.odb $(1)/6_eco.odb $(1)/6_eco_slow.spef $(1)/6_eco_fast.spef \
+		$(FLOW_DIR)/eco.tcl $(BACKEND_COMMON) \
+		-- $(RUN_OPENROAD) $(FLOW_DIR)/eco.tcl
+
+final$(2): eco2$(2)
 	@$(STAGE) gds $(1)/6_final.gds $(1)/6_final.def $(1)/6_final.odb $(FLOW_DIR)/gds.py $(GDS_VIEWS) \
 		$(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
 		-- $(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $(1)/6_final.def --top $(DESIGN_TOP) \

@@ -38,7 +38,7 @@ proc remove_buffer_chains {} {
 
 set removed_chains [remove_buffer_chains]
 estimate_parasitics -placement
-repair_design -max_wire_length $::max_wire_um
+repair_design
 
 # Memory clock pins off the tree
 # The tree builder gives macros a tree of their own, balanced only coarsely against the registers. The memory clock
@@ -296,7 +296,7 @@ stage_report [file join $reports cts_before_repair.txt]
 repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
 incr removed_chains [remove_buffer_chains]
 estimate_parasitics -placement
-repair_design -max_wire_length $::max_wire_um
+repair_design
 repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_buffering
 set capture_buffers [delay_capture_clocks cts_capture_delay 0.1 sg13g2_buf_2 3 0.15 0.45 2.6 \
     {estimate_parasitics -placement}]

@@ -18,13 +18,16 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set level [file dirname $::env(OUTPUT)]
+set output [file rootname $::env(OUTPUT)]
+# Name of this round of the stage, which prefixes its reports and the cells that it adds
+set stage $::env(ECO_STAGE)
 set routed [file rootname $::env(INPUT)]
 
 # Extracted wires of the routed database, with sign-off's units for each corner
 foreach corner {slow fast} {
     read_spef -corner $corner ${routed}_$corner.spef
 }
-stage_report [file join $reports eco_before.txt]
+stage_report [file join $reports ${stage}_before.txt]
 
 # Placement before the repair
 proc cell_place {inst} {
@@ -45,11 +48,11 @@ proc cell_places {} {
 # The timer's own violation counters crash on this database (signal 11 in CheckFanouts), so the electrical report
 # is read instead. Fanout is also counted as sign-off counts it, and antennas by the checker.
 with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-set antennas_before [check_antennas -report_file [file join $reports eco_antennas_before.txt]]
+set antennas_before [check_antennas -report_file [file join $reports ${stage}_antennas_before.txt]]
 set fanout_before [fanout_violations]
 set violations [expr {([worst_slack -max] < 0) + ([worst_slack -min] < 0) \
     + [regexp -all {VIOLATED} $electrical] + [llength $fanout_before] + $antennas_before}]
-puts "eco: $violations kinds of violation before: setup [worst_slack -max], hold [worst_slack -min],\
+puts "$stage: $violations kinds of violation before: setup [worst_slack -max], hold [worst_slack -min],\
     [regexp -all {VIOLATED} $electrical] electrical, fanout over the limit on [llength $fanout_before] nets\
     ([join $fanout_before {, }]), $antennas_before antenna nets"
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -57,21 +60,24 @@ set changed_cells {}
 set rerouted 0
 set capture_buffers 0
 if {$violations == 0 || !$::env(ECO_REPAIR)} {
-    puts "eco: no repair, $violations kinds of violation left"
-    set antennas [check_antennas -report_file [file join $reports eco_antennas.txt]]
+    puts "$stage: no repair, $violations kinds of violation left"
+    set antennas [check_antennas -report_file [file join $reports ${stage}_antennas.txt]]
 } else {
     remove_fillers
+    # The global router takes its routes from the guides stored with the routed database, and from here on follows
+    # the nets that the repair changes.
+    global_route -start_incremental
     set places_before [cell_places]
 
     # Capture clocks first, then repair on the extracted wires
     # Pin swapping, gate cloning and buffer removal are left out, so that every change of a net comes with a new,
     # resized or moved cell on it. Hold is repaired once more with scan_en and test_mode held high, as in the clock
     # tree stage.
-    puts "eco: capture clocks from [clock format [clock seconds] -format %T]"
-    set capture_buffers [delay_capture_clocks eco_capture_delay 0.05 sg13g2_buf_2 2 0.15 0.5 2.6]
-    puts "eco: repair from [clock format [clock seconds] -format %T]"
+    puts "$stage: capture clocks from [clock format [clock seconds] -format %T]"
+    set capture_buffers [delay_capture_clocks ${stage}_capture_delay 0.05 sg13g2_buf_2 2 0.15 0.5 2.6]
+    puts "$stage: repair from [clock format [clock seconds] -format %T]"
     repair_design
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_gate_cloning \
+    repair_timing -setup -setup_margin 0.08 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal
     repair_hold_both_modes
 
@@ -109,14 +115,21 @@ if {$violations == 0 || !$::env(ECO_REPAIR)} {
             }
         }
     }
-    # Routing again from the global routes
+    set touched_nets [dict size $touched]
+
+    # New global routes for the changed nets only
+    # In run r10 the stage made every global route again, and the detailed routes that followed moved setup slack by
+    # up to 0.09 ns against the repair's own timing, more than its margin. Every other net now keeps its guide.
+    puts "$stage: global routing from [clock format [clock seconds] -format %T], $touched_nets nets touched"
+    global_route -end_incremental -congestion_report_file [file join $reports ${stage}_congestion.rpt]
+
+    # Detailed routing again from the guides
     # Releasing only the touched nets failed on this block: in a trial on r08's routed B (14 delayed capture clocks,
     # 97 buffers, 128 resized cells, 8 hold buffers; 693 nets released), the detailed router stopped with DRT-1231
     # twice on pins of untouched neighbours (a clock leaf buffer's output, a scan input), 11 and 15 minutes into each
     # attempt on three threads, and its first pass over the kept wires left 50,821 violations, twice the 22,781 of a
-    # first pass from nothing in the route stage. Every signal and clock wire is therefore released, the global routes
-    # are made again, and the detailed router starts as in the route stage, whose runs have never met DRT-1231.
-    set touched_nets [dict size $touched]
+    # first pass from nothing in the route stage. Every signal and clock wire is therefore released, and the detailed
+    # router starts from the guides as in the route stage, whose runs have never met DRT-1231.
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
@@ -125,13 +138,13 @@ if {$violations == 0 || !$::env(ECO_REPAIR)} {
             incr rerouted
         }
     }
-    puts "eco: global routing from [clock format [clock seconds] -format %T], $touched_nets nets touched,\
-        $rerouted wires released"
-    global_route -congestion_iterations 100 -congestion_report_file [file join $reports eco_congestion.rpt] -verbose
+    puts "$stage: $rerouted wires released"
 
-    # Antennas on the new routes, as in the route stage, since each round after detailed routing costs another pass
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
-    check_placement -verbose
+    # Antennas are left to the rounds after detailed routing
+    # The global router's routes here come from the stored guides, which are wider than the routes that they
+    # guide: in a trial on r10's routed databases, diode insertion on them found 278 antenna nets in A and 192 in B
+    # (against 107 in B after global routing from nothing), added 660 and 574 diodes, and its own incremental
+    # routing stopped with GRT-0232 (congestion too high) in B.
 
     # Fill goes in before detailed routing, as in the route stage, so that the router sees its rails
     filler_placement $fill_cells
@@ -140,14 +153,15 @@ if {$violations == 0 || !$::env(ECO_REPAIR)} {
     # Detailed routing
     # Should the router still stop with DRT-1231, the nets of the pins that it names lose their wires and it runs
     # again; its log goes to a file to be read.
-    set route_args [list -output_drc [file join $reports eco_drc.rpt] -output_maze [file join $level eco_maze.log] \
-        -droute_end_iter 64 -verbose 1]
+    set route_args [list -output_drc [file join $reports ${stage}_drc.rpt] \
+        -output_maze [file join $level ${stage}_maze.log] -droute_end_iter 64 -verbose 1]
     proc route_releasing_pins {route_args reports} {
         set block [ord::get_db_block]
         set released {}
         for {set round 0} {$round < 4} {incr round} {
-            set log [file join $reports eco_route_$round.log]
-            puts "eco: detailed routing from [clock format [clock seconds] -format %T]"
+            set log [file join $reports ${::stage}_route_$::route_log.log]
+            incr ::route_log
+            puts "$::stage: detailed routing from [clock format [clock seconds] -format %T]"
             if {![catch {tee -file $log [list detailed_route {*}$route_args]} message]} {
                 return $released
             }
@@ -172,17 +186,18 @@ if {$violations == 0 || !$::env(ECO_REPAIR)} {
             if {![llength $nets]} {
                 error "DRT-1231 without a routed net to release, see $log"
             }
-            puts "eco: no access point on [expr {[llength $pins] / 2}] pins, wires of [join $nets {, }] released"
+            puts "$::stage: no access point on [expr {[llength $pins] / 2}] pins, wires of [join $nets {, }] released"
             lappend released {*}$nets
             global_route -congestion_iterations 100 -verbose
         }
         error "detailed routing stopped with DRT-1231 in four rounds"
     }
+    set ::route_log 0
     set released [route_releasing_pins $route_args $reports]
     incr rerouted [llength $released]
 
     # Antennas left after routing: up to three rounds of diodes, as in the route stage, each followed by routing
-    set antennas [check_antennas -report_file [file join $reports eco_antennas.txt]]
+    set antennas [check_antennas -report_file [file join $reports ${stage}_antennas.txt]]
     # Diodes need free sites, so the fill is taken out for each round.
     for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
         remove_fillers
@@ -190,22 +205,22 @@ if {$violations == 0 || !$::env(ECO_REPAIR)} {
         filler_placement $fill_cells
         global_connect
         incr rerouted [llength [route_releasing_pins $route_args $reports]]
-        set antennas [check_antennas -report_file [file join $reports eco_antennas.txt]]
+        set antennas [check_antennas -report_file [file join $reports ${stage}_antennas.txt]]
     }
     global_connect
 }
 
 # Final database, DEF and netlist
 write_db $::env(OUTPUT)
-write_def [file join $level 6_final.def]
-write_verilog -remove_cells $fill_cells [file join $level 6_final.v]
+write_def $output.def
+write_verilog -remove_cells $fill_cells $output.v
 
 # Extracted timing at both corners
-set spef [file join $level 6_final.spef]
-extracted_reports $spef eco [list \
+set spef $output.spef
+extracted_reports $spef $stage [list \
     changed_cells [llength $changed_cells] \
     capture_delay_buffers $capture_buffers \
     rerouted_nets $rerouted \
-    overflow [count_lines [file join $reports eco_congestion.rpt] {violation type}] \
-    drc_violations [count_lines [file join $reports eco_drc.rpt] {violation type}] \
+    overflow [count_lines [file join $reports ${stage}_congestion.rpt] {violation type}] \
+    drc_violations [count_lines [file join $reports ${stage}_drc.rpt] {violation type}] \
     antenna_violations $antennas]

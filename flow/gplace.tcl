@@ -77,7 +77,7 @@ estimate_parasitics -placement
 # The functional constraints hold scan_en and test_mode by case analysis, which hides their nets from repair. They
 # are released here so that the scan-enable and reset-bypass trees get their buffers.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -max_wire_length $::max_wire_um
+repair_design
 global_connect
 
 # Checks

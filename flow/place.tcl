@@ -20,7 +20,7 @@ check_placement -verbose
 # Electrical repair on the legal placement, with the test inputs released as in global placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -max_wire_length $::max_wire_um
+repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 

@@ -47,7 +47,7 @@ stage_report [file join $reports route_global.txt]
 # Setup is left to the repair stage on the extracted wires. Here, with about 2,000 failing endpoints, repair_timing
 # made no progress in ten minutes, because each of its moves updates the global routes.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::max_wire_um
+repair_design -slew_margin 10 -cap_margin 10
 repair_hold_both_modes
 detailed_placement
 optimize_mirroring

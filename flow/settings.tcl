@@ -34,9 +34,3 @@ set_dont_use $::env(DONT_USE_CELLS)
 # beside margins of 0.05 and 0.1 ns.
 set ::setup_margin 0.25
 
-# Longest wire between two cells
-# A net of about 600 um from the gain scheduler to the front end, whose Metal3 run alone (325 um) gave one small
-# gate an antenna ratio of 270 against 200 in run r08's revision B, kept its miss through three rounds of diodes.
-# At the limit of 200, 400 um of Metal3 suffices for gates of 0.2 um2 and more; longer nets are split by a buffer,
-# which also keeps small drivers off the long wires.
-set ::max_wire_um 400
