@@ -420,8 +420,12 @@ spending area on misses that sign-off did not see.
 Repair before routing works to a setup margin of 0.25 ns, which covers what the placement estimates miss: in run r08
 revision B lost 0.14 ns from the tree stage's estimate to extraction. Hold is repaired to 0.05 ns in both modes. The
 repair stage on the routed database reads the extracted wires of both corners, with sign-off's capacitance scaling,
-and repairs what is left; its figures are meant to lie within about 25 ps of sign-off's, and each run record gives
-both.
+and repairs what is left to a setup margin of 0.08 ns, by delaying capture clocks at the register, sizing cells and
+adding hold buffers next to their loads, never by a new net that carries a long wire. Only the nets that it changes
+get new global routes; every other net keeps its guide, and the detailed router routes all nets again from the
+guides, so that slack moves by little between the repair's own timing and extraction. A second round repairs what
+the first leaves on its own extracted wires, or copies the first when nothing is left. Its figures are meant to lie
+within about 25 ps of sign-off's, and each run record gives both.
 
 Verification
 ------------
