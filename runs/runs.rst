@@ -188,3 +188,21 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router)
      - 1,246,248
+   * - r11 A
+     - 0f32e04 (RTL), b9049c2 (flow); release 1.0 is 99df4d2
+     - Clean build, repair stage (two rounds), GDS, views, whole sign-off and release
+     - +0.039 (sign-off and flow)
+     - 0
+     - +0.052 (sign-off and flow)
+     - 0
+     - 0 (router), clean (deck)
+     - 1,253,482
+   * - r11 B
+     - 0f32e04 (RTL), b9049c2 (flow); release 1.0 is 99df4d2
+     - Clean build, repair stage (two rounds), GDS, views, whole sign-off and release
+     - +0.008 (sign-off and flow)
+     - 0
+     - +0.048 (sign-off and flow)
+     - 0
+     - 0 (router), clean (deck)
+     - 1,245,872
