@@ -539,8 +539,8 @@ Every one of the 8,244 flops is on a chain. Where a chain passes from one clock-
 through a lockup latch (``sg13g2_dllrq_1``), open while the launching branch's clock is low, so that skew between the
 branches cannot break shift hold. The latches add no shift cycle, so a chain takes as many shift cycles as it has
 flops. The chains are stitched after global placement in each revision, so their order and their latches differ
-between A and B, and test patterns must be generated from each revision's own netlist. The chains and latches of
-run r11 are those of run r09. Run r11's scan check shifted a pattern through every chain of both final netlists, and
+between A and B, and test patterns must be generated from each revision's own netlist. In run r11 the chains have
+the flop counts and lockup latches of run r09. Run r11's scan check shifted a pattern through every chain of both final netlists, and
 the length that it measured on each chain equalled the chain's flop count.
 
 In functional operation every ``scan_out`` bit reads 0. The last flop of each chain passes an AND gate with
