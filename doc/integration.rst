@@ -612,6 +612,13 @@ time with the standard-cell Liberty that sign-off reads, the flow platform's cop
 revision 0.1.4 is used for synthesis only (the plan, section Timing models). The SRAMs are timed with the kit's macro
 Liberty at each corner.
 
+The abstract carries no antenna figures, because OpenROAD writes none for a hardened block. Each used input pin drives
+a single cell inside, a buffer or a hold delay cell (in run r11's A, ``met_valid`` drives the ``sg13g2_buf_2``
+``input8046`` at the core's west edge, and ``met_data[0]`` an ``sg13g2_dlygate4sd3_1``), so the chip's antenna
+check of its own nets into the block cannot see that gate from the LEF alone. We suggest that the chip places
+an ``sg13g2_antennanp`` beside each of the block's inputs before its global routing, or checks antennas on the
+merged GDS.
+
 The LEF and the two Liberty files of each revision are also committed, under ``views/cabimas_a/`` and
 ``views/cabimas_b/``. They are generated files and are never edited by hand. Sign-off's ``rebuilt`` check compares
 each with the one that the build has just written, the Liberty figures within 1%, so the committed copies always
