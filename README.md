@@ -112,7 +112,7 @@ kit in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`.
 | `make final final-b` | Clock tree, routing, two rounds of the repair stage on the routed database (`ECO_REPAIR=1`, the default), and GDS |
 | `make views views-b` | Hand-off views of revision A or B from its final database (LEF, Liberty at both corners, netlist, GDS, SPEF, SDC) in `build/cabimas_a/views/` or `build/cabimas_b/views/` |
 | `make signoff` | Both revisions from a clean checkout to GDS and views, `signoff run` of both side by side (`SIGNOFF_FLAGS=--record` records), and every own layout check; fails unless both give SIGNOFF PASS and every check passes |
-| `make release` | The same with `signoff run --release` and the views' own check (`make check-views`) |
+| `make release` | The same with `signoff run --release` and the views' own check (`make check-views`). Sign-off compares a release's figures with `runs/signoff.csv` and refuses to record in it, so a changed design is recorded first with `make signoff SIGNOFF_FLAGS=--record` and the record committed |
 | `make check-layout`, `make check-views`, `make unit-pictures`, `make clock-table` | Own checks of the final layouts, of the views, the placement pictures, and the clock arrivals of the integration notes |
 | `make cases` | Regenerates the test programs from the model |
 
