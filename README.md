@@ -68,6 +68,8 @@ Open:
   again; the repair stage's second round is there to catch that, but was not needed in r11.
 - The kit's extra DRC rules were not run (over 10,000 cells, as the release bar allows).
 - The power figure rests on the SRAMs' typical Liberty model and is an estimate.
+- The abstracts carry no antenna figures, so the chip must guard its nets into the block's inputs itself (integration
+  notes, section Views).
 
 ## RTL freeze and outline
 
