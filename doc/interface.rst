@@ -63,7 +63,8 @@ register.
    * - ``act_data``
      - out
      - 20
-     - Actuator command, two's complement
+     - Actuator command, two's complement, from -524,287 to 524,287. The code 0x80000 is reserved by the amplifier
+       link and never sent.
    * - ``act_index``
      - out
      - 4

@@ -43,13 +43,14 @@ Number formats
      - Two's complement with 8 fraction bits
    * - Actuator command
      - 20
-     - Integer, two's complement
+     - Integer, two's complement, from -524,287 to 524,287. The amplifier link reserves the code 0x80000.
 
 Operators
 ~~~~~~~~~
 
 All arithmetic is on exact integers. ``floor`` rounds towards minus infinity, and ``sat_n(v)`` clamps ``v`` to the
-range of an ``n``-bit two's complement number.
+range of an ``n``-bit two's complement number. ``ssat_n(v)`` clamps ``v`` to the symmetric range from
+``-(2^(n-1) - 1)`` to ``2^(n-1) - 1``, which leaves out the most negative code.
 
 - Product of data ``d`` and coefficient word ``(c, s)``, in accumulator units:
   ``mul(d, c, s) = floor(d * c * 2^8 / 2^s)``. For ``s`` up to 8 this is exact.
@@ -82,8 +83,10 @@ The words below are those of the active page of bank ``i`` (section Coefficient 
    - ``a2 = sat_40(mul(x_k, b2_k))``, then ``a2 = sat_40(a2 + mul(x_(k+1), na2_k))`` and the new
      ``s2_k = S(a2)``.
 
-Actuator command ``j`` adds the six lane products exactly and rounds: ``cmd_j = sat_20(floor((p_0j + ... + p_5j +
-2^15) / 2^16))``.
+Actuator command ``j`` adds the six lane products exactly and rounds: ``cmd_j = ssat_20(floor((p_0j + ... + p_5j +
+2^15) / 2^16))``. A sum that rounds to -524,288 leaves as -524,287 (0x80001), like every sum below it, so the
+reserved code never appears. The rounding comes before the clamp. A sum of -524,287.5 commands leaves as -524,287
+without a clamp, and one of 524,287.5 rounds to 524,288 and clamps.
 
 The coefficients ``na1`` and ``na2`` are the negated feedback coefficients of the usual transposed direct form II, so
 every step is an addition. Storing ``phi_k`` and adding it to the new ``s1_k`` keeps the part of ``y_k`` that rounding
@@ -113,7 +116,7 @@ Only good sets set these flags, so a set dropped for framing leaves none.
    * - ``SAT_STATE``
      - ``S`` clamps a new state
    * - ``SAT_COMMAND``
-     - ``sat_20`` clamps a command
+     - ``ssat_20`` clamps a command, which includes a command that rounds to exactly -524,288
 
 Gain schedule
 ~~~~~~~~~~~~~
