@@ -75,6 +75,16 @@ def saturate(value, bits):
     return value, False
 
 
+def saturate_symmetric(value, bits):
+    """Clamp to the n-bit range without its most negative code, and say whether it clamped."""
+    high = (1 << (bits - 1)) - 1
+    if value > high:
+        return high, True
+    if value < -high:
+        return -high, True
+    return value, False
+
+
 def coefficient_fields(word):
     return to_signed(word, 18), (word >> 18) & 0x1F
 
@@ -128,6 +138,12 @@ class Saturations:
 
     def sat(self, value, bits, flag):
         value, clamped = saturate(value, bits)
+        if clamped:
+            self.flags |= flag
+        return value
+
+    def sat_symmetric(self, value, bits, flag):
+        value, clamped = saturate_symmetric(value, bits)
         if clamped:
             self.flags |= flag
         return value
@@ -395,7 +411,7 @@ class CabimasModel:
         commands = []
         for j in range(ACTUATORS):
             total = sum(products[axis][j] for axis in range(AXES))
-            commands.append(saturations.sat((total + (1 << 15)) >> 16, 20, SAT_COMMAND))
+            commands.append(saturations.sat_symmetric((total + (1 << 15)) >> 16, 20, SAT_COMMAND))
 
         self.state_s1 = new_s1
         self.state_s2 = new_s2

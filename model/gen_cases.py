@@ -13,11 +13,11 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cabimas_model import (  # noqa: E402
-    ADDR_COMMAND, ADDR_CTRL, ADDR_FLAGS, ADDR_GRID_X, ADDR_GRID_Y, ADDR_ID, ADDR_SCHED, ADDR_SET_COUNT,
-    ADDR_SHADOW, ADDR_STATUS, ADDR_X_ORIGIN, ADDR_Y_ORIGIN, AXES, BIQUADS, COMMAND_CLEAR, COMMAND_SWAP,
-    HEADS, MET_FRAMING, OPEN, OVERRUN, PAGE_WORDS, SAT_ACC, SAT_COMMAND, SAT_ERROR,
+    ACTUATORS, ADDR_COMMAND, ADDR_CTRL, ADDR_FLAGS, ADDR_GRID_X, ADDR_GRID_Y, ADDR_ID, ADDR_SCHED,
+    ADDR_SET_COUNT, ADDR_SHADOW, ADDR_STATUS, ADDR_X_ORIGIN, ADDR_Y_ORIGIN, AXES, BIQUADS, COMMAND_CLEAR,
+    COMMAND_SWAP, HEADS, MET_FRAMING, OPEN, OVERRUN, PAGE_WORDS, SAT_ACC, SAT_COMMAND, SAT_ERROR,
     SAT_RESULT, SAT_STATE, TRAJECTORY_WORDS, TRJ_FRAMING, WORD_BIQUAD, WORD_DECOUPLE, WORD_GRID,
-    WORD_TRANSFORM, CabimasModel, coefficient_word,
+    WORD_TRANSFORM, CabimasModel, coefficient_word, multiply,
 )
 
 # Opcodes
@@ -732,8 +732,144 @@ def clamping_input(program, values):
     raise ValueError("no clamping input found")
 
 
+# Lane outputs of the command-range sets, all from the feedforwards. Through a decoupling of 1.0 lane 0 adds 2^19 to a
+# command and lane 1 adds 1/256, and lanes 2 to 5 reach products near 2^39 with shift 8.
+COMMAND_LANE_OUTPUTS = [1 << 19, 1, -(1 << 22), 1 << 22, (1 << 23) - 1, -((1 << 23) - 1)]
+
+# Each set gives some actuators a rounded sum before saturation, with the terms (axis, mantissa, shift) that make it
+COMMAND_EDGE_SETS = [
+    ("-524,288 in six actuators and no other clamp", SAT_COMMAND, {
+        0: (-524288, [(0, -256)]),
+        1: (522240, [(0, 255)]),
+        2: (-524288, [(2, 128), (0, 768)]),
+        3: (-522241, [(0, -255), (1, -255)]),
+        5: (-524288, [(0, -256), (1, -128)]),
+        6: (65536, [(4, 1), (5, -1)]),
+        7: (-524288, [(0, -256), (1, 127)]),
+        8: (262144, [(2, -16)]),
+        9: (-524288, [(3, 32), (2, 32), (0, -256)]),
+        10: (-507904, [(3, -31)]),
+        11: (-524288, [(0, -256), (1, 64), (2, 1), (3, 1), (4, 1), (5, 1)]),
+    }),
+    ("-524,287 and 524,287 from exact and rounded sums", 0, {
+        0: (-524287, [(0, -256), (1, 256)]),
+        1: (-524287, [(0, -256), (1, 128)]),
+        2: (-524287, [(2, 32), (1, 256)]),
+        3: (-524287, [(0, -256), (1, 256), (2, 1), (3, 1), (4, 1), (5, 1)]),
+        4: (524287, [(0, 256), (1, -256)]),
+        5: (524287, [(0, 256), (1, -129)]),
+        6: (524287, [(2, -128), (0, -768), (1, -256)]),
+        7: (524287, [(0, 256), (1, -256), (2, -1), (3, -1), (4, -1), (5, -1)]),
+        8: (-524286, [(0, -256), (1, 384)]),
+        10: (-524287, [(3, -32), (1, 128)]),
+        11: (524287, [(0, 256), (1, -384)]),
+    }),
+    ("below -524,288", SAT_COMMAND, {
+        0: (-524289, [(0, -256), (1, -256)]),
+        1: (-524289, [(0, -256), (1, -129)]),
+        2: (-1572864, [(0, -768)]),
+        3: (-33554046, [(2, 131071, 8), (3, -131071, 8), (4, -65535, 8), (5, 65535, 8)]),
+        4: (-16777088, [(2, 131071, 8), (3, -131071, 8), (4, -65535, 8), (5, -65535, 8)]),
+        5: (-524288, [(2, 32)]),
+        6: (-524287, [(0, -256), (1, 256)]),
+        7: (-528384, [(2, -128), (0, -1282)]),
+    }),
+    ("524,288 and above", SAT_COMMAND, {
+        0: (524288, [(0, 256)]),
+        1: (524288, [(0, 256), (1, -128)]),
+        2: (524288, [(2, -64), (0, -256)]),
+        3: (1572864, [(0, 768)]),
+        4: (33554046, [(2, -131071, 8), (3, 131071, 8), (4, 65535, 8), (5, -65535, 8)]),
+        5: (524289, [(0, 256), (1, 256)]),
+        6: (524287, [(0, 256), (1, -256)]),
+    }),
+    ("-524,288 in actuator 6 alone, -524,287 and 524,287 in the others", SAT_COMMAND, {
+        0: (-524287, [(0, -256), (1, 256)]),
+        1: (524287, [(0, 256), (1, -256)]),
+        2: (-524287, [(0, -256), (1, 128)]),
+        3: (524287, [(0, 256), (1, -129)]),
+        4: (-524287, [(2, 32), (1, 256)]),
+        5: (524287, [(3, 32), (1, -256)]),
+        6: (-524288, [(0, -512), (1, 64), (2, -16), (3, 16), (4, 1), (5, 1)]),
+        7: (-524287, [(0, -256), (1, 256), (2, 1), (3, 1), (4, 1), (5, 1)]),
+        8: (524287, [(0, 256), (1, -256), (2, -1), (3, -1), (4, -1), (5, -1)]),
+        9: (-524287, [(2, 128), (0, 768), (1, 256)]),
+        10: (524287, [(2, -128), (0, -768), (1, -256)]),
+        11: (-524287, [(3, -32), (1, 128)]),
+    }),
+]
+
+# Set and sign of the lane outputs. A negative sign negates every lane output and every decoupling word, so the
+# products keep their values and change their signs.
+COMMAND_EDGE_RUNS = [(0, 1), (0, -1), (1, 1), (1, -1), (2, 1), (3, -1), (4, 1), (4, -1)]
+
+
+def command_columns(table, sign):
+    """Decoupling words of one set, by axis and actuator."""
+    columns = [[ZERO] * ACTUATORS for _ in range(AXES)]
+    for actuator, (rounded, terms) in table.items():
+        total = 0
+        for axis, mantissa, *shift in terms:
+            shift = shift[0] if shift else 0
+            columns[axis][actuator] = exact(sign * mantissa, shift)
+            total += multiply(sign * COMMAND_LANE_OUTPUTS[axis], sign * mantissa, shift)
+        assert (total + (1 << 15)) >> 16 == rounded, f"actuator {actuator} sums to {total}, not {rounded} commands"
+    return columns
+
+
+def command_page(columns):
+    """With zero head errors and cleared states each lane output is its feedforward, whatever the other words."""
+    page = []
+    for axis in range(AXES):
+        bank = [ZERO] * PAGE_WORDS
+        bank[WORD_TRANSFORM + 2 * axis] = ONE
+        for word in range(WORD_GRID, WORD_BIQUAD):
+            bank[word] = ONE
+        for k in range(BIQUADS):
+            bank[WORD_BIQUAD + 5 * k] = ONE
+        bank[WORD_DECOUPLE:WORD_DECOUPLE + ACTUATORS] = columns[axis]
+        page.append(bank)
+    return page
+
+
+def command_edges(program, grid):
+    """Sets whose command sums sit at and beyond both ends of the symmetric command range."""
+    program.note("command sums at the ends of the symmetric range")
+    program.write(ADDR_COMMAND, COMMAND_CLEAR, "clear states")
+    trajectory = [1000 * (h + 1) for h in range(HEADS)]
+
+    for number, (index, sign) in enumerate(COMMAND_EDGE_RUNS):
+        title, expect, table = COMMAND_EDGE_SETS[index]
+        columns = command_columns(table, sign)
+        if number == 0:
+            load_page(program, command_page(columns), grid)
+        else:
+            shadow = PAGE_WORDS * (program.model.active_page ^ 1)
+            for axis in range(AXES):
+                for actuator in range(ACTUATORS):
+                    word = WORD_DECOUPLE + actuator
+                    if program.model.banks[axis][shadow + word] != columns[axis][actuator]:
+                        program.write(shadow_address(axis, word), columns[axis][actuator])
+        program.write(ADDR_COMMAND, COMMAND_SWAP, "swap")
+
+        feedforwards = [sign * value for value in COMMAND_LANE_OUTPUTS]
+        program.strobe()
+        commands = program.sample(trajectory, trajectory + feedforwards,
+                                  comment=f"{title}, lane outputs of sign {sign:+d}")
+        program.idle()
+        assert program.model.last_flags == expect, f"command set {title}: flags {program.model.last_flags:02x}"
+        for actuator, (rounded, _) in table.items():
+            assert commands[actuator] == max(min(rounded, 524287), -524287)
+        program.read(ADDR_FLAGS)
+        program.pins()
+        if expect:
+            program.write(ADDR_FLAGS, SAT_COMMAND, "clear SAT_COMMAND")
+            program.pins()
+
+
 def run_saturation():
-    program = Program("saturation", "each saturation flag alone, read and cleared, and status_saturation")
+    program = Program("saturation", "each saturation flag alone, read and cleared, status_saturation, and command "
+                      "sums at the ends of the symmetric range")
     page = saturation_page()
     x, mantissa = state_tuning()
     page[4][WORD_BIQUAD + 2] = exact(mantissa, 8)
@@ -811,6 +947,9 @@ def run_saturation():
     program.read(ADDR_FLAGS)
     program.pins()
     run(errors(), comment="clean after the clears")
+    program.check_registers()
+
+    command_edges(program, grid_words(range(2), range(2)))
     program.check_registers()
     program.end()
     return program
@@ -1151,13 +1290,23 @@ def run_integrator():
 
 
 def run_lanes3_short():
-    program = Program("lanes3_short", "a few sets for the three-lane build", lanes=3)
+    program = Program("lanes3_short", "a few sets and the command-range sets for the three-lane build", lanes=3)
     rng = random.Random(1111)
-    standard_bring_up(program, 111)
+    page = standard_bring_up(program, 111)
     stage = Stage(1111)
     program.strobe()
     program.sample(*stage.sample(local_positions(rng)))
     program.idle()
+
+    # The command-range sets go before the measured sets, whose sample interval they would stretch
+    command_edges(program, LOCAL_GRID)
+    program.note("servo page again")
+    load_page(program, page, LOCAL_GRID)
+    program.write(ADDR_COMMAND, COMMAND_SWAP, "swap")
+    program.strobe()
+    program.sample(*stage.sample(local_positions(rng)), comment="from cleared states")
+    program.idle()
+
     program.latency()
     count = 4
     program.strobe_periodic(256, count)

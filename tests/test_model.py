@@ -9,7 +9,7 @@ from cabimas_model import (  # noqa: E402
     ADDR_COMMAND, ADDR_CTRL, ADDR_FLAGS, ADDR_ID, ADDR_SCHED, ADDR_SHADOW, ADDR_STATUS, ADDR_X_ORIGIN, ADDR_Y_ORIGIN, AXES, HEADS,
     MET_FRAMING, OVERRUN, SAT_ACC, SAT_COMMAND, SAT_ERROR, SAT_RESULT, WORD_BIQUAD, WORD_DECOUPLE,
     WORD_GRID, CabimasModel, coefficient_fields, coefficient_word, grid_coordinate, grid_weights,
-    multiply, result, saturate, to_state,
+    multiply, result, saturate, saturate_symmetric, to_state,
 )
 
 ONE = coefficient_word(256, 0)
@@ -47,6 +47,15 @@ def test_saturate_at_each_width():
         assert saturate(top + 1, bits) == (top, True)
         assert saturate(bottom, bits) == (bottom, False)
         assert saturate(bottom - 1, bits) == (bottom, True)
+
+
+def test_symmetric_saturation():
+    assert saturate_symmetric(524287, 20) == (524287, False)
+    assert saturate_symmetric(524288, 20) == (524287, True)
+    assert saturate_symmetric(-524287, 20) == (-524287, False)
+    assert saturate_symmetric(-524288, 20) == (-524287, True)
+    assert saturate_symmetric(-524289, 20) == (-524287, True)
+    assert saturate_symmetric(-(1 << 26), 20) == (-524287, True)
 
 
 def test_state_rounding():
@@ -174,6 +183,45 @@ def test_command_and_result_clamps():
     model.open_set()
     model.run_set([0] * HEADS, [100] + [0] * (HEADS - 1) + [(1 << 23) - 50] + [0] * (AXES - 1))
     assert model.read(ADDR_FLAGS) == SAT_RESULT
+
+
+def feedforward_model(mantissa):
+    """Axis 0 passes its feedforward to actuator 0 through a decoupling word of mantissa / 256."""
+    model = integrator_model()
+    model.write(ADDR_SHADOW + 4 * WORD_BIQUAD, ONE)
+    model.write(ADDR_SHADOW + 4 * (WORD_BIQUAD + 3), 0)
+    model.write(ADDR_SHADOW + 4 * WORD_DECOUPLE, coefficient_word(mantissa, 0))
+    model.write(ADDR_COMMAND, 1)
+    model.settle()
+    return model
+
+
+def first_command(model, feedforward):
+    model.write(ADDR_FLAGS, 0xFF)
+    model.open_set()
+    commands = model.run_set([1000] * HEADS, [1000] * HEADS + [feedforward] + [0] * (AXES - 1))
+    return commands[0], model.read(ADDR_FLAGS)
+
+
+def test_command_range_is_symmetric():
+    model = feedforward_model(256)
+    assert first_command(model, -524287) == (-524287, 0)
+    assert first_command(model, -524288) == (-524287, SAT_COMMAND)
+    assert first_command(model, -524289) == (-524287, SAT_COMMAND)
+    assert first_command(model, 524287) == (524287, 0)
+    assert first_command(model, 524288) == (524287, SAT_COMMAND)
+
+
+def test_command_clamps_after_rounding():
+    # Decoupling 0.5, so an odd feedforward gives a half that rounds up
+    model = feedforward_model(128)
+    assert first_command(model, -1048573) == (-524286, 0)
+    assert first_command(model, -1048575) == (-524287, 0)
+    assert first_command(model, -1048576) == (-524287, SAT_COMMAND)
+    assert first_command(model, -1048577) == (-524287, SAT_COMMAND)
+    assert first_command(model, -1048578) == (-524287, SAT_COMMAND)
+    assert first_command(model, 1048573) == (524287, 0)
+    assert first_command(model, 1048575) == (524287, SAT_COMMAND)
 
 
 def test_registers():
