@@ -143,12 +143,12 @@ module srv_decouple #(
     end
   end
 
-  // cmd = sat_20(floor(total / 2^16))
+  // Symmetric command range: the amplifier link reserves 0x80000, so -524,288 also clamps, to 0x80001
   logic clamp;
 
-  assign clamp = total_q[42:35] != {8{total_q[35]}};
+  assign clamp = total_q[42:35] != {8{total_q[35]}} || total_q[35:16] == 20'h80000;
   assign command_valid = valid_q[2];
-  assign command_data = clamp ? {total_q[42], {19{~total_q[42]}}} : total_q[35:16];
+  assign command_data = clamp ? {total_q[42], {18{~total_q[42]}}, 1'b1} : total_q[35:16];
   assign command_index = index_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
