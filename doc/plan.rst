@@ -430,6 +430,42 @@ guides, so that slack moves by little between the repair's own timing and extrac
 the first leaves on its own extracted wires, or copies the first when nothing is left. Its figures are meant to lie
 within about 25 ps of sign-off's, and each run record gives both.
 
+Late changes
+------------
+
+From release 1.0 on, a change of function is patched into the routed layout of each revision instead of a new
+place and route. Release 1.0's placement, clock tree, pins and wiring stay, and only the changed logic is added. The
+first such change is release 1.1's symmetric command saturation (section Arithmetic).
+
+The base is release 1.0 itself. ``make base`` takes the sources of its commit (99df4d2) with ``git archive`` into
+``build/base/src`` and builds both revisions there with their own makefiles, so that the routed databases are the
+ones that release 1.0 signed off, figure for figure. A clean build therefore needs the repository's history, not
+only a copy of its files.
+
+The patch stage then works in four steps:
+
+1. The base RTL and the new RTL are elaborated, flattened and compared bit by bit at every register output, port and
+   cell output. Logic that did not change is merged structurally first, and the rest is proved by SAT. The register
+   bits left unproven are the ones whose next state changed. For release 1.1 these are the twelve bit-0 registers of
+   the command path (the eleven ring entries and ``act_data[0]``) and ``ev_sat_command_q``.
+2. The fan-in cones of those registers, back to registers, latches, clock gates, memories and input ports, are
+   copied from the new synthesized netlist. Register names match between the netlist and the layout, while gate
+   and net names do not, so every cone is copied whole and gets new names with the prefix ``eco11``.
+3. In each revision's release-1.0 database, the changed registers take their data from the copied cones, and the old
+   gates that then drive nothing are removed with their diodes. The new cells start at the mean place of what they
+   connect to and are legalized with every release-1.0 cell locked, so no old cell moves.
+4. Only the changed nets lose their wires. They get new global routes from the stored guides and are routed again in
+   detail, followed by up to three rounds of antenna diodes, fill and extraction at both corners.
+
+A register's data pin is its functional ``D``, so scan stitching is untouched. The stage reports the slack from the
+command sum into the changed registers before and after, and sign-off holds the result to release 1.0's placement,
+clock tree, ports, pins and outline (``[frozen]`` in each revision's configuration).
+
+A later change stacks on this one in the same way. Its base becomes the commit of the release it changes, whose own
+``make base`` and patch stage rebuild that release first, and its patch uses a new prefix. A change too large for a
+patch (a new unit, say) goes back to the full flow, ``make implement implement-b``, which places and routes the
+current RTL from scratch.
+
 Verification
 ------------
 

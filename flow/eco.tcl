@@ -150,63 +150,13 @@ if {$violations == 0 || !$::env(ECO_REPAIR)} {
     filler_placement $fill_cells
     global_connect
 
-    # Detailed routing
-    # Should the router still stop with DRT-1231, the nets of the pins that it names lose their wires and it runs
-    # again; its log goes to a file to be read.
+    # Detailed routing, and antennas left after it: up to three rounds of diodes, as in the route stage
     set route_args [list -output_drc [file join $reports ${stage}_drc.rpt] \
         -output_maze [file join $level ${stage}_maze.log] -droute_end_iter 64 -verbose 1]
-    proc route_releasing_pins {route_args reports} {
-        set block [ord::get_db_block]
-        set released {}
-        for {set round 0} {$round < 4} {incr round} {
-            set log [file join $reports ${::stage}_route_$::route_log.log]
-            incr ::route_log
-            puts "$::stage: detailed routing from [clock format [clock seconds] -format %T]"
-            if {![catch {tee -file $log [list detailed_route {*}$route_args]} message]} {
-                return $released
-            }
-            if {$message ne "DRT-1231"} {
-                error "detailed routing stopped: $message"
-            }
-            set handle [open $log]
-            set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-            close $handle
-            set nets {}
-            foreach {match pin} $pins {
-                set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-                if {$inst eq "NULL"} {
-                    error "DRT-1231 names $pin, which is not in the database"
-                }
-                set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    lappend nets [$net getName]
-                }
-            }
-            if {![llength $nets]} {
-                error "DRT-1231 without a routed net to release, see $log"
-            }
-            puts "$::stage: no access point on [expr {[llength $pins] / 2}] pins, wires of [join $nets {, }] released"
-            lappend released {*}$nets
-            global_route -congestion_iterations 100 -verbose
-        }
-        error "detailed routing stopped with DRT-1231 in four rounds"
-    }
     set ::route_log 0
-    set released [route_releasing_pins $route_args $reports]
-    incr rerouted [llength $released]
-
-    # Antennas left after routing: up to three rounds of diodes, as in the route stage, each followed by routing
-    set antennas [check_antennas -report_file [file join $reports ${stage}_antennas.txt]]
-    # Diodes need free sites, so the fill is taken out for each round.
-    for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
-        remove_fillers
-        repair_antennas sg13g2_antennanp -iterations 1
-        filler_placement $fill_cells
-        global_connect
-        incr rerouted [llength [route_releasing_pins $route_args $reports]]
-        set antennas [check_antennas -report_file [file join $reports ${stage}_antennas.txt]]
-    }
+    incr rerouted [llength [route_releasing_pins $route_args $reports]]
+    lassign [antenna_rounds $route_args $reports $fill_cells] antennas antenna_rerouted
+    incr rerouted $antenna_rerouted
     global_connect
 }
 

@@ -156,3 +156,60 @@ proc delay_capture_clocks {prefix margin buffer_cell rounds step max_skew max_in
     return $inserted
 }
 
+# Detailed routing on a routed database
+# Should the router stop with DRT-1231, the nets of the pins that it names lose their wires and it runs again. Its log
+# goes to a file to be read. Callers set ::stage and ::route_log.
+proc route_releasing_pins {route_args reports} {
+    set block [ord::get_db_block]
+    set released {}
+    for {set round 0} {$round < 4} {incr round} {
+        set log [file join $reports ${::stage}_route_$::route_log.log]
+        incr ::route_log
+        puts "$::stage: detailed routing from [clock format [clock seconds] -format %T]"
+        if {![catch {tee -file $log [list detailed_route {*}$route_args]} message]} {
+            return $released
+        }
+        if {$message ne "DRT-1231"} {
+            error "detailed routing stopped: $message"
+        }
+        set handle [open $log]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+        close $handle
+        set nets {}
+        foreach {match pin} $pins {
+            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $pin, which is not in the database"
+            }
+            set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend nets [$net getName]
+            }
+        }
+        if {![llength $nets]} {
+            error "DRT-1231 without a routed net to release, see $log"
+        }
+        puts "$::stage: no access point on [expr {[llength $pins] / 2}] pins, wires of [join $nets {, }] released"
+        lappend released {*}$nets
+        global_route -congestion_iterations 100 -verbose
+    }
+    error "detailed routing stopped with DRT-1231 in four rounds"
+}
+
+# Antenna rounds after detailed routing
+# Up to three rounds of diodes, each followed by routing. Diodes need free sites, so the fill is taken out for each
+# round. Returns the antenna nets left and the nets whose wires were released.
+proc antenna_rounds {route_args reports fill_cells} {
+    set rerouted 0
+    set antennas [check_antennas -report_file [file join $reports ${::stage}_antennas.txt]]
+    for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 1
+        filler_placement $fill_cells
+        global_connect
+        incr rerouted [llength [route_releasing_pins $route_args $reports]]
+        set antennas [check_antennas -report_file [file join $reports ${::stage}_antennas.txt]]
+    }
+    return [list $antennas $rerouted]
+}
