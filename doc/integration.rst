@@ -572,8 +572,8 @@ it runs sign-off, so every sign-off build has its views.
      - Routed netlist without fill cells, a copy of ``6_final.v``
      -
    * - ``cabimas_srv.lef``
-     - Abstract from OpenROAD's ``write_abstract_lef -bloat_occupied_layers``, with the obstructions limited as
-       below
+     - Abstract from OpenROAD's ``write_abstract_lef -bloat_occupied_layers``, with the obstructions limited and
+       the antenna areas added as below
      -
    * - ``cabimas_srv_slow.lib``
      - Timing model from OpenROAD's ``write_timing_model``
@@ -612,12 +612,85 @@ time with the standard-cell Liberty that sign-off reads, the flow platform's cop
 revision 0.1.4 is used for synthesis only (the plan, section Timing models). The SRAMs are timed with the kit's macro
 Liberty at each corner.
 
-The abstract carries no antenna figures, because OpenROAD writes none for a hardened block. Each used input pin drives
-a single cell inside, a buffer or a hold delay cell (in run r11's A, ``met_valid`` drives the ``sg13g2_buf_2``
-``input8046`` at the core's west edge, and ``met_data[0]`` an ``sg13g2_dlygate4sd3_1``), so the chip's antenna
-check of its own nets into the block cannot see that gate from the LEF alone. We suggest that the chip places
-an ``sg13g2_antennanp`` beside each of the block's inputs before its global routing, or checks antennas on the
-merged GDS.
+Every signal pin of the abstract carries the antenna areas of the cells that its net reaches inside the block, as
+the pins of a standard cell do. OpenROAD writes none for a hardened block, so ``flow/views.tcl`` adds them after
+``write_abstract_lef``. For each port net of the final database it sums the gate areas of the cell inputs on the net
+into ``ANTENNAGATEAREA`` (under ``ANTENNAMODEL OXIDE1``) and the diffusion areas of the drivers and antenna diodes on
+it into ``ANTENNADIFFAREA``, with the figures of the kit's cell and SRAM LEF files, and states both on the layer of the
+pin. A hold cell, a resized buffer or a diode that the repair stages put at a pin is therefore counted. For example:
+
+.. code-block:: none
+
+   PIN met_valid
+     DIRECTION INPUT ;
+     USE SIGNAL ;
+     ANTENNAMODEL OXIDE1 ;
+       ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
+
+Every used input drives one cell inside the block and every output is driven by one buffer, and no port net reaches
+an SRAM pin. The table lists the cells behind each class of pin in the final databases of release 1.0.
+
+.. list-table:: Cells behind the signal pins (release 1.0)
+   :header-rows: 1
+   :widths: 34 26 14 14 12
+
+   * - Pins
+     - Cell and pin
+     - Gate (um²)
+     - Diffusion (um²)
+     - Pins, A and B
+   * - Inputs with an input buffer
+     - ``sg13g2_buf_2``, A
+     - 0.2132
+     -
+     - 69, 62
+   * - Inputs whose buffer was upsized (``sample_strobe``, some ``scan_in`` bits)
+     - ``sg13g2_buf_4`` or ``sg13g2_buf_8``, A
+     - 0.3146 or 0.7254
+     -
+     - 3, 4
+   * - Inputs with a hold cell at the pin (``trj_data``, most ``met_data`` bits, ``rst_servo_n``, one or two ``scan_in``
+       bits)
+     - ``sg13g2_dlygate4sd3_1``, A
+     - 0.1092
+     -
+     - 59, 65
+   * - ``clk_servo``, ``clk_reg``
+     - ``sg13g2_buf_16`` at the root of the tree, A
+     - 1.4508
+     -
+     - 2, 2
+   * - Outputs
+     - ``sg13g2_buf_2``, X
+     -
+     - 0.7068
+     - 74, 74
+   * - ``reg_addr[1:0]``, which reach no register
+     - none
+     -
+     -
+     - 2, 2
+   * - Any pin with an antenna diode on its net
+     - ``sg13g2_antennanp``, A, added to the figures above
+     -
+     - 2.0154
+     - 0, 0
+
+The chip's antenna check reads these statements as it reads a standard cell's. OpenROAD's ``check_antennas`` and
+``repair_antennas`` add a block pin's gate area to the gate area of the chip net that ends on it, and look up the
+allowed ratio with its diffusion area. On Metal1 to Metal5 the kit allows a
+cumulative ratio of metal area to gate area of 200 on a net with less than 0.16 um² of diffusion, and 3,200 or more
+above that. An input behind an ``sg13g2_buf_2`` can therefore take about 43 um² of chip metal, some 210 um of
+minimum-width Metal2 or Metal3, before the chip's ``repair_antennas`` puts a diode on the net, and an input behind a
+hold cell about half of that. Outputs carry their driver's diffusion and are not at risk. The chip's own repair
+sees the gates behind the block's inputs, so no diodes need to be placed beside them by hand.
+
+The abstract gives no partial metal area (``ANTENNAPARTIALMETALAREA``) for the block's own wire between a pin and its
+cell, so the chip's check leaves that wire out of the ratio. On the data and control inputs this wire is at most
+24 um long, about 4.7 um² at minimum width or a fifth of what a hold-cell input allows. ``clk_reg`` reaches its root
+buffer through 367 um in A and 99 um in B, a quarter of that buffer's allowance in A. The chip should therefore run
+its antenna repair with a ratio margin of at least 30% (``repair_antennas -ratio_margin 30``), as the block's own
+route stage does with 40%.
 
 The LEF and the two Liberty files of each revision are also committed, under ``views/cabimas_a/`` and
 ``views/cabimas_b/``. They are generated files and are never edited by hand. Sign-off's ``rebuilt`` check compares
@@ -628,13 +701,18 @@ file is byte for byte the one that r11's build wrote, and r11's sign-off passed 
 revisions.
 
 ``make check-views`` reads each view back, the abstract into OpenROAD and the timing models into OpenSTA. It holds the
-abstract's signal pins, supply pins and obstructions to the final database. At each corner it compares the setup,
-hold and clock-to-output slack of 30 ports, taken from every interface, between the routed block timed flat and the
-model, within 10 ps plus 1% of the arc. It ends with the pin table by edge of the two abstracts (section Outline and
+abstract's signal pins, supply pins and obstructions to the final database. It sums the antenna areas of every signal
+pin again, from the cells on the pin's net in the final database and the kit's own LEF files, and lists them for 26
+pins taken from every interface and clock. A figure that differs by more than 0.0001 um², stands on another layer than
+the pin or is missing fails the check, as does a connected pin with no cell area behind it, or an antenna statement
+or kit file that the check cannot read. At each corner it compares the setup, hold and clock-to-output slack of 30
+ports, taken from every interface, between the routed block timed flat and the model, within 10 ps plus 1% of the
+arc. It ends with the pin table by edge of the two abstracts (section Outline and
 pins). ``make release`` runs it and ``make signoff`` does not. In the release run of r11 it passed in both
 revisions, with every compared port within 1 ps of the flat timing. Its self-test, ``make check-views-self-test``,
 is not part of ``make release``. Run separately on r11's views of revision A, it saw a moved pin, a longer setup
-table and a cut timing view fail the check.
+table and a cut timing view fail the check. The self-test also enlarges the gate area of ``trj_valid`` by 25% and
+removes the diffusion area of ``act_valid``, and the check must fail on both.
 
 ``func.sdc`` and ``shift.sdc`` source ``shared.tcl`` and ``crossing.tcl`` from their own folder, and
 ``/opt/signoff/sdc.tcl`` by its full path. That file belongs to the sign-off tool and is not copied. Reading the SDC

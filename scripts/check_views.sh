@@ -32,7 +32,7 @@ run_step() {
     if [ "$tool" = openroad ]; then
         command+=(-threads "$threads")
     fi
-    env "$@" VIEWS_WORK="$work" VIEWS_TOP="$top" VIEWS_DB="$database" "${command[@]}" $script > "$work/$name.log" 2>&1
+    env -u CORNER "$@" VIEWS_WORK="$work" VIEWS_TOP="$top" VIEWS_DB="$database" "${command[@]}" $script > "$work/$name.log" 2>&1
     if ! grep -q "^step .* finished$" "$work/$name.log"; then
         {
             echo "FAIL $name session did not finish, see $work/$name.log"
@@ -88,7 +88,8 @@ if [ $self_test -eq 0 ]; then
     exit $?
 fi
 
-# Damaged copies: met_valid's pin 0.48 um up the west edge, its slow setup check 10% longer, the fast view cut short
+# Damaged copies: met_valid's pin 0.48 um up the west edge, trj_valid's gate area 25% larger, act_valid's diffusion
+# area left out, met_valid's slow setup check 10% longer, the fast view cut short
 damaged=$out/damaged_views
 rm -rf "$damaged"
 mkdir -p "$damaged"
@@ -99,6 +100,7 @@ for file in "$views/$top.lef" "$views/${top}_slow.lib" "$views/${top}_fast.lib";
     fi
 done
 python3 - "$views" "$damaged" "$top" <<'EOF'
+import os
 import re
 import sys
 
@@ -106,7 +108,8 @@ views, damaged, top = sys.argv[1:]
 
 
 def damage(name, pattern, edit):
-    with open(f"{views}/{name}") as handle:
+    source = f"{damaged}/{name}" if os.path.exists(f"{damaged}/{name}") else f"{views}/{name}"
+    with open(source) as handle:
         text = handle.read()
     text, count = re.subn(pattern, edit, text, count=1, flags=re.S)
     if count != 1:
@@ -120,11 +123,17 @@ def move(match):
     return f"{match.group(1)}{x1:g} {y1 + 0.48:g} {x2:g} {y2 + 0.48:g} ;"
 
 
+def enlarge(match):
+    return f"{match.group(1)}{float(match.group(2)) * 1.25:g}"
+
+
 def lengthen(match):
     return f'{match.group(1)}{float(match.group(2)) * 1.1:.5f}"'
 
 
 damage(f"{top}.lef", r"(  PIN met_valid\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+) ;", move)
+damage(f"{top}.lef", r"(  PIN trj_valid\n(?:(?!  END ).)*?ANTENNAGATEAREA )([\d.]+)", enlarge)
+damage(f"{top}.lef", r"(  PIN act_valid\n(?:(?!  END ).)*?)    ANTENNADIFFAREA [^\n]*\n", lambda match: match.group(1))
 damage(f"{top}_slow.lib", r'(pin\("met_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)"',
        lengthen)
 with open(f"{views}/{top}_fast.lib") as handle:
@@ -143,10 +152,13 @@ missed=""
 [ $status -eq 1 ] || missed="$missed exit-status"
 grep -q '^FAIL signal pins' "$out/damaged/report_abstract.txt" && grep -q '^ *met_valid:' "$out/damaged/report_abstract.txt" \
     || missed="$missed moved-pin"
+grep -qE '^FAIL antenna +trj_valid .*ANTENNAGATEAREA' "$out/damaged/report_abstract.txt" || missed="$missed gate-area"
+grep -qE '^FAIL antenna +act_valid .*no ANTENNADIFFAREA' "$out/damaged/report_abstract.txt" || missed="$missed diffusion-area"
 grep -qE '^FAIL slow +met_valid ' "$out/damaged/report_model_slow.txt" || missed="$missed setup-table"
 grep -q '^FAIL fast timing view read' "$out/damaged/report_model_fast.txt" || missed="$missed cut-view"
 if [ -n "$missed" ]; then
     echo "VIEWS SELF-TEST FAILED: not caught:$missed"
     exit 1
 fi
-echo "VIEWS SELF-TEST PASSED: moved pin, longer setup check and cut timing view each failed the check"
+echo "VIEWS SELF-TEST PASSED: moved pin, larger gate area, missing diffusion area, longer setup check and cut timing view"\
+    "each failed the check"

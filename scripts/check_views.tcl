@@ -375,6 +375,188 @@ if {$step eq "abstract"} {
     } else {
         item 1 "TopMetal2 left to the chip: no pin or obstruction on it"
     }
+
+    # Antenna areas: every signal pin against the cells on its net in the final database
+    # The cells' areas come from the kit's own LEF text here, not from the database's copy that the views script
+    # reads, and a gate listed on more than one layer counts once at its largest entry.
+    proc antenna_statements {path} {
+        set areas {}
+        set unparsed {}
+        set macro ""
+        set pin ""
+        set model OXIDE1
+        set number {[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?}
+        foreach line [split [read_text $path] \n] {
+            if {[regexp {^\s*MACRO (\S+)\s*$} $line -> macro]} {
+                set pin ""
+            } elseif {[regexp {^\s*PIN (\S+)\s*$} $line -> pin]} {
+                set model OXIDE1
+            } elseif {[regexp {^\s*END (\S+)\s*$} $line -> name] && $name eq $pin} {
+                set pin ""
+            } elseif {[regexp {^\s*ANTENNAMODEL\M} $line]} {
+                if {![regexp {^\s*ANTENNAMODEL (OXIDE[1-4]) ;\s*$} $line -> model]} {
+                    lappend unparsed "[file tail $path]: [string trim $line]"
+                }
+            } elseif {[regexp {^\s*ANTENNA(?:GATE|DIFF)AREA\M} $line]} {
+                if {$pin eq "" || ![regexp "^\\s*ANTENNA(GATE|DIFF)AREA ($number)(?: LAYER (\\S+))? ;\\s*\$" $line -> kind \
+                    value layer]} {
+                    lappend unparsed "[file tail $path]: [string trim $line]"
+                    continue
+                }
+                dict lappend areas [list $macro $pin $kind] [list $value $layer $model]
+            }
+        }
+        return [list $areas $unparsed]
+    }
+
+    set kit_files [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+    foreach memory $memories {
+        lappend kit_files $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$memory.lef
+    }
+    set kit_areas {}
+    set kit_macros {}
+    set problems {}
+    foreach path $kit_files {
+        if {![file exists $path]} {
+            lappend problems "$path is missing"
+            continue
+        }
+        lassign [antenna_statements $path] areas unparsed
+        lappend problems {*}$unparsed
+        foreach line [split [read_text $path] \n] {
+            if {[regexp {^MACRO (\S+)} $line -> macro]} {
+                lappend kit_macros $macro
+            }
+        }
+        dict for {key entries} $areas {
+            set largest 0.0
+            foreach entry $entries {
+                lassign $entry value layer model
+                if {$model ne "OXIDE1"} {
+                    lappend problems "[join [lrange $key 0 1] /]: $model area in the kit"
+                }
+                set largest [expr {max($largest, $value)}]
+            }
+            dict set kit_areas $key $largest
+        }
+    }
+
+    # Sums over the cell pins on each port net
+    set sums {}
+    set cells {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set gate 0.0
+        set diffusion 0.0
+        set on_net {}
+        set net [$bterm getNet]
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                set macro [[[$iterm getInst] getMaster] getName]
+                set cell_pin [[$iterm getMTerm] getName]
+                if {$macro ni $kit_macros} {
+                    lappend problems "$name: $macro is in none of the kit's LEF files"
+                }
+                if {[dict exists $kit_areas [list $macro $cell_pin GATE]]} {
+                    set gate [expr {$gate + [dict get $kit_areas [list $macro $cell_pin GATE]]}]
+                }
+                if {[dict exists $kit_areas [list $macro $cell_pin DIFF]]} {
+                    set diffusion [expr {$diffusion + [dict get $kit_areas [list $macro $cell_pin DIFF]]}]
+                }
+                dict incr on_net $macro/$cell_pin
+            }
+        }
+        dict set sums $name [list $gate $diffusion [dict size $on_net]]
+        set kinds [lmap {cell count} $on_net {expr {$count > 1 ? "$count x $cell" : $cell}}]
+        dict set cells $name [join [lrange $kinds 0 2] {, }][expr {[llength $kinds] > 3 ? " and\
+            [expr {[llength $kinds] - 3}] more kinds" : ""}]
+    }
+
+    # The abstract's own statements, one of each kind at most, on the pin's layer
+    lassign [antenna_statements $lef] lef_areas unparsed
+    set problems [lsort -unique [concat $problems $unparsed]]
+    proc antenna_differences {name direction layer sums lef_areas} {
+        set differences {}
+        lassign [dict get $sums $name] gate diffusion cell_pins
+        foreach {kind expected} [list GATE $gate DIFF $diffusion] {
+            set key [list $::top $name $kind]
+            set statement ANTENNA${kind}AREA
+            if {![dict exists $lef_areas $key]} {
+                if {$expected > 0} {
+                    lappend differences "no $statement, database [format %.5g $expected]"
+                }
+                continue
+            }
+            set entries [dict get $lef_areas $key]
+            if {[llength $entries] > 1} {
+                lappend differences "[llength $entries] $statement statements"
+                continue
+            }
+            lassign [lindex $entries 0] value lef_layer model
+            if {abs($value - $expected) > 1e-4} {
+                lappend differences "$statement $value, database [format %.5g $expected]"
+            }
+            if {$lef_layer ne $layer} {
+                lappend differences "$statement on [expr {$lef_layer eq "" ? "no layer" : $lef_layer}], pin on $layer"
+            }
+            if {$kind eq "GATE" && $model ne "OXIDE1"} {
+                lappend differences "$statement under $model"
+            }
+        }
+
+        # A recomputed zero on a connected pin means that a cell's areas were not found, not that the pin is safe
+        if {$direction eq "INPUT" && $cell_pins && $gate == 0} {
+            lappend differences "no gate found behind the input"
+        }
+        if {$direction eq "OUTPUT" && $diffusion == 0} {
+            lappend differences "no driver found behind the output"
+        }
+        return $differences
+    }
+
+    # Listed pins, a few from every interface, then the whole abstract
+    set listed {met_valid met_data[0] met_ready trj_valid trj_data[31] trj_ready act_ready act_valid act_data[19]
+        act_index[3] reg_req reg_wdata[0] reg_addr[15] reg_ack reg_rdata[31] sample_strobe status_busy status_overrun
+        scan_en scan_in[0] scan_out[8] test_mode clk_servo clk_reg rst_servo_n rst_reg_n}
+    report [format "%-4s %-7s %-15s %10s %10s   %s" "" "" pin "gate (um2)" "diff (um2)" "cells on the net"]
+    foreach name $listed {
+        if {![dict exists $expected $name] || ![dict exists $found $name]} {
+            item 0 [format "antenna %-15s not a signal pin of both the database and the abstract" $name]
+            continue
+        }
+        lassign [dict get $expected $name] direction shapes
+        set layer [lindex $shapes 0 0]
+        set differences [antenna_differences $name $direction $layer $sums $lef_areas]
+        lassign [dict get $sums $name] gate diffusion
+        item [expr {![llength $differences]}] [format "antenna %-15s %10.5g %10.5g   %s%s" $name $gate $diffusion \
+            [dict get $cells $name] [expr {[llength $differences] ? " ([join $differences {, }])" : ""}]]
+    }
+    set compared 0
+    set differing {}
+    dict for {name pin} $expected {
+        if {![dict exists $found $name]} continue
+        lassign $pin direction shapes
+        set differences [antenna_differences $name $direction [lindex $shapes 0 0] $sums $lef_areas]
+        incr compared
+        if {[llength $differences]} {
+            lappend differing "$name: [join $differences {, }]"
+        }
+    }
+    foreach key [dict keys $lef_areas] {
+        if {![dict exists $expected [lindex $key 1]]} {
+            lappend differing "[lindex $key 1]: antenna statement on a pin that the database does not have"
+        }
+    }
+    item [expr {![llength $differing] && ![llength $problems] && $compared > 0}] "antenna areas: $compared signal\
+        pins compared with [llength $kit_files] kit LEF files, [llength $differing] differ, [llength $problems]\
+        unread"
+    foreach line [lrange [concat $problems $differing] 0 9] {
+        report "       $line"
+    }
+    if {[llength $problems] + [llength $differing] > 10} {
+        report "       ... [expr {[llength $problems] + [llength $differing] - 10}] more"
+    }
     finish
 }
 
