@@ -14,6 +14,10 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=1200)
+parser.add_argument("--highlight", nargs=3, action="append", default=[], metavar=("LABEL", "PATTERN", "COLOUR"),
+                    help="cells whose name matches PATTERN, drawn ahead of the units")
+parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                    help="part of the die to show, in um")
 args = parser.parse_args()
 
 if args.width < 600:
@@ -44,6 +48,7 @@ units += [
      "#ffffff"),
     ("other", r"", "#808080"),
 ]
+units = [tuple(group) for group in args.highlight] + units
 unit_patterns = [re.compile(pattern) for _, pattern, _ in units]
 skipped_masters = re.compile(r"sg13g2_(fill_\d+|decap_\d+|antennanp)$")
 
@@ -116,6 +121,9 @@ with open(args.def_file) as def_file:
 
 if units_per_micron is None or die is None:
     sys.exit(f"unit_picture: {args.def_file} has no UNITS DISTANCE MICRONS or DIEAREA line")
+outline = die
+if args.window:
+    die = tuple(round(value * units_per_micron) for value in args.window)
 
 missing = sorted({master for _, master, *_ in components
                   if master not in sizes and not skipped_masters.match(master)})
@@ -199,6 +207,8 @@ for name, box in macros:
 
 # Title
 title = f"{design or 'design'} placement by unit from {args.def_file} (unit_picture.py)"
+if args.window:
+    title = f"{design or 'design'} from {args.def_file}, {' '.join(f'{value:g}' for value in args.window)} um"
 label(title, die[0], die[3] + title_height / 2)
 
 # Legend
@@ -211,7 +221,7 @@ row_y = legend_y - len(units) * row_pitch
 top.shapes(macro_layer).insert(db.Box(round(legend_x), round(row_y - swatch / 2),
                                       round(legend_x + swatch), round(row_y + swatch / 2)))
 label(f"SRAM macro  {len(macros)}", legend_x + swatch + 9 * pixel, row_y)
-top.shapes(macro_layer).insert(db.Box(die[0], die[1], die[2], die[3]))
+top.shapes(macro_layer).insert(db.Box(*outline))
 
 # Rendering
 # Drawing is single-threaded to stay off the cores that a layout run uses.
