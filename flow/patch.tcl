@@ -348,7 +348,11 @@ extracted_reports $spef $stage [list \
     rerouted_nets $rerouted \
     overflow [count_lines [file join $reports ${stage}_congestion.rpt] {violation type}] \
     drc_violations [count_lines [file join $reports ${stage}_drc.rpt] {violation type}] \
-    antenna_violations $antennas \
-    command_path_slack_before_ns [format %.3f $command_before] \
-    command_path_slack_ns [format %.3f [command_path_slack]]]
+    antenna_violations $antennas]
+
+# Command path on the extracted wires
+set handle [open [file join $reports $stage.txt] a]
+puts $handle [format "%-28s %.3f" command_path_slack_before_ns $command_before]
+puts $handle [format "%-28s %.3f" command_path_slack_ns [command_path_slack]]
+close $handle
 command_report [file join $reports ${stage}_command.txt]
