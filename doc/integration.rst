@@ -6,9 +6,13 @@ Revision B is the same netlist in an outline with the north 12% of the height re
 trace-memory block grows. Both carry the same pins on the west, south and east edges at the same coordinates, and the
 same north pins in the same order and x positions.
 
-Layout figures on this page come from run r11, the run of release 1.0, and each names it. Run r11 built both
-revisions with the flow of commit b9049c2 from an empty build folder in a clean clone. Both revisions gave SIGNOFF
-PASS and passed the project's own layout checks (section Revision B). Sign-off's DRC ran without the kit's extra
+Release 1.1 is release 1.0's layout with one functional patch (symmetric command saturation, interface section
+Ports), which keeps every release-1.0 cell, the clock tree, the pins and the power grid in place. Layout figures on
+this page come from run r12, the run of release 1.1, or from run r11, the run of release 1.0, where the patch cannot
+change them (pins, clock tree, supply feed points and scan chains), and each names its run. Run r11 built both
+revisions with the flow of commit b9049c2 from an empty build folder in a clean clone, and run r12 rebuilt that
+layout from release 1.0's sources before the patch. Both revisions gave SIGNOFF PASS and passed the project's own
+layout checks in both runs (section Revision B). Sign-off's DRC ran without the kit's extra
 rules, which it leaves out for a design of over 10,000 cells.
 
 Outline and pins
@@ -21,7 +25,7 @@ Outline and pins
    * - Revision
      - Die (um)
      - Core (um), lower left at (10.08, 7.56)
-     - Utilization, placed and routed (run r11)
+     - Utilization, placed (run r11) and routed (run r12)
    * - A
      - 2701.50 x 1350.75
      - 2681.28 x 1334.34
@@ -29,12 +33,12 @@ Outline and pins
    * - B
      - 2701.50 x 1188.66
      - 2681.28 x 1171.80
-     - 51.3%, 55.2%
+     - 51.3%, 55.3%
 
 Utilization is the cell and macro area over the core area, without fill. The specification asks for about 46% in A
 and 55% in B. Both cannot hold, so the die is sized for 55% in B (the plan, section Floorplan). The project's own
-check holds the routed figure to 46.0 to 50.0% in A and 53.0 to 57.0% in B. Run r11's figures of 48.72% in A and
-55.23% in B both pass it.
+check holds the routed figure to 46.0 to 50.0% in A and 53.0 to 57.0% in B. Run r12's figures of 48.74% in A and
+55.26% in B both pass it.
 
 All 209 signal pins are rectangles 0.20 um wide along the edge and 0.72 um deep, touching the die's edge. They lie on
 Metal3 on the west and east edges and on Metal2 on the south and north edges. The north pins lie at the north edge of
@@ -469,8 +473,9 @@ sign-off configuration of each revision, and ``make sources`` fails when they no
 
 The static IR-drop limit of 3% per rail is the block's own share of the chip's budget, from the TopMetal1 feed points
 to the cells. The drop in the chip's TopMetal2 grid, the package and the bumps adds to it and is budgeted at the chip
-level. In run r11 the block used at most 0.072% of its 3%. The power over the workload at the typical corner was
-71.1 mW in A and 72.7 mW in B (run r11). It is an estimate, because it rests on the SRAMs' typical Liberty model.
+level. In runs r11 and r12 the block used at most 0.072% of its 3%. The power over the workload at the typical
+corner was 71.1 mW in A and 72.7 mW in B in both runs. It is an estimate, because it rests on the SRAMs' typical
+Liberty model.
 
 Above the block
 ---------------
@@ -628,9 +633,10 @@ pin. A hold cell, a resized buffer or a diode that the repair stages put at a pi
        ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
 
 Every used input drives one cell inside the block and every output is driven by one buffer, and no port net reaches
-an SRAM pin. The table lists the cells behind each class of pin in the final databases of release 1.0.
+an SRAM pin. The table lists the cells behind each class of pin in the final databases of release 1.1, whose
+abstracts carry the same antenna figures as release 1.0's databases give.
 
-.. list-table:: Cells behind the signal pins (release 1.0)
+.. list-table:: Cells behind the signal pins (release 1.1)
    :header-rows: 1
    :widths: 34 26 14 14 12
 
@@ -695,10 +701,8 @@ route stage does with 40%.
 The LEF and the two Liberty files of each revision are also committed, under ``views/cabimas_a/`` and
 ``views/cabimas_b/``. They are generated files and are never edited by hand. Sign-off's ``rebuilt`` check compares
 each with the one that the build has just written, the Liberty figures within 1%, so the committed copies always
-belong to the committed design. The committed Liberty files were written from run r11's final databases. The
-committed abstracts are unchanged from run r09, since r11's build wrote them again byte for byte. Every committed
-file is byte for byte the one that r11's build wrote, and r11's sign-off passed the ``rebuilt`` check in both
-revisions.
+belong to the committed design. The committed files were written from run r12's final databases, the
+abstracts now with their antenna areas, and r12's sign-off passed the ``rebuilt`` check in both revisions.
 
 ``make check-views`` reads each view back, the abstract into OpenROAD and the timing models into OpenSTA. It holds the
 abstract's signal pins, supply pins and obstructions to the final database. It sums the antenna areas of every signal
@@ -707,12 +711,13 @@ pins taken from every interface and clock. A figure that differs by more than 0.
 the pin or is missing fails the check, as does a connected pin with no cell area behind it, or an antenna statement
 or kit file that the check cannot read. At each corner it compares the setup, hold and clock-to-output slack of 30
 ports, taken from every interface, between the routed block timed flat and the model, within 10 ps plus 1% of the
-arc. It ends with the pin table by edge of the two abstracts (section Outline and
-pins). ``make release`` runs it and ``make signoff`` does not. In the release run of r11 it passed in both
-revisions, with every compared port within 1 ps of the flat timing. Its self-test, ``make check-views-self-test``,
-is not part of ``make release``. Run separately on r11's views of revision A, it saw a moved pin, a longer setup
-table and a cut timing view fail the check. The self-test also enlarges the gate area of ``trj_valid`` by 25% and
-removes the diffusion area of ``act_valid``, and the check must fail on both.
+arc. It ends with the pin table by edge of the two abstracts (section Outline and pins). ``make release`` runs it
+and ``make signoff`` does not. In the release run of r12 it passed in both revisions, with every
+compared port within 1 ps of the flat timing and the antenna areas of all 209 signal pins equal to the database.
+Its self-test, ``make check-views-self-test``, is not part of ``make
+release``. It damages a copy of the views and the check must fail on each damage: a moved pin, the gate area of
+``trj_valid`` raised by 25%, the diffusion area of ``act_valid`` removed, a longer setup table and a cut timing view.
+Run on r12's views of revision A, it saw all five fail.
 
 ``func.sdc`` and ``shift.sdc`` source ``shared.tcl`` and ``crossing.tcl`` from their own folder, and
 ``/opt/signoff/sdc.tcl`` by its full path. That file belongs to the sign-off tool and is not copied. Reading the SDC

@@ -453,7 +453,8 @@ The patch stage then works in four steps:
    and net names do not, so every cone is copied whole and gets new names with the prefix ``eco11``.
 3. In each revision's release-1.0 database, the changed registers take their data from the copied cones, and the old
    gates that then drive nothing are removed with their diodes. The new cells start at the mean place of what they
-   connect to and are legalized with every release-1.0 cell locked, so no old cell moves.
+   connect to and are legalized with every release-1.0 cell locked, so no old cell moves. Where the patch takes a
+   net over a fanout of 8, the loads on new cells move behind a buffer.
 4. Only the changed nets lose their wires. They get new global routes from the stored guides and are routed again in
    detail, followed by up to three rounds of antenna diodes, fill and extraction at both corners.
 

@@ -206,3 +206,21 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router), clean (deck)
      - 1,245,872
+   * - r12 A
+     - 04ca8b1 (RTL), 9952447 (patch stage); release 1.1
+     - Release 1.0 rebuilt from its commit, patch of 103 cells, GDS, views, whole sign-off and release
+     - +0.039 (sign-off and flow)
+     - 0
+     - +0.052 (sign-off and flow)
+     - 0
+     - 0 (router), clean (deck)
+     - 1,254,378
+   * - r12 B
+     - 04ca8b1 (RTL), 9952447 (patch stage); release 1.1
+     - Release 1.0 rebuilt from its commit, patch of 103 cells, GDS, views, whole sign-off and release
+     - +0.008 (sign-off and flow)
+     - 0
+     - +0.048 (sign-off and flow)
+     - 0
+     - 0 (router), clean (deck)
+     - 1,246,683

@@ -8,75 +8,81 @@ eight SRAMs, delivered in two outline revisions: A, and B with the north 12% of 
 
 ![Revision A's placement in run r11, cells coloured by unit: the front end on the west, the lanes in bands beside their coefficient banks along the north and south edges, the sequencer, gain scheduler, state control and register file in the middle, decoupling and output queue on the east](runs/units_a.png)
 
-**Status: signed off, release 1.0.** Run r11 built both revisions from an empty `build/` in a clean clone with
-the flow of commit b9049c2 (RTL frozen at commit 0f32e04), through the repair stage on the routed database to GDS
-and views, and `make signoff` gave **SIGNOFF PASS in both revisions** with every own check passing: setup
-+0.039 ns (A) and +0.008 ns (B), hold +0.052 ns and +0.048 ns. The flow's final timing equals sign-off's to the
-picosecond. Release 1.0 is commit 99df4d2 (r11's views in a182cf5, its sign-off record in 99df4d2), judged by
-`make release`: `signoff run --release` gave SIGNOFF PASS in both levels (31 checks passed in each, the lock and
-the record among them), and every own check and the views' own check passed. The record is
-`runs/r11_release.rst`; `signoff/pending` is empty.
+**Status: signed off, release 1.1.** Release 1.1 saturates every actuator command to the amplifier link's
+symmetric range (-524,287 to +524,287, with 0x80000 reserved), patched into release 1.0's routed layouts of both
+revisions without a new place and route. Run r12 rebuilt release 1.0 (commit 99df4d2) from its own sources, which
+gave run r11's figures exactly, and patched 103 cells into each revision with every release-1.0 cell left in place.
+Release 1.1 is commit 9952447, with its sign-off record in commit 2e37e32. `make release` on a clean clone of
+9952447 with an empty `build/` built release 1.0 and the patch on it (final DEF files identical to those of the
+working build that made the record) and gave **SIGNOFF PASS with `--release` in both revisions**, 32 checks passed
+in each with the lock, frozen and record checks among them, and every own check and the views' own check passing.
+Setup is +0.039 ns (A) and +0.008 ns (B) and hold +0.052 ns and +0.048 ns, as in release 1.0, and no release-1.0
+cell moved. The record is `runs/r12_release.rst`, and `signoff/pending` is empty. Release 1.0 stays buildable from
+commit 99df4d2, and its record is `runs/r11_release.rst`.
 
 ## Targets against results
 
-Figures of run r11 (RTL of commit 0f32e04, flow of commit b9049c2, release 1.0 at commit 99df4d2), recorded in
-`runs/r11_release.rst` and `runs/signoff.csv`, unless the last column names another run. The flow's thread count
-is 6 for every layout stage (`THREADS`), in recorded runs, `make signoff`, `make release` and CI's placement steps
-alike.
+Figures of run r12 (release 1.1: RTL of commit 04ca8b1, release 1.0's layouts with the patch of commit 9952447),
+recorded in `runs/r12_release.rst` and `runs/signoff.csv`, unless the last column names another run. Figures of
+r11 that the patch cannot change (placement and the clock tree before routing) keep r11's name. The flow's thread
+count is 6 for every layout stage (`THREADS`), in recorded runs, `make signoff`, `make release` and CI's placement
+steps alike.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Loop latency, six lanes | 64 cycles | 53 cycles | r11 (sign-off bench) |
-| Loop latency, three lanes | 80 cycles | 65 cycles | r01 (`scripts/sim_lanes3.sh`), passes in CI on every commit |
-| Sample interval | 128 cycles | 128 at a 128-cycle strobe period; 121 back to back | r11 (sign-off bench), r01 |
-| Coverage | 90% of lines and branches | 97.8% lines, 95.5% branches | r11 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 19 of 20 (95%); the survivors (lane 4's accumulate carry term, the register file's `start`) are the two argued in run r01's record | r11 |
-| Size | synthesized cells within 1.5 x 62,000; the specification's about 31,000 instances | 71,451 synthesized cells (59,009 logic cells; ratio 1.15); 79,791 (A) and 79,814 (B) routed cells without fill, against the plan's corrected 71,394 synthesized (r02) | r11 |
+| Loop latency, six lanes | 64 cycles | 53 cycles | r12 (sign-off bench) |
+| Loop latency, three lanes | 80 cycles | 65 cycles | r12 (`scripts/sim_lanes3.sh`), passes in CI on every commit |
+| Sample interval | 128 cycles | 128 at a 128-cycle strobe period; 121 back to back | r12 (sign-off bench), r01 |
+| Command range | -524,287 to +524,287, 0x80000 never sent, every clamp flagged | edge sets at -524,288, below it, -524,287, +524,287 and +524,288 pass in the bench and the three-lane run; they fail on release 1.0's RTL | r12 |
+| Coverage | 90% of lines and branches | 97.8% lines, 95.5% branches | r12 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 19 of 20 (95%); the survivors (lane 4's accumulate carry term, the register file's `start`) are the two argued in run r01's record | r12 |
+| Size | synthesized cells within 1.5 x 62,000; the specification's about 31,000 instances | 71,506 synthesized cells (59,060 logic cells; ratio 1.15); 79,880 (A) and 79,888 (B) routed cells without fill, against the plan's corrected 71,394 synthesized (r02) | r12 |
 | Setup after placement, slow corner, scaled estimates | WNS no worse than -0.36 ns | -0.067 ns (A), +0.061 ns (B) | r11 |
-| Setup, sign-off, slow corner, 5% OCV | 0 | +0.039 ns (A), +0.008 ns (B) | r11 |
-| Hold and recovery, sign-off, all corners and modes | 0 | met in both (hold +0.052 ns in A, +0.048 ns in B) | r11 |
-| Flow's final timing against sign-off's | within about 25 ps | equal to 1 ps in setup and hold, both revisions | r11 |
-| Servo clock insertion delay, slow corner | 2.7 ns | 2.307 ns (A), 2.418 ns (B) | r11 (`scripts/check_clock_tree.tcl`) |
-| Servo clock skew, slow corner | 0.6 ns | 0.462 ns (A), 0.422 ns (B) | r11 (`scripts/check_clock_tree.tcl`) |
-| Slew, capacitance, fanout, port buffers | Liberty and 8; a buffer at every port | met in both | r11 |
-| Antennas | ratio 200 | clean in both | r11 |
-| Static IR drop | 3% per rail | 0.052% (A), 0.072% (B), fed at the chip's TopMetal2 crossings (616 and 585 points in A, 528 and 495 in B) | r11 |
-| Power over the workload | none | 71.1 mW (A), 72.7 mW (B), an estimate on the SRAMs' typical model | r11 |
-| Utilization | about 46% (A), 55% (B); own band 46-50% and 53-57% | placed 45.0% / 51.3%; routed 48.72% / 55.23% (about 48% planned for A, since both figures cannot hold) | r11 (`scripts/check_utilization.tcl`) |
-| Outline | die at most 3,650,000 um2 (A), 3,212,000 um2 (B) | 3,649,051 and 3,211,165 um2 | r11 |
-| Equivalence, final to synthesized netlist and to RTL | proved | proved in both revisions; B against A's netlist | r11 |
-| Routing | no violation | 0 router violations, no short or open in either revision | r11 |
-| DRC | no marker | clean in both (the kit's extra rules left out above 10,000 cells, as the release bar does) | r11 |
-| LVS | no error | clean in both | r11 |
-| Gate simulation of the final netlists | every run passes | passes in both revisions | r11 |
-| Four-state reset check | no unknown control output | passes on the RTL and on both final netlists | r11 (`scripts/check_xprop.sh`) |
-| Revision B's kept pins | unchanged | west 70, south 85, east 26 identical; north 28 keep order and x | r11 (`scripts/compare_pins.py`) |
-| Scan chains | 9, shift through each; lockup latch between clock-gate branches | 1,019 or 1,020 flops in chains 0 to 7, 90 in chain 8, all shift in both revisions; no step between branches without a lockup latch | r11 (`scripts/check_scan.sh`) |
-| Hand-off views | read back, pins equal to the layout, timing within 10 ps + 1% of the routed block | VIEWS CHECK PASSED in both revisions, every compared port within 1 ps; its self-test sees a moved pin, a longer setup table and a cut file fail | r11 (`make check-views` in `make release`) |
+| Setup, sign-off, slow corner, 5% OCV | 0 | +0.039 ns (A), +0.008 ns (B) | r12 |
+| Hold and recovery, sign-off, all corners and modes | 0 | met in both (hold +0.052 ns in A, +0.048 ns in B) | r12 |
+| Command path after the patch | 0 | +3.531 ns (A), +3.608 ns (B), from +3.742 and +3.750 ns in release 1.0 | r12 (patch stage) |
+| Flow's final timing against sign-off's | within about 25 ps | equal to 1 ps in setup and hold, both revisions | r12 |
+| Servo clock insertion delay, slow corner | 2.7 ns | 2.307 ns (A), 2.418 ns (B) | r12 (`scripts/check_clock_tree.tcl`) |
+| Servo clock skew, slow corner | 0.6 ns | 0.462 ns (A), 0.422 ns (B) | r12 (`scripts/check_clock_tree.tcl`) |
+| Slew, capacitance, fanout, port buffers | Liberty and 8; a buffer at every port | met in both | r12 |
+| Antennas | ratio 200 | clean in both | r12 |
+| Static IR drop | 3% per rail | 0.052% (A), 0.072% (B), fed at the chip's TopMetal2 crossings (616 and 585 points in A, 528 and 495 in B) | r12 |
+| Power over the workload | none | 71.1 mW (A), 72.7 mW (B), an estimate on the SRAMs' typical model | r12 |
+| Utilization | about 46% (A), 55% (B); own band 46-50% and 53-57% | placed 45.0% / 51.3% (r11); routed 48.74% / 55.26% (about 48% planned for A, since both figures cannot hold) | r12 (`scripts/check_utilization.tcl`) |
+| Outline | die at most 3,650,000 um2 (A), 3,212,000 um2 (B) | 3,649,051 and 3,211,165 um2 | r12 |
+| Patch against release 1.0 | placement, clock tree, ports, pins, pin order and outline kept | frozen check passed in both; cells added 103 / 103, removed 32 / 33, resized 0 / 0, moved 0 / 0; nets rerouted 258 / 232 | r12 |
+| Equivalence, final to synthesized netlist and to RTL | proved | proved in both revisions against the new RTL; B against A's netlist | r12 |
+| Routing | no violation | 0 router violations, no short or open in either revision | r12 |
+| DRC | no marker | clean in both (the kit's extra rules left out above 10,000 cells, as the release bar does) | r12 |
+| LVS | no error | clean in both | r12 |
+| Gate simulation of the final netlists | every run passes | passes in both revisions | r12 |
+| Four-state reset check | no unknown control output | passes on the RTL and on both final netlists | r12 (`scripts/check_xprop.sh`) |
+| Revision B's kept pins | unchanged | west 70, south 85, east 26 identical; north 28 keep order and x | r12 (`scripts/compare_pins.py`) |
+| Scan chains | 9, shift through each; lockup latch between clock-gate branches | chains as in release 1.0 (1,019 or 1,020 flops in chains 0 to 7, 90 in chain 8), all shift in both revisions | r12 (`scripts/check_scan.sh`) |
+| Hand-off views | read back, pins and antenna areas equal to the layout, timing within 10 ps + 1% of the routed block | VIEWS CHECK PASSED in both revisions, antenna areas of all 209 pins equal to the database, every compared port within 1 ps; its self-test on A's views sees a moved pin, a larger gate area, a missing diffusion area, a longer setup table and a cut file fail | r12 (`make check-views` in `make release`) |
 
 ## Closed and open
 
-Closed in r11: B's setup (r09: -0.116 ns), after four earlier attempts, by the repair stage's incremental global
-routing, which keeps every untouched net's guide, with a margin of 0.08 ns and a second round; A's routed
-utilization (r09: 50.02%, now 48.72%) with the 400 um wire limit taken out; release 1.0 with its views. Closed
-before: B's antenna and `clk_reg` root fanout (r09), the flow's timing models, the repair stage on the routed
-database, one thread count.
+Closed in r12: the symmetric command range, as a patch on release 1.0's layouts that moves no cell and keeps B's
++0.008 ns; antenna areas on every pin of both abstracts, held by the views' own check, so the chip's router can
+check its wires into the block. Closed in r11: B's setup, A's routed utilization, release 1.0 with its views.
 
 Open:
 
 - B's setup margin is small (+0.008 ns at sign-off), so a change anywhere in the flow may take it below zero
-  again; the repair stage's second round is there to catch that, but was not needed in r11.
+  again. The patch of release 1.1 lies on the command path, which keeps over 3.5 ns.
 - The kit's extra DRC rules were not run (over 10,000 cells, as the release bar allows).
 - The power figure rests on the SRAMs' typical Liberty model and is an estimate.
-- The abstracts carry no antenna figures, so the chip must guard its nets into the block's inputs itself (integration
-  notes, section Views).
+- The abstracts give no partial metal area for the block's own wire from a pin to its cell, so the chip should run
+  its antenna repair with a ratio margin of at least 30% (integration notes, section Views).
+- A clean build needs the repository's history, since release 1.0's sources come from its commit.
 
 ## RTL freeze and outline
 
 The RTL was frozen at commit 0f32e04, after the changes that the first routed run called for (select copies in the
 lanes and the state buses, framing flags from registers in the front end). From here an RTL change needs a reason
-from a report, a review or a failing test. The outline (run r08 on), for the limits, whose goals hold the die area
-to it:
+from a report, a review or a failing test. The freeze was lifted once, for release 1.1's command range (commit
+04ca8b1). The outline (run r08 on), for the limits, whose goals hold the die area to it:
 
 | Revision | Die (um) | Core (um), lower left at (10.08, 7.56) |
 |---|---|---|
@@ -110,8 +116,10 @@ kit in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command. Model self-test, program check, sign-off of function (bench, coverage, mutants), three-lane run, four-state check, flow through global placement of both revisions, floorplan targets, early sign-off of both levels. `.ci/run` installs what it needs and calls it. |
-| `make place place-b` | Flow of revision A or B through detailed placement |
-| `make final final-b` | Clock tree, routing, two rounds of the repair stage on the routed database (`ECO_REPAIR=1`, the default), and GDS |
+| `make place place-b` | Flow of the current RTL, revision A or B, through detailed placement |
+| `make base` | Release 1.0 (commit 99df4d2) from its own sources, by `git archive` into `build/base/src`, built there through its final databases of both revisions, exactly as release 1.0 was built |
+| `make final final-b` | The release layout of revision A or B: release 1.0's final database with the patch stage on it (changed registers, their cones copied from the new synthesized netlist, incremental routing, antennas, extraction), and GDS |
+| `make implement implement-b` | A new layout of the current RTL from placement on: clock tree, routing and two rounds of the repair stage on the routed database (`ECO_REPAIR=1`, the default). No release is built this way from 1.1 on |
 | `make views views-b` | Hand-off views of revision A or B from its final database (LEF, Liberty at both corners, netlist, GDS, SPEF, SDC) in `build/cabimas_a/views/` or `build/cabimas_b/views/` |
 | `make signoff` | Both revisions from a clean checkout to GDS and views, `signoff run` of both side by side (`SIGNOFF_FLAGS=--record` records), and every own layout check; fails unless both give SIGNOFF PASS and every check passes |
 | `make release` | The same with `signoff run --release` and the views' own check (`make check-views`). Sign-off compares a release's figures with `runs/signoff.csv` and refuses to record in it, so a changed design is recorded first with `make signoff SIGNOFF_FLAGS=--record` and the record committed |
