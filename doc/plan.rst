@@ -354,13 +354,15 @@ scheduler, state controller and register file in the middle between the two stat
 enter through the south channel between bank 4 and the ``s2`` SRAM, and the north pins through the north channels.
 West and east pins lie between 200 um and 800 um from the south edge.
 
-The macros take 6 x 49,488 + 2 x 96,267 = 489,462 um2. Revision B removes the north 12% of the height. The die is
+The macros take 6 x 49,488 + 2 x 96,267 = 489,462 um2. Revision B removes the north 12% of the height. The die was
 sized for 55% utilization in revision B, which gives about 48% in revision A, because the two figures of 46% and 55%
 cannot both hold (the review table, case 9). Utilization is the cell and macro area over the core area, without
-fill. The cell area that sizes the die is the synthesized one times 1.29, the growth from synthesis to the routed
-layout (scan flops, tie cells, the clock tree and repair buffers) measured on revision B in run r07, whose die was
-sized on the synthesized area alone and routed at 65.6%. In revision B the north row moves down with the edge and keeps its x positions, so
-the north pins keep their x and order and the west, south and east pins keep their coordinates.
+fill. Up to release 1.1 the die was sized from the synthesized cell area times 1.29, the growth from synthesis to the
+routed layout measured on revision B in run r07. The chip has since placed the block, so from release 2.0 on the
+outline and every pin are fixed at release 1.1's figures in the table below, which the flow takes as settings, and
+the pin check compares both revisions with release 1.1's abstracts. In revision B the north row moves down with the
+edge and keeps its x positions, so the north pins keep their x and order and the west, south and east pins keep
+their coordinates.
 
 The first full synthesis (run r02) gave 955,517 um2 of cells after scan replacement, 58,802 logic cells without
 buffers and ties (71,394 in all, with 8,069 flops and 83 clock gates), against the estimate of 0.70 mm2 and about
@@ -381,9 +383,6 @@ um2, and the table gives the outline sized from it from run r08 on.
    * - Core (um), lower left at (10.08, 7.56)
      - 2681.28 x 1334.34, 3.578 mm2
      - 2681.28 x 1171.80, 3.142 mm2
-   * - Utilization at sizing (expected routed cell area)
-     - 48.4%
-     - 55.1%
    * - Utilization after placement (run r08)
      - 45.1%
      - 51.3%
@@ -395,6 +394,115 @@ state-SRAM read registers and the tie cells at the macro pins.
 The three-lane build synthesizes to 42,600 logic cells (53,680 in all), only 28% fewer than six lanes, because each
 lane then holds two banks, two histories and two sets of accumulators. Six lanes are kept: they meet the 128-cycle
 sample interval, which three lanes cannot (163 cycles), and leave 11 cycles of latency margin.
+
+Tie cells
+~~~~~~~~~
+
+Every flop has a reset pin, so the 6,889 flops without a reset have ``RESET_B`` tied high. The floorplan stage gives
+every tied pin a tie cell of its own, which lets each tie follow its load through global placement. Right after
+global placement, the loads of each kind are grouped and each group gets one shared tie cell at its center. A group
+starts at the first free load in a serpentine scan of the core and takes the nearest free loads of the same kind
+within 50 um (Manhattan) of it, up to 8 in all, which is the Liberty's default fanout limit and sign-off's. Tie
+outputs have no timing arcs, so the only electrical figures on such a net are its fanout and capacitance: 8 reset
+pins of 5.2 fF and at most about 200 um of wire come to under 80 fF, against the Liberty's default limit of 300 fF.
+In revision A's global placement the 7,010 shared loads (6,889 flop resets and 121 other tied pins, the lockup
+latches' resets among them) take 1,005 tie cells, and the longest tie net spans 134 um (half-perimeter).
+
+Three kinds of tie stay one per pin. The SRAMs' tied inputs keep a tie cell each in the strip in front of the pin,
+because those pins have a 0.38 ns slew limit and the tie cells are placed with the read registers before detailed
+placement. The spare cells have ties of their own (below), so that a metal-only change can cut a spare loose without
+touching the logic's ties. The scan-out ports are never tied, since the chain stitcher drives them.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix found after the masks are ordered should cost only metal and via masks. The block therefore carries clusters
+of spare cells spread over the core, whose inputs are tied low and whose outputs are open. A cluster holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 36
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``inv_a``, ``inv_b``
+     - ``sg13g2_inv_1``
+     - 2
+     - inversion, or a weak constant high from a tied input
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2
+     - one more term in a next-state or flag equation
+   * - ``aoi21``, ``oai21``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2
+     - an and-or term, or a gated hold path
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - a select, or a hold-value loop around a flop
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - a comparison or parity bit
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - a repeater on a rerouted long net
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - a hold repair on a changed path
+   * - ``diode_a``, ``diode_b``
+     - ``sg13g2_antennanp``
+     - 2
+     - an antenna repair on a rerouted net
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1`` on ``clk_servo``
+     - 1
+     - one more register, already clocked, reset and scanned
+   * - ``flop_reg``
+     - ``sg13g2_sdfrbpq_1`` on ``clk_reg``
+     - 1
+     - only in clusters within 75 um of a register-port flop
+
+Each cluster also has three ``sg13g2_tielo`` cells for its 22 tied inputs. The spare flop is the design's own scan
+flop, so it joins the clock tree, the scan chain and the reset like any other register. Its ``D`` is tied low, its
+clock pin is on the clock's root net (no clock gate), its ``RESET_B`` is on the domain's synchronized reset, so it
+holds 0 after reset, and the stitcher puts it on the chain of its place like any other flop (chains 0 to 7 for
+``clk_servo``, chain 8 for ``clk_reg``). A flop taken by a later change is therefore already scanned and reset.
+Every spare is named ``spare_<cluster>_<kind>`` (clusters ``c000`` up) and its ties ``spare_<cluster>_tie_<n>``, so
+that later stages, the metal-only change and the checks find them by name.
+
+The clusters are placed on the cells after global placement of revision A, in two passes. The first places clusters
+until every cell of the control units lies within 75 um (Manhattan) of one: the sequencer, register file, register
+port, state controller, decoupling unit, output queue, and the front end's framing (its set state machine, word
+counts and framing flags with their fan-in cones inside the front end). The second adds clusters until every other
+standard cell lies within 150 um, so the lane bands get the coarse spacing. Each pass picks, from free places on a 4
+um grid, the place that reaches most of the cells still unreached, until none is left. On an open area this ends up
+close to a staggered lattice, whose points reach a Manhattan distance with about half the clusters of a square
+grid. Free places lie inside the core, outside every macro with its 6 um keep-out, and outside the strips of 18.9 um
+in front of the memory pins. The passes aim 4 um and 6 um inside the limits, and count cells by bins of 2 um and 4
+um, to leave room for the legalization of the cluster and of the cells around it. The distances are measured again
+on each final database by the spare check, from every cell to the mean place of a cluster's spare cells. Revision
+A's placement gives 166 clusters (87 from the first pass, 79 from the second) and 2,172 spare cells of 30,105 um2,
+about 2.5% of the standard-cell area. That is above the 1 to 2% that the content alone would suggest, because the
+control units lie in zones only 237 um high, where a 75 um reach needs more clusters than on an open area, and about
+a dozen control cells that global placement pulls into the lane bands each need a cluster of their own. The ties'
+saving (about 6,000 tie cells, 43,500 um2) pays for the spares, so the utilization still drops.
+
+Revision A's clusters are written as a list, and revision B places the same clusters, by name and content, in its
+own floorplan. A cluster inside a unit region keeps its relative place in that region's box. A cluster outside every
+region keeps its x and moves in y with the band edges (the lane bands keep their depth in B, and the zone between
+them is shorter), so a cluster at the north macro row moves down with it.
+
+The spare gates and the spares' ties and tie nets are marked ``dont_touch`` in the database, so the resizer neither
+sizes, buffers nor removes them, and the flow's buffer removal takes only the rebuffer cells by name. The spare
+flops stay free, because the clock-tree builder stops on a ``dont_touch`` sink (ODB-0370). A spare flop's only
+timing paths are its scan shift into the next flop, and its ``D`` is constant, so repair has no reason to touch it.
+The spare check compares every spare's cell in the final database with the list that the placement stage wrote.
 
 Power and clock tree
 --------------------
@@ -430,42 +538,43 @@ guides, so that slack moves by little between the repair's own timing and extrac
 the first leaves on its own extracted wires, or copies the first when nothing is left. Its figures are meant to lie
 within about 25 ps of sign-off's, and each run record gives both.
 
+Revision B closed with +0.008 ns of setup at sign-off in releases 1.0 and 1.1 (runs r11 and r12), on lane 2's
+product path from ``product_target_copy_q`` into ``lane_product_q``, while new placements moved its worst slack by up
+to 0.1 ns either way (runs r07 to r11). Most of the flops' tie cells lie in the lane bands, so sharing them frees room
+just there, and the spares keep the coarse spacing in those bands. Revision B is judged at placement and after the
+clock tree before it is routed.
+
 Late changes
 ------------
 
-From release 1.0 on, a change of function is patched into the routed layout of each revision instead of a new
-place and route. Release 1.0's placement, clock tree, pins and wiring stay, and only the changed logic is added. The
-first such change is release 1.1's symmetric command saturation (section Arithmetic).
+Release 1.1 (symmetric command saturation, section Arithmetic) was patched into release 1.0's routed layout of each
+revision: the changed registers' fan-in cones were copied from the new synthesized netlist, the dead gates removed,
+and only the changed nets routed again, with release 1.0's placement, clock tree and pins kept. Release 2.0 is a new
+place and route of release 1.1's RTL, unchanged, with the shared tie cells and the spare clusters above. The outline
+and pins stay release 1.1's, since the chip has placed the block. ``make signoff`` builds it from the committed
+files alone. Releases 1.0 and 1.1 are rebuilt from their own commits (README).
 
-The base is release 1.0 itself. ``make base`` takes the sources of its commit (99df4d2) with ``git archive`` into
-``build/base/src`` and builds both revisions there with their own makefiles, so that the routed databases are the
-ones that release 1.0 signed off, figure for figure. A clean build therefore needs the repository's history, not
-only a copy of its files.
+From release 2.0 on, a fix found after the masks are ordered is made in metal only, on the spare cells. Such a change
+adds, removes, moves and resizes no cell and leaves the fill as it is. It keeps every base layer (active, poly,
+contact, implants and wells) and may change Metal1 to Metal5 and Via1 to Via4. TopMetal1 and TopMetal2 carry only
+the power grid and stay. A typical change runs as follows:
 
-The patch stage then works in four steps:
+1. The fixed logic is mapped onto the cells of the nearest clusters. A gate in a flag's next state, say ``x = a &
+   !b`` in place of ``x = a``, takes the cluster's inverter and NAND or NOR; an extra register on the command path
+   takes its ``flop``, whose clock, reset and scan connections are already made. Where one cluster lacks a kind, the
+   next one, at most 150 um away and 75 um in the control units, lends it.
+2. On the routed database, the used spares' inputs are taken off their tie nets and joined to the new signals, their
+   outputs to the loads, and the loads' old drivers cut. A taken flop keeps its ``SCD``, ``SCE`` and chain output, so
+   the chain is unchanged, and its ``Q`` gets the new loads as well as the next flop's scan input. A flop that must
+   not be reset has its ``RESET_B`` moved to the nearest shared ``tie_hi`` net with a free load.
+3. Only the touched nets lose their wires and are routed again incrementally (global route from the stored guides,
+   then detailed route), as for release 1.1's patch.
+4. A hold miss on a changed path is mended by the cluster's delay cell, or by the buffer, put in series on the
+   failing input. An antenna miss on a rerouted net gets one of the cluster's diodes on that net. Both are metal
+   connections to cells that already exist.
 
-1. The base RTL and the new RTL are elaborated, flattened and compared bit by bit at every register output, port and
-   cell output. Logic that did not change is merged structurally first, and the rest is proved by SAT. The register
-   bits left unproven are the ones whose next state changed. For release 1.1 these are the twelve bit-0 registers of
-   the command path (the eleven ring entries and ``act_data[0]``) and ``ev_sat_command_q``.
-2. The fan-in cones of those registers, back to registers, latches, clock gates, memories and input ports, are
-   copied from the new synthesized netlist. Register names match between the netlist and the layout, while gate
-   and net names do not, so every cone is copied whole and gets new names with the prefix ``eco11``.
-3. In each revision's release-1.0 database, the changed registers take their data from the copied cones, and the old
-   gates that then drive nothing are removed with their diodes. The new cells start at the mean place of what they
-   connect to and are legalized with every release-1.0 cell locked, so no old cell moves. Where the patch takes a
-   net over a fanout of 8, the loads on new cells move behind a buffer.
-4. Only the changed nets lose their wires. They get new global routes from the stored guides and are routed again in
-   detail, followed by up to three rounds of antenna diodes, fill and extraction at both corners.
-
-A register's data pin is its functional ``D``, so scan stitching is untouched. The stage reports the slack from the
-command sum into the changed registers before and after, and sign-off holds the result to release 1.0's placement,
-clock tree, ports, pins and outline (``[frozen]`` in each revision's configuration).
-
-A later change stacks on this one in the same way. Its base becomes the commit of the release it changes, whose own
-``make base`` and patch stage rebuild that release first, and its patch uses a new prefix. A change too large for a
-patch (a new unit, say) goes back to the full flow, ``make implement implement-b``, which places and routes the
-current RTL from scratch.
+Sign-off then judges the change with ``[frozen]`` against release 2.0's databases, keeping the base layers, placement,
+clock tree, pins and outline.
 
 Verification
 ------------
