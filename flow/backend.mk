@@ -9,45 +9,10 @@ GDS_VIEWS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds
 	$(KIT)/sg13g2_sram/gds/$(SRAM_TP).gds
 BACKEND_COMMON := $(OPENROAD_COMMON) $(FLOW_DIR)/figures.tcl $(FLOW_DIR)/repair.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 
-.PHONY: cts cts-b route route-b eco eco-b eco2 eco2-b implement implement-b base base-sources changed cones patch \
-	patch-b final final-b signoff release views views-b check-views
+.PHONY: cts cts-b route route-b eco eco-b eco2 eco2-b final final-b signoff release views views-b
 
 
-# Release 1.0, the base of every later patch
-# Its sources are taken from its commit and built by their own makefiles in build/base/src, exactly as release 1.0
-# was built, so that its routed databases are those that release 1.0 signed off. The flow's settings are taken out
-# of the environment, since those of this release would override the base's own.
-BASE_COMMIT := 99df4d2
-BASE_DIR := $(BUILD_DIR)/base/src
-BASE_BUILD := $(BASE_DIR)/build
-BASE_ENV := env $(foreach name,$(FLOW_EXPORTS),-u $(name))
-
-base-sources:
-	@if [ "$$(cat $(BASE_DIR)/.commit 2>/dev/null)" != "$$(git rev-parse $(BASE_COMMIT))" ]; then \
-		rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR) && git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR) && \
-		git rev-parse $(BASE_COMMIT) > $(BASE_DIR)/.commit; fi
-
-base: base-sources
-	@$(BASE_ENV) $(MAKE) --no-print-directory -C $(BASE_DIR) final final-b
-
-# Registers whose next state changed since the base, and the fan-in cones that the patch copies from the new
-# synthesized netlist
-PATCH_PREFIX := eco11
-PATCH_CHANGED := $(LEVEL_A)/eco_changed.txt
-PATCH_CONES := $(LEVEL_A)/eco_cones.tcl
-
-changed: base-sources
-	@TMPDIR=/tmp STAGE_SETTINGS="DESIGN_TOP LANES" REPORTS_DIR=$(LEVEL_A)/reports OUTPUT=$(PATCH_CHANGED) \
-	BASE_RTL_FILES="$$(jq -r '.files[]' $(BASE_DIR)/design.json | sed 's|^|$(BASE_DIR)/|' | tr '\n' ' ')" \
-	$(STAGE) changed $(PATCH_CHANGED) $(RTL_FILES) $(BASE_DIR)/.commit $(FLOW_DIR)/eco_changed.tcl \
-		$(STD_LIB_SLOW) $(MACRO_LIBS_SLOW) -- $(YOSYS) -c $(FLOW_DIR)/eco_changed.tcl
-
-cones: changed synth
-	@$(STAGE) cones $(PATCH_CONES) $(PATCH_CHANGED) $(LEVEL_A)/1_synth.v $(FLOW_DIR)/eco_cones.py $(STD_LEF) \
-		$(MACRO_LEFS) -- $(PYTHON) $(FLOW_DIR)/eco_cones.py --netlist $(LEVEL_A)/1_synth.v \
-		--changed $(PATCH_CHANGED) --lef $(STD_LEF) $(MACRO_LEFS) --prefix $(PATCH_PREFIX) --out $(PATCH_CONES)
-
-# Per revision: clock tree and repair, routing, repair on the routed database, and the patch with its GDS
+# Per revision: clock tree and repair, routing, two repair rounds on the routed database, and the GDS
 define backend_stages
 cts$(2): place$(2)
 	@STAGE_SETTINGS="$(OPENROAD_SETTINGS)" REPORTS_DIR=$(1)/reports INPUT=$(1)/4_place.odb OUTPUT=$(1)/5_cts.odb \
@@ -67,27 +32,14 @@ eco$(2): route$(2)
 		$(FLOW_DIR)/eco.tcl $(BACKEND_COMMON) \
 		-- $(RUN_OPENROAD) $(FLOW_DIR)/eco.tcl
 
-# The second round writes 6_repaired.odb: a new layout of the current RTL, which no release is built from
 eco2$(2): eco$(2)
 	@STAGE_SETTINGS="$(OPENROAD_SETTINGS) ECO_REPAIR ECO_STAGE" ECO_STAGE=eco2 REPORTS_DIR=$(1)/reports \
-	INPUT=$(1)/6_eco.odb OUTPUT=$(1)/6_repaired.odb \
-	$(STAGE) eco2 $(1)/6_repaired.odb $(1)/6_eco.odb $(1)/6_eco_slow.spef $(1)/6_eco_fast.spef \
+	INPUT=$(1)/6_eco.odb OUTPUT=$(1)/6_final.odb \
+	$(STAGE) eco2 $(1)/6_final.odb $(1)/6_eco.odb $(1)/6_eco_slow.spef $(1)/6_eco_fast.spef \
 		$(FLOW_DIR)/eco.tcl $(BACKEND_COMMON) \
 		-- $(RUN_OPENROAD) $(FLOW_DIR)/eco.tcl
 
-implement$(2): eco2$(2)
-
-# Release 1.1: the functional patch on release 1.0's routed database of this revision
-patch$(2): base cones
-	@STAGE_SETTINGS="$(OPENROAD_SETTINGS) ECO_STAGE PATCH_PREFIX" ECO_STAGE=patch PATCH_PREFIX=$(PATCH_PREFIX) \
-	PATCH_CONES=$(PATCH_CONES) REPORTS_DIR=$(1)/reports INPUT=$(BASE_BUILD)/$(notdir $(1))/6_final.odb \
-	OUTPUT=$(1)/6_final.odb \
-	$(STAGE) patch $(1)/6_final.odb $(BASE_BUILD)/$(notdir $(1))/6_final.odb \
-		$(BASE_BUILD)/$(notdir $(1))/6_final_slow.spef $(BASE_BUILD)/$(notdir $(1))/6_final_fast.spef \
-		$(PATCH_CONES) $(FLOW_DIR)/patch.tcl $(BACKEND_COMMON) \
-		-- $(RUN_OPENROAD) $(FLOW_DIR)/patch.tcl
-
-final$(2): patch$(2)
+final$(2): eco2$(2)
 	@$(STAGE) gds $(1)/6_final.gds $(1)/6_final.def $(1)/6_final.odb $(FLOW_DIR)/gds.py $(GDS_VIEWS) \
 		$(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
 		-- $(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $(1)/6_final.def --top $(DESIGN_TOP) \

@@ -26,32 +26,15 @@ foreach inst [$block getInsts] {
 }
 
 # Die size
-# Revision B loses the north strip and must reach the target utilization, so the 2:1 die of revision A is sized
-# from B's core: (2H - 2 inset_x) (kept H - 2 inset_y) = area / utilization. The cell area is the synthesized one
-# times CELL_GROWTH, the routed cell area over the synthesized one, so that the routed layout lands at the target:
-# runs up to r07 sized the die on the synthesized area alone, and their routed utilization came out 10 points over.
-# The sized area is kept on the block for the floorplan check.
-set synth_area [[odb::dbDoubleProperty_find $block synth_cell_area_um2] getValue]
-set sized_area [expr {$synth_area * $::env(CELL_GROWTH)}]
-set property [odb::dbDoubleProperty_find $block sized_cell_area_um2]
-if {$property eq "NULL"} {
-    odb::dbDoubleProperty_create $block sized_cell_area_um2 $sized_area
-} else {
-    $property setValue $sized_area
-}
+# The chip has placed the block, so the outline is release 1.0's, whose 2:1 die was sized for 55% utilization of
+# revision B's core. Revision B keeps the south 88% of A's height.
 set site_width 0.48
 set row_height 3.78
 set inset_x [expr {21 * $site_width}]
 set inset_y [expr {2 * $row_height}]
-set kept [expr {1.0 - $::env(NORTH_STRIP)}]
-set needed [expr {($sized_area + $macro_area) / $::env(UTILIZATION_B)}]
-set a [expr {2.0 * $kept}]
-set b [expr {-(4.0 * $inset_y + 2.0 * $kept * $inset_x)}]
-set c [expr {4.0 * $inset_x * $inset_y - $needed}]
-set height_a [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set height_a [expr {ceil($height_a / 0.125) * 0.125}]
-set width [expr {2.0 * $height_a}]
-set height_b [expr {$kept * $height_a}]
+set width $::env(DIE_WIDTH)
+set height_a $::env(DIE_HEIGHT_A)
+set height_b [expr {round((1.0 - $::env(NORTH_STRIP)) * $height_a / 0.005) * 0.005}]
 set height [expr {$revision eq "B" ? $height_b : $height_a}]
 
 set core_right [expr {floor(($width - $inset_x) / $site_width) * $site_width}]
@@ -137,6 +120,7 @@ foreach row [list $north_row $south_row] orient {R0 MX} {
 # room. The regions keep the units' logic out of them.
 set halo 6.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
+odb::dbDoubleProperty_create $block macro_halo_um $halo
 proc row_box {row} {
     set boxes {}
     foreach inst $row {
@@ -268,6 +252,7 @@ proc make_region {name box members} {
 lassign [group_cells {u_s1_ram. u_s2_ram.}] state_members state_area
 set state_width [um [[$slot(u_s1_ram) getMaster] getWidth]]
 set strip [expr {ceil($state_area / 2.0 / (0.5 * $state_width) / $row_height) * $row_height}]
+odb::dbDoubleProperty_create $block memory_strip_um $strip
 set north_band_top [expr {[tcl::mathfunc::min {*}[lmap box $north_boxes {lindex $box 1}]] - $halo - $strip}]
 set south_band_bottom [expr {[tcl::mathfunc::max {*}[lmap box $south_boxes {lindex $box 3}]] + $halo + $strip}]
 set free_height [expr {$north_band_top - $south_band_bottom}]
@@ -355,6 +340,7 @@ foreach inst [$block getInsts] {
 }
 set die [$block getDieArea]
 set core_area [expr {$core_width * ($core_top - $core_bottom)}]
+set synth_area [[odb::dbDoubleProperty_find $block synth_cell_area_um2] getValue]
 set report [open [file join $::env(REPORTS_DIR) floorplan.txt] w]
 puts $report [format "revision            %s" $revision]
 puts $report [format "die_um              %.3f x %.3f" [um [$die dx]] [um [$die dy]]]
@@ -363,8 +349,6 @@ puts $report [format "core_area_um2       %.0f" $core_area]
 puts $report [format "synth_area_um2      %.0f" $synth_area]
 puts $report [format "cell_area_um2       %.0f" $cell_area]
 puts $report [format "macro_area_um2      %.0f" $macro_area]
-puts $report [format "sized_area_um2      %.0f" $sized_area]
-puts $report [format "sizing_util_pct     %.2f" [expr {100.0 * ($sized_area + $macro_area) / $core_area}]]
 puts $report [format "utilization_pct     %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $report [format "channel_um          %.2f" $channel]
 puts $report [format "region_density      %.3f" $density]

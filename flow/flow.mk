@@ -56,11 +56,10 @@ ABC_DRIVER ?= sg13g2_buf_4
 ABC_LOAD_FF ?= 6
 
 # Floorplan and placement
-UTILIZATION_B ?= 0.55
-# Routed cell area over the synthesized one, by which the die is sized: scan flops, tie cells, the clock tree and the
-# repair buffers. Run r07's revision B routed 1,239,204 um2 of cells from 962,104 synthesized (1.288), and its routed
-# utilization was 65.6% on a die sized for 55% of the synthesized area.
-CELL_GROWTH ?= 1.29
+# The outline is release 1.0's, which the chip has placed: a 2:1 die sized for 55% utilization of revision B's core
+# (plan, Floorplan).
+DIE_WIDTH ?= 2701.5
+DIE_HEIGHT_A ?= 1350.75
 NORTH_STRIP ?= 0.12
 PLACE_DENSITY ?= 0.75
 PLACE_TIMING_DRIVEN ?= 0
@@ -80,7 +79,7 @@ OPENROAD_COMMON := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/la
 
 FLOW_EXPORTS := TECH_LEF STD_LEF MACRO_LEFS STD_LIB_SLOW STD_LIB_FAST MACRO_LIBS_SLOW MACRO_LIBS_FAST PLATFORM_DIR \
 	DESIGN_TOP LANES RTL_FILES RTL_INC RTL_DEFINES DONT_USE_CELLS ABC_SCRIPT ABC_PERIOD_PS ABC_DRIVER ABC_LOAD_FF \
-	UTILIZATION_B CELL_GROWTH NORTH_STRIP PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_OVERFLOW WIRE_CAP_SCALE_SLOW \
+	DIE_WIDTH DIE_HEIGHT_A NORTH_STRIP PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_OVERFLOW WIRE_CAP_SCALE_SLOW \
 	WIRE_CAP_SCALE_FAST ECO_REPAIR SDC_FUNC
 export $(FLOW_EXPORTS)
 
@@ -88,12 +87,13 @@ export $(FLOW_EXPORTS)
 SYNTH_SETTINGS := DESIGN_TOP LANES RTL_INC RTL_DEFINES DONT_USE_CELLS ABC_PERIOD_PS ABC_DRIVER ABC_LOAD_FF
 OPENROAD_SETTINGS := DONT_USE_CELLS WIRE_CAP_SCALE_SLOW WIRE_CAP_SCALE_FAST
 SCAN_SETTINGS := DESIGN_TOP $(OPENROAD_SETTINGS)
-FLOORPLAN_SETTINGS := $(OPENROAD_SETTINGS) LANES UTILIZATION_B CELL_GROWTH NORTH_STRIP REVISION
+FLOORPLAN_SETTINGS := $(OPENROAD_SETTINGS) LANES DIE_WIDTH DIE_HEIGHT_A NORTH_STRIP REVISION
 PDN_SETTINGS := $(OPENROAD_SETTINGS)
 GPLACE_SETTINGS := $(OPENROAD_SETTINGS) PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_OVERFLOW
 PLACE_SETTINGS := $(OPENROAD_SETTINGS)
 
 STAGE := $(FLOW_DIR)/stage.sh
+SPARE_LIST := $(LEVEL_A)/spares.txt
 RUN_OPENROAD := $(OPENROAD) -no_init -exit -threads $(THREADS)
 
 .PHONY: synth scan floorplan floorplan-b pdn pdn-b gplace gplace-b place place-b flow flow-ci check-floorplan \
@@ -125,10 +125,13 @@ pdn$(2): floorplan$(2)
 	$(STAGE) pdn $(1)/3_pdn.odb $(1)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl $(OPENROAD_COMMON) \
 		-- $(RUN_OPENROAD) $(FLOW_DIR)/pdn.tcl
 
-gplace$(2): pdn$(2)
-	@STAGE_SETTINGS="$(GPLACE_SETTINGS)" REPORTS_DIR=$(1)/reports INPUT=$(1)/3_pdn.odb OUTPUT=$(1)/4_gplace.odb \
-	$(STAGE) gplace $(1)/4_gplace.odb $(1)/3_pdn.odb $(FLOW_DIR)/gplace.tcl $(FLOW_DIR)/scan_stitch.tcl \
-		$(OPENROAD_COMMON) \
+# Revision A lays out the spare clusters and writes their list, which revision B places in its own floorplan
+gplace$(2): pdn$(2) $(if $(2),gplace)
+	@STAGE_SETTINGS="$(GPLACE_SETTINGS) SPARE_LAYOUT" SPARE_LAYOUT=$(if $(2),0,1) SPARE_LIST=$(SPARE_LIST) \
+	PYTHON=$(PYTHON) REPORTS_DIR=$(1)/reports INPUT=$(1)/3_pdn.odb OUTPUT=$(1)/4_gplace.odb \
+	$(STAGE) gplace $(1)/4_gplace.odb $(1)/3_pdn.odb $(FLOW_DIR)/gplace.tcl $(FLOW_DIR)/spares.tcl \
+		$(FLOW_DIR)/spares.py $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/ties.tcl $(OPENROAD_COMMON) \
+		$(if $(2),$(SPARE_LIST)) \
 		-- $(RUN_OPENROAD) $(FLOW_DIR)/gplace.tcl
 
 place$(2): gplace$(2)

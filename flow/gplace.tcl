@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] layers.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+proc um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 # Read registers and tie cells at the memory pins
 # Every data output of a memory feeds one register, which must sit at the pin because the read takes most of the
 # cycle. Every tied input has its own tie cell, which is too weak to drive far within the pins' 0.38 ns slew limit.
@@ -63,8 +67,10 @@ foreach tie $ties {
     $cell setLocation $x $y
 }
 
-# Scan chains
+# Spares, scan chains and shared ties
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] ties.tcl]
 
 # Port buffers and electrical repair
 # buffer_ports skips inputs under case analysis, so the two test inputs get their buffers by hand.
@@ -90,7 +96,7 @@ foreach inst [$block getInsts] {
     }
 }
 set report [open [file join $::env(REPORTS_DIR) gplace.txt] w]
-foreach line $chain_lines {
+foreach line [concat $spare_lines $tie_lines $chain_lines] {
     puts $report $line
 }
 puts $report "unconnected_supply_pins $loose"
