@@ -618,17 +618,25 @@ revision 0.1.4 is used for synthesis only (the plan, section Timing models). The
 Liberty at each corner.
 
 Every signal pin of the abstract carries the antenna areas of the cells that its net reaches inside the block, as
-the pins of a standard cell do. OpenROAD writes none for a hardened block, so ``flow/views.tcl`` adds them after
-``write_abstract_lef``. For each port net of the final database it sums the gate areas of the cell inputs on the net
-into ``ANTENNAGATEAREA`` (under ``ANTENNAMODEL OXIDE1``) and the diffusion areas of the drivers and antenna diodes on
-it into ``ANTENNADIFFAREA``, with the figures of the kit's cell and SRAM LEF files, and states both on the layer of the
-pin. A hold cell, a resized buffer or a diode that the repair stages put at a pin is therefore counted. For example:
+the pins of a standard cell do, and the area of the block's own wiring on that net. OpenROAD writes none of these for
+a hardened block, so ``flow/views.tcl`` adds them after ``write_abstract_lef``. For each port net of the final
+database it sums the gate areas of the cell inputs on the net into ``ANTENNAGATEAREA`` (under ``ANTENNAMODEL
+OXIDE1``) and the diffusion areas of the drivers and antenna diodes on it into ``ANTENNADIFFAREA``, with the figures
+of the kit's cell and SRAM LEF files, and states both on the layer of the pin. A hold cell, a resized buffer or a diode
+that the repair stages put at a pin is therefore counted. The wiring is stated by layer in
+``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA``, as described below. For example, in revision A with
+release 1.1's databases:
 
 .. code-block:: none
 
    PIN met_valid
      DIRECTION INPUT ;
      USE SIGNAL ;
+     ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal1 ;
+     ANTENNAPARTIALMETALAREA 0.4949 LAYER Metal2 ;
+     ANTENNAPARTIALMETALAREA 2.526 LAYER Metal3 ;
+     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via1 ;
+     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via2 ;
      ANTENNAMODEL OXIDE1 ;
        ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
 
@@ -686,17 +694,83 @@ The chip's antenna check reads these statements as it reads a standard cell's. O
 ``repair_antennas`` add a block pin's gate area to the gate area of the chip net that ends on it, and look up the
 allowed ratio with its diffusion area. On Metal1 to Metal5 the kit allows a
 cumulative ratio of metal area to gate area of 200 on a net with less than 0.16 um² of diffusion, and 3,200 or more
-above that. An input behind an ``sg13g2_buf_2`` can therefore take about 43 um² of chip metal, some 210 um of
+above that. An input behind an ``sg13g2_buf_2`` can therefore take about 43 um² of metal in all, some 210 um of
 minimum-width Metal2 or Metal3, before the chip's ``repair_antennas`` puts a diode on the net, and an input behind a
-hold cell about half of that. Outputs carry their driver's diffusion and are not at risk. The chip's own repair
-sees the gates behind the block's inputs, so no diodes need to be placed beside them by hand.
+hold cell about half of that. Part of this metal is the block's own wire (next paragraphs). Outputs carry their
+driver's diffusion and are not at risk. The chip's own repair sees the gates behind the block's inputs.
 
-The abstract gives no partial metal area (``ANTENNAPARTIALMETALAREA``) for the block's own wire between a pin and its
-cell, so the chip's check leaves that wire out of the ratio. On the data and control inputs this wire is at most
-24 um long, about 4.7 um² at minimum width or a fifth of what a hold-cell input allows. ``clk_reg`` reaches its root
-buffer through 367 um in A and 99 um in B, a quarter of that buffer's allowance in A. The chip should therefore run
-its antenna repair with a ratio margin of at least 30% (``repair_antennas -ratio_margin 30``), as the block's own
-route stage does with 40%.
+The partial areas give, on each routing layer and each cut layer, the area of the port net's own wiring inside the
+block. That is the wire from the pin to the cells on the net with its vias and the router's patches, plus the pin's
+own rectangle. The net ends at cell pins, so the figure never runs through a cell, and the cells' pin metal is left
+out. ``flow/views.tcl`` takes every shape of the net's routed wire from the final database and counts it whole, so
+where shapes overlap (two segments at a corner, a via's metal over the wire that it joins, the wire over the pin)
+the overlap is counted twice. The figures therefore lie a little above the drawn area, which is the safe side for
+the chip. A layer without wire gets no statement, and ``reg_addr[1:0]``, which have no wire inside the block, state
+only their own rectangle.
+
+A checker that reads the partial areas adds, on each layer, the block's figure to the chip's own metal of the net
+that ends on the pin and divides by the net's gate area, which is the chip's gates plus the block's
+``ANTENNAGATEAREA``. It adds these ratios up from Metal1 to the layer that it checks, and that cumulative ratio must
+stay within the kit's 200, or the larger limit that diffusion on the net allows. Each via layer is held on its own
+to the kit's ratio of 20, with the block's partial cut area added to the chip's cuts on that layer. The table gives
+the ratio that the block's own metal alone adds behind the worst pin of each class, over all its layers, in release
+1.1's databases.
+
+.. list-table:: Block's own wire behind the pins (release 1.1's databases)
+   :header-rows: 1
+   :widths: 34 14 18 18 16
+
+   * - Pins
+     - Gate (um²)
+     - Metal, A and B (um²)
+     - Ratio, A and B
+     - Share of 200, A and B
+   * - ``clk_reg``
+     - 1.4508
+     - 74.37, 20.81
+     - 51.3, 14.3
+     - 25.6%, 7.2%
+   * - ``clk_servo``
+     - 1.4508
+     - 6.65, 6.33
+     - 4.6, 4.4
+     - 2.3%, 2.2%
+   * - Inputs with a hold cell (worst ``trj_data[11]`` in A, ``trj_data[0]`` in B)
+     - 0.1092
+     - 5.19, 4.58
+     - 47.5, 42.0
+     - 23.7%, 21.0%
+   * - Inputs with an ``sg13g2_buf_2``
+     - 0.2132
+     - 3.70, 3.72
+     - 17.4, 17.4
+     - 8.7%, 8.7%
+   * - Inputs with an upsized buffer
+     - 0.3146 or 0.7254
+     - 3.00, 3.04
+     - 9.5, 9.7
+     - 4.8%, 4.8%
+   * - Outputs (worst ``scan_out[8]``)
+     - none
+     - 346.1, 398.8
+     -
+     -
+
+The via layers add at most 0.34 on any layer against their limit of 20. The largest output figure,
+``scan_out[8]``'s 399 um² in B, gives a ratio of about 3,700 over a gate of 0.1092 um² in the chip, against the
+14,000 that the 0.7068 um² of diffusion of the block's driver allows.
+
+With a checker that reads the partial areas, the chip needs no ratio margin for the block's wire. The OpenROAD
+installed with this flow (26Q2) reads them into its database but leaves them out of ``check_antennas`` and
+``repair_antennas``. In a test layout that joins 150 um of Metal3 to ``met_valid`` of revision A's abstract, it
+reported a cumulative ratio of 140.8 with that pin's Metal3 figure at 2.526 um², at 1,000 um² and with none. A ratio
+margin does not make up for this in that version, because ``-ratio_margin`` leaves the cumulative ratio alone, and
+that is the only ratio that the kit sets on Metal1 to Metal5. In the same test a net at a cumulative ratio of 160
+passed ``repair_antennas -ratio_margin 30`` unrepaired, while one at 206 was reported. So no margin is asked for.
+Instead, a chip flow whose checker ignores the partial areas must keep the chip's own cumulative ratio on each input
+net of the block below 200 less the block's ratio in the table. A limit of 148 covers every input of both revisions,
+and ``check_antennas -verbose -net`` reports the ratio of a net. An ``sg13g2_antennanp`` diode on the net raises the
+limit to 3,200 or more where a net needs it.
 
 The LEF and the two Liberty files of each revision are also committed, under ``views/cabimas_a/`` and
 ``views/cabimas_b/``. They are generated files and are never edited by hand. Sign-off's ``rebuilt`` check compares
@@ -709,15 +783,22 @@ abstract's signal pins, supply pins and obstructions to the final database. It s
 pin again, from the cells on the pin's net in the final database and the kit's own LEF files, and lists them for 26
 pins taken from every interface and clock. A figure that differs by more than 0.0001 um², stands on another layer than
 the pin or is missing fails the check, as does a connected pin with no cell area behind it, or an antenna statement
-or kit file that the check cannot read. At each corner it compares the setup, hold and clock-to-output slack of 30
+or kit file that the check cannot read. The partial areas of every signal pin are rebuilt from the wire paths of the
+final database and listed for the same 26 pins. The check draws each segment again from its two points, the layer's
+width and the stored extensions, where ``flow/views.tcl`` takes odb's own shapes. A partial figure that differs by
+more than 0.0001 um² or 0.1%, a missing or extra statement, a connected net without wire and a wire that the check
+cannot rebuild each fail it. At each corner it compares the setup, hold and clock-to-output slack of 30
 ports, taken from every interface, between the routed block timed flat and the model, within 10 ps plus 1% of the
 arc. It ends with the pin table by edge of the two abstracts (section Outline and pins). ``make release`` runs it
 and ``make signoff`` does not. In the release run of r12 it passed in both revisions, with every
 compared port within 1 ps of the flat timing and the antenna areas of all 209 signal pins equal to the database.
+On views written from release 1.1's databases it passed in both revisions, and the 879 partial figures of each
+revision equalled the rebuilt ones.
 Its self-test, ``make check-views-self-test``, is not part of ``make
 release``. It damages a copy of the views and the check must fail on each damage: a moved pin, the gate area of
-``trj_valid`` raised by 25%, the diffusion area of ``act_valid`` removed, a longer setup table and a cut timing view.
-Run on r12's views of revision A, it saw all five fail.
+``trj_valid`` raised by 25%, the diffusion area of ``act_valid`` removed, the partial metal area of ``clk_reg`` on
+Metal4 raised by 20%, the partial cut area of ``met_data[0]`` on Via2 removed, a longer setup table and a cut timing
+view. Run on the views written from release 1.1's databases of revision A, it saw all seven fail.
 
 ``func.sdc`` and ``shift.sdc`` source ``shared.tcl`` and ``crossing.tcl`` from their own folder, and
 ``/opt/signoff/sdc.tcl`` by its full path. That file belongs to the sign-off tool and is not copied. Reading the SDC

@@ -89,7 +89,8 @@ if [ $self_test -eq 0 ]; then
 fi
 
 # Damaged copies: met_valid's pin 0.48 um up the west edge, trj_valid's gate area 25% larger, act_valid's diffusion
-# area left out, met_valid's slow setup check 10% longer, the fast view cut short
+# area left out, clk_reg's partial metal area on Metal4 20% larger, met_data[0]'s partial cut area on Via2 left out,
+# met_valid's slow setup check 10% longer, the fast view cut short
 damaged=$out/damaged_views
 rm -rf "$damaged"
 mkdir -p "$damaged"
@@ -127,6 +128,10 @@ def enlarge(match):
     return f"{match.group(1)}{float(match.group(2)) * 1.25:g}"
 
 
+def raise_partial(match):
+    return f"{match.group(1)}{float(match.group(2)) * 1.2:g}{match.group(3)}"
+
+
 def lengthen(match):
     return f'{match.group(1)}{float(match.group(2)) * 1.1:.5f}"'
 
@@ -134,6 +139,10 @@ def lengthen(match):
 damage(f"{top}.lef", r"(  PIN met_valid\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+) ;", move)
 damage(f"{top}.lef", r"(  PIN trj_valid\n(?:(?!  END ).)*?ANTENNAGATEAREA )([\d.]+)", enlarge)
 damage(f"{top}.lef", r"(  PIN act_valid\n(?:(?!  END ).)*?)    ANTENNADIFFAREA [^\n]*\n", lambda match: match.group(1))
+damage(f"{top}.lef", r"(  PIN clk_reg\n(?:(?!  END ).)*?ANTENNAPARTIALMETALAREA )([\d.]+)( LAYER Metal4 ;)",
+       raise_partial)
+damage(f"{top}.lef", r"(  PIN met_data\[0\]\n(?:(?!  END ).)*?)    ANTENNAPARTIALCUTAREA [\d.]+ LAYER Via2 ;\n",
+       lambda match: match.group(1))
 damage(f"{top}_slow.lib", r'(pin\("met_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)"',
        lengthen)
 with open(f"{views}/{top}_fast.lib") as handle:
@@ -154,11 +163,15 @@ grep -q '^FAIL signal pins' "$out/damaged/report_abstract.txt" && grep -q '^ *me
     || missed="$missed moved-pin"
 grep -qE '^FAIL antenna +trj_valid .*ANTENNAGATEAREA' "$out/damaged/report_abstract.txt" || missed="$missed gate-area"
 grep -qE '^FAIL antenna +act_valid .*no ANTENNADIFFAREA' "$out/damaged/report_abstract.txt" || missed="$missed diffusion-area"
+grep -qE '^FAIL partial +clk_reg .*ANTENNAPARTIALMETALAREA [0-9.]+ on Metal4, database' "$out/damaged/report_abstract.txt" \
+    || missed="$missed partial-metal-area"
+grep -qE '^FAIL partial +met_data\[0\] .*no ANTENNAPARTIALCUTAREA on Via2' "$out/damaged/report_abstract.txt" \
+    || missed="$missed partial-cut-area"
 grep -qE '^FAIL slow +met_valid ' "$out/damaged/report_model_slow.txt" || missed="$missed setup-table"
 grep -q '^FAIL fast timing view read' "$out/damaged/report_model_fast.txt" || missed="$missed cut-view"
 if [ -n "$missed" ]; then
     echo "VIEWS SELF-TEST FAILED: not caught:$missed"
     exit 1
 fi
-echo "VIEWS SELF-TEST PASSED: moved pin, larger gate area, missing diffusion area, longer setup check and cut timing view"\
-    "each failed the check"
+echo "VIEWS SELF-TEST PASSED: moved pin, larger gate area, missing diffusion area, larger partial metal area, missing"\
+    "partial cut area, longer setup check and cut timing view each failed the check"

@@ -378,7 +378,8 @@ if {$step eq "abstract"} {
 
     # Antenna areas: every signal pin against the cells on its net in the final database
     # The cells' areas come from the kit's own LEF text here, not from the database's copy that the views script
-    # reads, and a gate listed on more than one layer counts once at its largest entry.
+    # reads, and a gate listed on more than one layer counts once at its largest entry. The partial areas of the
+    # abstract are read by the same parser and compared further below.
     proc antenna_statements {path} {
         set areas {}
         set unparsed {}
@@ -397,9 +398,9 @@ if {$step eq "abstract"} {
                 if {![regexp {^\s*ANTENNAMODEL (OXIDE[1-4]) ;\s*$} $line -> model]} {
                     lappend unparsed "[file tail $path]: [string trim $line]"
                 }
-            } elseif {[regexp {^\s*ANTENNA(?:GATE|DIFF)AREA\M} $line]} {
-                if {$pin eq "" || ![regexp "^\\s*ANTENNA(GATE|DIFF)AREA ($number)(?: LAYER (\\S+))? ;\\s*\$" $line -> kind \
-                    value layer]} {
+            } elseif {[regexp {^\s*ANTENNA(?:GATE|DIFF|PARTIALMETAL|PARTIALCUT)AREA\M} $line]} {
+                set pattern "^\\s*ANTENNA(GATE|DIFF|PARTIALMETAL|PARTIALCUT)AREA ($number)(?: LAYER (\\S+))? ;\\s*\$"
+                if {$pin eq "" || ![regexp $pattern $line -> kind value layer]} {
                     lappend unparsed "[file tail $path]: [string trim $line]"
                     continue
                 }
@@ -556,6 +557,230 @@ if {$step eq "abstract"} {
     }
     if {[llength $problems] + [llength $differing] > 10} {
         report "       ... [expr {[llength $problems] + [llength $differing] - 10}] more"
+    }
+
+    # Partial metal and cut areas: each signal pin's own wiring, rebuilt from the final database's wire paths
+    # The views script sums odb's segment shapes. Here each segment is drawn again from its two points, the layer's
+    # width (the wrong-way width against the layer's direction, or a rule's width) and the point's extension, half
+    # the width where none is stored. Both count every shape whole, so overlaps count twice, and both add the pin's
+    # own rectangles. A patch is read from its stored operands, which the decoder does not return in Tcl.
+    proc segment_area {layer width rule from to} {
+        lassign $from x1 y1 extension1
+        lassign $to x2 y2 extension2
+        set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {$length == 0 || ($x1 != $x2 && $y1 != $y2)} {
+            error "segment ($x1 $y1) to ($x2 $y2) on [$layer getName] is not rebuilt"
+        }
+        set across $width
+        set wrong_way [expr {$x1 != $x2 ? "VERTICAL" : "HORIZONTAL"}]
+        if {!$rule && [$layer getDirection] eq $wrong_way} {
+            set across [$layer getWrongWayWidth]
+        }
+        foreach name {extension1 extension2} {
+            if {[set $name] eq ""} {
+                set $name [expr {$width / 2}]
+            }
+        }
+        return [expr {2 * ($across / 2) * ($length + $extension1 + $extension2)}]
+    }
+
+    proc decoded_areas {bterm} {
+        set areas {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict incr areas [[$box getTechLayer] getName] \
+                    [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+            }
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            return $areas
+        }
+        set wire [$net getWire]
+        set kinds {}
+        foreach kind {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE} {
+            dict set kinds [set ::odb::dbWireDecoder_$kind] $kind
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set points {}
+        set last {}
+        set branch 0
+        while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            set kind [expr {[dict exists $kinds $opcode] ? [dict get $kinds $opcode] : "opcode $opcode"}]
+            switch -- $kind {
+                PATH - JUNCTION {
+                    set layer [$decoder getLayer]
+                    set width [$layer getWidth]
+                    set rule 0
+                    set last {}
+                    if {$kind eq "JUNCTION"} {
+                        set last [list {*}[dict get $points [$decoder getJunctionValue]] ""]
+                        set branch 1
+                    }
+                }
+                RULE {
+                    set width [[$decoder getRule] getWidth]
+                    set rule 1
+                }
+                POINT - POINT_EXT {
+                    # A branch restates the point that it starts from, with its own extension if it has one
+                    set point [expr {$kind eq "POINT" ? [list {*}[$decoder getPoint] ""] : [$decoder getPoint_ext]}]
+                    if {$branch && [lrange $point 0 1] eq [lrange $last 0 1]} {
+                        set last {}
+                    }
+                    if {[llength $last]} {
+                        dict incr areas [$layer getName] [segment_area $layer $width $rule $last $point]
+                    }
+                    set last $point
+                    set branch 0
+                    dict set points [$decoder getJunctionId] [lrange $point 0 1]
+                }
+                VIA - TECH_VIA {
+                    set via [expr {$kind eq "VIA" ? [$decoder getVia] : [$decoder getTechVia]}]
+                    foreach box [$via getBoxes] {
+                        dict incr areas [[$box getTechLayer] getName] \
+                            [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+                    }
+
+                    # The wire leaving a via starts at the via with the default extension
+                    set layer [$decoder getLayer]
+                    if {!$rule} {
+                        set width [$layer getWidth]
+                    }
+                    set last [list {*}[lrange $last 0 1] ""]
+                    dict set points [$decoder getJunctionId] [lrange $last 0 1]
+                }
+                RECT {
+                    set start [$decoder getJunctionId]
+                    lassign [lmap offset {0 1 2 3} {$wire getData [expr {$start + $offset}]}] x1 y1 x2 y2
+                    dict incr areas [[$decoder getLayer] getName] [expr {abs(($x2 - $x1) * ($y2 - $y1))}]
+                }
+                ITERM - BTERM {}
+                default {
+                    error "[$net getName]: $kind is not rebuilt"
+                }
+            }
+        }
+        return $areas
+    }
+
+    # Rebuilt figures in um2 by statement kind, every signal pin
+    set tech [$final getTech]
+    set square [expr {double($units) * $units}]
+    set partials {}
+    set rebuild_problems {}
+    set used {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        if {[catch {decoded_areas $bterm} areas]} {
+            lappend rebuild_problems "$name: $areas"
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] && [$net getWire] eq "NULL"} {
+            lappend rebuild_problems "$name: the net reaches cells but has no routed wire"
+        }
+        set figures {PARTIALMETAL {} PARTIALCUT {}}
+        foreach layer [$tech getLayers] {
+            if {[dict exists $areas [$layer getName]]} {
+                set kind [expr {[$layer getType] eq "CUT" ? "PARTIALCUT" : "PARTIALMETAL"}]
+                dict set figures $kind [$layer getName] [expr {[dict get $areas [$layer getName]] / $square}]
+                dict set used [$layer getName] $kind
+            }
+        }
+        dict set partials $name $figures
+    }
+
+    # One statement of each kind on every layer with a figure, within 0.0001 um2 or 0.1%, and none elsewhere
+    proc partial_differences {name partials lef_areas} {
+        set differences {}
+        dict for {kind figures} [dict get $partials $name] {
+            set statement ANTENNA${kind}AREA
+            set stated {}
+            set key [list $::top $name $kind]
+            foreach entry [expr {[dict exists $lef_areas $key] ? [dict get $lef_areas $key] : {}}] {
+                lassign $entry value layer
+                if {$layer eq ""} {
+                    lappend differences "$statement $value without a layer"
+                } elseif {[dict exists $stated $layer]} {
+                    lappend differences "two $statement statements on $layer"
+                } else {
+                    dict set stated $layer $value
+                }
+            }
+            dict for {layer expected} $figures {
+                if {![dict exists $stated $layer]} {
+                    lappend differences "no $statement on $layer, database [format %.4f $expected]"
+                    continue
+                }
+                set value [dict get $stated $layer]
+                if {abs($value - $expected) > max(1e-4, 1e-3 * $expected)} {
+                    lappend differences "$statement $value on $layer, database [format %.4f $expected]"
+                }
+                dict unset stated $layer
+            }
+            dict for {layer value} $stated {
+                lappend differences "$statement $value on $layer, none in the database"
+            }
+        }
+        return $differences
+    }
+
+    # Listed pins, one column for each layer with a figure on any pin, metal before cut
+    set header [format "%-4s %-7s %-15s" "" "" pin]
+    set column_layers {}
+    foreach kind {PARTIALMETAL PARTIALCUT} {
+        foreach layer [$tech getLayers] {
+            if {[dict exists $used [$layer getName]] && [dict get $used [$layer getName]] eq $kind} {
+                append header [format " %8s" [$layer getName]]
+                lappend column_layers [list $kind [$layer getName]]
+            }
+        }
+    }
+    report "$header   (partial area, um2)"
+    foreach name $listed {
+        if {![dict exists $partials $name] || ![dict exists $found $name]} {
+            item 0 [format "partial %-15s not rebuilt, or not a signal pin of both the database and the abstract" $name]
+            continue
+        }
+        set line [format "partial %-15s" $name]
+        foreach column $column_layers {
+            lassign $column kind layer
+            set figures [dict get $partials $name $kind]
+            if {[dict exists $figures $layer]} {
+                append line [format " %8.4f" [dict get $figures $layer]]
+            } else {
+                append line [format " %8s" -]
+            }
+        }
+        set differences [partial_differences $name $partials $lef_areas]
+        item [expr {![llength $differences]}] "$line[expr {[llength $differences] ? \
+            " ([join $differences {, }])" : ""}]"
+    }
+    set compared 0
+    set figure_count 0
+    set differing {}
+    dict for {name figures} $partials {
+        if {![dict exists $found $name]} continue
+        incr compared
+        dict for {kind layers} $figures {
+            incr figure_count [dict size $layers]
+        }
+        set differences [partial_differences $name $partials $lef_areas]
+        if {[llength $differences]} {
+            lappend differing "$name: [join $differences {, }]"
+        }
+    }
+    item [expr {![llength $differing] && ![llength $rebuild_problems] && $compared > 0 && $figure_count > 0}] \
+        "partial areas: $compared signal pins rebuilt from the wires of [file tail $database], $figure_count figures,\
+        [llength $differing] differ, [llength $rebuild_problems] not rebuilt"
+    foreach line [lrange [concat $rebuild_problems $differing] 0 9] {
+        report "       $line"
+    }
+    if {[llength $rebuild_problems] + [llength $differing] > 10} {
+        report "       ... [expr {[llength $rebuild_problems] + [llength $differing] - 10}] more"
     }
     finish
 }
