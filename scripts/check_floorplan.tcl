@@ -3,12 +3,14 @@
 
 set failures 0
 set limits {
-    utilization_a {46.0 50.0}
-    utilization_b {54.0 56.0}
     channel {75.0 1000.0}
     side_band {200.0 800.0}
     halo 5.9
     north_strip 0.12
+}
+set released_core {
+    a {10.080 7.560 2691.360 1341.900}
+    b {10.080 7.560 2691.360 1179.360}
 }
 set units {
     frontend {u_frontend.}
@@ -183,8 +185,33 @@ foreach revision {a b} {
             "$outside of $members cells outside"
     }
 
-    # Utilization
+    # Outline of release 1.1, which the chip has placed: the die from its abstract, the core from its floorplan
     set dbu [$block getDbUnitsPerMicron]
+    set released views/release-1.1/cabimas_$revision.lef
+    set size {}
+    if {[file exists $released]} {
+        set handle [open $released]
+        if {[regexp {\n\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} [read $handle] -> width height]} {
+            set size [list [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
+        }
+        close $handle
+    }
+    set detail [format "%.3f x %.3f um" [um $block [$die dx]] [um $block [$die dy]]]
+    if {$size eq ""} {
+        append detail ", no SIZE read from $released"
+    } else {
+        append detail [format ", released %.3f x %.3f um" [um $block [lindex $size 0]] [um $block [lindex $size 1]]]
+    }
+    check "$revision die as released" \
+        [expr {$size ne "" && [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] eq [list 0 0 {*}$size]}] $detail
+    set core_box [lmap value [dict get $released_core $revision] {expr {round($value * $dbu)}}]
+    check "$revision core as released" \
+        [expr {[list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] eq $core_box}] \
+        [format "%.3f %.3f to %.3f %.3f um, released %s to %s" [um $block [$core xMin]] [um $block [$core yMin]] \
+        [um $block [$core xMax]] [um $block [$core yMax]] {*}[lmap {x y} [dict get $released_core $revision] {
+        format "%s %s" $x $y}]]
+
+    # Utilization
     set cell_area 0.0
     set macro_area 0.0
     foreach inst [$block getInsts] {
@@ -197,14 +224,6 @@ foreach revision {a b} {
         }
     }
     set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-    set property [odb::dbDoubleProperty_find $block sized_cell_area_um2]
-    check "$revision sized cell area known" [expr {$property ne "NULL"}] ""
-    if {$property ne "NULL"} {
-        set sized [expr {100.0 * ([$property getValue] + $macro_area) / $core_area}]
-        check "$revision utilization at sizing" [within $sized [dict get $limits utilization_$revision]] \
-            [format "%.2f%% (synthesized cells times the expected growth to routing, and macros, over the core)" \
-            $sized]
-    }
     set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
     puts [format "     %-28s %.2f%%" "$revision utilization placed" $placed]
 

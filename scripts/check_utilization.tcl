@@ -2,9 +2,9 @@
 # Run from the project's root: CHECK_DB_A and CHECK_DB_B name the databases; a failure exits with 1.
 # Utilization is (standard-cell area + macro area) / core area, fill cells excluded (architecture, Floorplan).
 # The specification asks for about 46% in revision A and 55% in revision B; both cannot hold on one netlist, so the
-# die is sized for 55% in B, which gives about 48% in A. The floorplan check holds the sizing to 48 +-2 and 55 +-1
-# points; the routed figure also carries the clock tree and every repair, so it is held to 2 points either side of
-# both targets.
+# die was sized for 55% in B, which gives about 48% in A, and has been kept since the chip placed the block. The routed
+# figure carries the clock tree, every repair, the spare cells and the shared ties, and is held to 2 points either
+# side of both targets.
 
 set limits {a {46.0 50.0} b {53.0 57.0}}
 set failures 0

@@ -1,5 +1,5 @@
-# Layout checks of both revisions that sign-off does not make: scan shift, servo clock tree, kept pins and
-# utilization
+# Layout checks of both revisions that sign-off does not make: scan shift, servo clock tree, kept pins, utilization
+# and spare cells
 
 SHELL := /bin/bash
 BUILD_DIR ?= build
@@ -18,10 +18,10 @@ CHECK_VIEWS_B ?= $(BUILD_DIR)/cabimas_b/views
 CHECK_CLOCK := $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/check_clock_tree.tcl
 CLOCK_LINES := ^(database|parasitics|group|flops|SRAMs|insertion|skew|late|CLOCK|Error|\[ERROR)
 
-.PHONY: check-scan check-clock check-pins check-utilization check-views check-views-self-test check-layout sources \
-	unit-pictures clock-table
+.PHONY: check-scan check-clock check-pins check-pins-self-test check-utilization check-views check-views-self-test \
+	check-layout sources unit-pictures clock-table spare-table check-spares check-spares-self-test
 
-check-layout: check-scan check-clock check-pins check-utilization
+check-layout: check-scan check-clock check-pins check-utilization check-spares
 
 # Both revisions run, and the target fails if either does
 check-scan:
@@ -62,13 +62,90 @@ clock-table:
 	echo; \
 	sed -n 's/^note //p' $(CHECK_LOGS)/clock_table_slow.log $(CHECK_LOGS)/clock_table_fast.log
 
+# B against A, and each revision against the abstract that release 1.1 handed off, since the chip has placed the
+# block by it
+PINS_RELEASED := views/release-1.1
+
 check-pins:
-	$(PYTHON) scripts/compare_pins.py $(CHECK_DB_A) $(CHECK_DB_B)
+	@failed=0; \
+	$(PYTHON) scripts/compare_pins.py $(CHECK_DB_A) $(CHECK_DB_B) || failed=1; \
+	echo; \
+	$(PYTHON) scripts/compare_pins.py --reference $(PINS_RELEASED)/cabimas_a.lef $(CHECK_DB_A) || failed=1; \
+	echo; \
+	$(PYTHON) scripts/compare_pins.py --reference $(PINS_RELEASED)/cabimas_b.lef $(CHECK_DB_B) || failed=1; \
+	exit $$failed
+
+# The comparison with release 1.1 on a copy of its abstract of revision A with one pin moved and a taller die
+check-pins-self-test:
+	@$(PYTHON) scripts/compare_pins.py --self-test $(PINS_RELEASED)/cabimas_a.lef $(CHECK_DB_A) \
+		$(CHECK_LOGS)/pins_self_test
 
 check-utilization:
 	@CHECK_DB_A=$(CHECK_DB_A) CHECK_DB_B=$(CHECK_DB_B) $(OPENROAD) -no_init -exit -threads 1 \
 		scripts/check_utilization.tcl 2>&1 | grep -E '^(ok|FAIL|UTILIZATION|\[ERROR)'; \
 	exit $${PIPESTATUS[0]}
+
+# Spare cells of both revisions: the table, and the check against the list that global placement wrote
+CHECK_SPARES_A ?= $(dir $(CHECK_DB_A))reports/spares_created.txt
+CHECK_SPARES_B ?= $(dir $(CHECK_DB_B))reports/spares_created.txt
+SPARE_TABLE := $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/spare_table.tcl
+SPARES_CHECK := $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/check_spares.tcl
+SPARES_LINES := ^(ok |FAIL|     |SPARES|Error|\[ERROR)
+
+spare-table:
+	@mkdir -p $(CHECK_LOGS); failed=0; \
+	for revision in a b; do \
+		database=$(CHECK_DB_A); [ $$revision = a ] || database=$(CHECK_DB_B); \
+		table=$(CHECK_LOGS)/spares_$$revision.csv; summary=$(CHECK_LOGS)/spares_$${revision}_summary.txt; \
+		log=$(CHECK_LOGS)/spare_table_$$revision.log; \
+		rm -f $$table $$summary; \
+		if SPARES_DB=$$database SPARES_CSV=$$table SPARES_SUMMARY=$$summary $(SPARE_TABLE) > $$log 2>&1 \
+			&& [ -s $$table ] && [ -s $$summary ]; then \
+			cat $$summary; echo "table in $$table"; \
+		else \
+			grep -E '^(SPARE TABLE FAIL|Error|\[ERROR)' $$log; \
+			echo "spare-table: revision $$revision failed, see $$log"; failed=1; \
+		fi; \
+		echo; \
+	done; \
+	exit $$failed
+
+check-spares:
+	@mkdir -p $(CHECK_LOGS); failed=0; \
+	SPARES_DB=$(CHECK_DB_A) SPARES_CREATED=$(CHECK_SPARES_A) SPARES_OTHER_DB=$(CHECK_DB_B) $(SPARES_CHECK) \
+		> $(CHECK_LOGS)/spares_check_a.log 2>&1; \
+	grep -E '$(SPARES_LINES)' $(CHECK_LOGS)/spares_check_a.log; \
+	grep -q '^SPARES CHECK PASSED' $(CHECK_LOGS)/spares_check_a.log || failed=1; \
+	echo; \
+	SPARES_DB=$(CHECK_DB_B) SPARES_CREATED=$(CHECK_SPARES_B) SPARES_OTHER_DB=$(CHECK_DB_A) $(SPARES_CHECK) \
+		> $(CHECK_LOGS)/spares_check_b.log 2>&1; \
+	grep -E '$(SPARES_LINES)' $(CHECK_LOGS)/spares_check_b.log; \
+	grep -q '^SPARES CHECK PASSED' $(CHECK_LOGS)/spares_check_b.log || failed=1; \
+	exit $$failed
+
+# The check on revision A with three faults: a listed spare that was never made, a line that does not read, and the
+# cluster centers of one region left out of the reach
+SPARES_SELF_TEST_REGION ?= middle
+
+check-spares-self-test:
+	@work=$(CHECK_LOGS)/spares_self_test; rm -rf $$work; mkdir -p $$work; \
+	if [ ! -s $(CHECK_SPARES_A) ] || grep -q '^spare_c999_inv_a ' $(CHECK_SPARES_A); then \
+		echo "SPARES SELF-TEST FAILED: $(CHECK_SPARES_A) is missing, empty or lists spare_c999_inv_a already"; exit 1; \
+	fi; \
+	{ cat $(CHECK_SPARES_A); echo "spare_c999_inv_a sg13g2_inv_1"; echo "spare_c000_inv_a"; } \
+		> $$work/spares_created.txt; \
+	SPARES_DB=$(CHECK_DB_A) SPARES_CREATED=$$work/spares_created.txt SPARES_DROP_REGION=$(SPARES_SELF_TEST_REGION) \
+		$(SPARES_CHECK) > $$work/check.log 2>&1; status=$$?; \
+	grep -E '$(SPARES_LINES)' $$work/check.log; echo; \
+	missed=; \
+	[ $$status -ne 0 ] || missed="$$missed exit-status"; \
+	grep -qE '^FAIL created spares present .*spare_c999_inv_a' $$work/check.log || missed="$$missed missing-spare"; \
+	grep -qE '^FAIL created list read .*line [0-9]+' $$work/check.log || missed="$$missed unread-line"; \
+	grep -qE '^FAIL reach of (every|control) cell' $$work/check.log || missed="$$missed reach"; \
+	grep -qE '^     self-test +[1-9][0-9]* cluster centers' $$work/check.log || missed="$$missed no-center-left-out"; \
+	if [ -n "$$missed" ]; then echo "SPARES SELF-TEST FAILED: not shown:$$missed"; exit 1; fi; \
+	echo "SPARES SELF-TEST PASSED: the missing spare, the unread line and the reach without the clusters of" \
+		"$(SPARES_SELF_TEST_REGION) each failed the check"
 
 # Sign-off's feed points, regenerated from both routed DEFs and compared with signoff/
 # The first line names the DEF that a file was made from, so it is left out of the comparison.

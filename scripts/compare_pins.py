@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Pin comparison of the two outline revisions: compare_pins.py [--table] REVISION_A REVISION_B (.odb, .def or .lef).
 
-With --table the edges are summarized in a reStructuredText table for the integration notes.
+With --table the edges are summarized in a reStructuredText table for the integration notes. With --reference, a
+layout is held to a released abstract: compare_pins.py --reference RELEASED.lef LAYOUT. With --self-test, that
+comparison runs on a damaged copy of the released abstract: compare_pins.py --self-test RELEASED.lef LAYOUT WORK_DIR.
 """
 
 import os
@@ -9,7 +11,7 @@ import re
 import subprocess
 import sys
 import tempfile
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 # Pin shapes of a database, written by OpenROAD as one line per shape in database units
 DUMP_TCL = r"""
@@ -21,7 +23,7 @@ puts $out "units [$block getDbUnitsPerMicron]"
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {!$::env(PINS_SUPPLIES) && [$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             puts $out "shape [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
@@ -52,14 +54,14 @@ class Layout:
         self.shapes = defaultdict(list)
 
 
-def read_odb(path):
+def read_odb(path, supplies=False):
     layout = Layout(path)
     with tempfile.TemporaryDirectory() as folder:
         script = os.path.join(folder, "dump.tcl")
         table = os.path.join(folder, "pins.txt")
         with open(script, "w") as handle:
             handle.write(DUMP_TCL)
-        env = dict(os.environ, PINS_DB=path, PINS_OUT=table)
+        env = dict(os.environ, PINS_DB=path, PINS_OUT=table, PINS_SUPPLIES=str(int(supplies)))
         result = subprocess.run(["openroad", "-no_init", "-exit", script], env=env, capture_output=True, text=True)
         if result.returncode != 0 or not os.path.exists(table):
             sys.exit(f"PINS FAIL: OpenROAD could not read {path}\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
@@ -76,7 +78,7 @@ def read_odb(path):
     return layout
 
 
-def read_def(path):
+def read_def(path, supplies=False):
     layout = Layout(path)
     with open(path) as handle:
         text = handle.read()
@@ -97,7 +99,7 @@ def read_def(path):
         if not statement.startswith("-"):
             continue
         name = statement.split()[1]
-        if re.search(r"\+\s*USE\s+(POWER|GROUND)", statement):
+        if not supplies and re.search(r"\+\s*USE\s+(POWER|GROUND)", statement):
             continue
         for port in re.split(r"\+\s*PORT\b", statement):
             placement = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", port)
@@ -225,8 +227,8 @@ class LefReader:
         return use, shapes
 
 
-def read_lef(path):
-    """One abstract: SIZE gives the die, and the RECT shapes of each signal PIN its shapes."""
+def read_lef(path, supplies=False):
+    """One abstract: SIZE gives the die, and the RECT shapes of each PIN its shapes."""
     layout = Layout(path)
     reader = LefReader(path)
     units = None
@@ -260,7 +262,7 @@ def read_lef(path):
     layout.units = units
     layout.die = (0, 0, round(size[0] * units), round(size[1] * units))
     for name, (use, shapes) in pins.items():
-        if use in ("POWER", "GROUND"):
+        if not supplies and use in ("POWER", "GROUND"):
             continue
         for layer, x1, y1, x2, y2 in shapes:
             xs = [round((x + origin[0]) * units) for x in (x1, x2)]
@@ -269,15 +271,15 @@ def read_lef(path):
     return layout
 
 
-def read_layout(path):
+def read_layout(path, supplies=False):
     if not os.path.exists(path):
         sys.exit(f"PINS FAIL: {path} is missing")
     if path.endswith(".odb"):
-        return read_odb(path)
+        return read_odb(path, supplies)
     if path.endswith(".def") or path.endswith(".def.gz"):
-        return read_def(path)
+        return read_def(path, supplies)
     if path.endswith(".lef"):
-        return read_lef(path)
+        return read_lef(path, supplies)
     sys.exit(f"PINS FAIL: {path} is neither .odb, .def nor .lef")
 
 
@@ -356,7 +358,104 @@ def edge_table(revision_a, revision_b, changed, order_kept):
     return lines
 
 
+def against_reference(reference, layout):
+    """Differences of a layout from a released abstract, as (pin or die, text); places count from the die's corner"""
+    if reference.units != layout.units:
+        return [("units", f"database units {reference.units} in the reference, {layout.units} in the layout")]
+    differences = []
+    sizes = [(die[2] - die[0], die[3] - die[1]) for die in (reference.die, layout.die)]
+    if sizes[0] != sizes[1]:
+        (width, height), (new_width, new_height) = sizes
+        differences.append(("die", f"die: {microns(reference, width)} x {microns(reference, height)} um in the "
+                                   f"reference, {microns(layout, new_width)} x {microns(layout, new_height)} um in "
+                                   f"the layout"))
+
+    def placed(source, name):
+        x, y = source.die[0], source.die[1]
+        return Counter((layer, x1 - x, y1 - y, x2 - x, y2 - y) for layer, x1, y1, x2, y2 in source.shapes[name])
+
+    for name in sorted(set(reference.shapes) | set(layout.shapes)):
+        if name not in layout.shapes:
+            differences.append((name, f"{name}: only in the reference"))
+            continue
+        if name not in reference.shapes:
+            differences.append((name, f"{name}: only in the layout"))
+            continue
+        kept = placed(reference, name)
+        found = placed(layout, name)
+        if kept == found:
+            continue
+        lost = sorted((kept - found).elements())
+        new = sorted((found - kept).elements())
+        reference_text = (describe(reference, lost[:3]) or "no other shape") + (" ..." if len(lost) > 3 else "")
+        layout_text = (describe(layout, new[:3]) or "no other shape") + (" ..." if len(new) > 3 else "")
+        differences.append((name, f"{name}: reference {reference_text}  layout {layout_text}"))
+    return differences
+
+
+def reference_check(reference_path, layout_path):
+    """A layout against a released abstract, supply pins included; returns the differences"""
+    reference = read_layout(reference_path, supplies=True)
+    layout = read_layout(layout_path, supplies=True)
+    for label, source in (("reference", reference), ("layout", layout)):
+        print(f"{label:<10} {source.path}  die {microns(source, source.die[2] - source.die[0])} x "
+              f"{microns(source, source.die[3] - source.die[1])} um, {len(source.shapes)} pins")
+    differences = against_reference(reference, layout)
+    for _, line in differences[:40]:
+        print(f"  {line}")
+    if len(differences) > 40:
+        print(f"  ... {len(differences) - 40} more")
+    if differences:
+        print(f"PINS FAIL: {len(differences)} differences from {reference_path}")
+    else:
+        print(f"PINS PASS: the die and all {len(reference.shapes)} pins match {reference_path}")
+    return differences
+
+
+def self_test(reference_path, layout_path, work):
+    """The reference comparison on a copy of the released abstract with a taller die and met_valid 0.48 um higher"""
+    if not os.path.exists(reference_path):
+        print(f"PINS SELF-TEST FAILED: {reference_path} is missing")
+        return 1
+    with open(reference_path) as handle:
+        text = handle.read()
+
+    def move(match):
+        x1, y1, x2, y2 = (float(value) for value in match.group(2, 3, 4, 5))
+        return f"{match.group(1)}{x1:g} {y1 + 0.48:g} {x2:g} {y2 + 0.48:g} ;"
+
+    text, moved = re.subn(r"(  PIN met_valid\n(?:(?!  END ).)*?RECT\s+)(\S+) (\S+) (\S+) (\S+) ;", move, text,
+                          count=1, flags=re.S)
+    text, grown = re.subn(r"(\n\s*SIZE \S+ BY )(\S+) ;",
+                          lambda match: f"{match.group(1)}{float(match.group(2)) + 0.48:g} ;", text, count=1)
+    if moved != 1 or grown != 1:
+        print(f"PINS SELF-TEST FAILED: {reference_path} has no met_valid shape or no SIZE to damage")
+        return 1
+    os.makedirs(work, exist_ok=True)
+    damaged = os.path.join(work, os.path.basename(reference_path))
+    with open(damaged, "w") as handle:
+        handle.write(text)
+
+    caught = {name for name, _ in reference_check(damaged, layout_path)}
+    missed = [damage for name, damage in (("met_valid", "moved pin"), ("die", "taller die")) if name not in caught]
+    print()
+    if missed:
+        print(f"PINS SELF-TEST FAILED: not caught: {', '.join(missed)}")
+        return 1
+    print("PINS SELF-TEST PASSED: the moved pin and the taller die each failed the comparison")
+    return 0
+
+
 def main():
+    if sys.argv[1:2] == ["--reference"]:
+        if len(sys.argv) != 4:
+            sys.exit("usage: compare_pins.py --reference RELEASED.lef LAYOUT (.odb, .def or .lef)")
+        return 1 if reference_check(sys.argv[2], sys.argv[3]) else 0
+    if sys.argv[1:2] == ["--self-test"]:
+        if len(sys.argv) != 5:
+            sys.exit("usage: compare_pins.py --self-test RELEASED.lef LAYOUT WORK_DIR")
+        return self_test(*sys.argv[2:5])
+
     arguments = [argument for argument in sys.argv[1:] if argument != "--table"]
     table = len(arguments) < len(sys.argv) - 1
     if len(arguments) != 2:
