@@ -130,7 +130,7 @@ gplace$(2): pdn$(2) $(if $(2),gplace)
 	@STAGE_SETTINGS="$(GPLACE_SETTINGS) SPARE_LAYOUT" SPARE_LAYOUT=$(if $(2),0,1) SPARE_LIST=$(SPARE_LIST) \
 	PYTHON=$(PYTHON) REPORTS_DIR=$(1)/reports INPUT=$(1)/3_pdn.odb OUTPUT=$(1)/4_gplace.odb \
 	$(STAGE) gplace $(1)/4_gplace.odb $(1)/3_pdn.odb $(FLOW_DIR)/gplace.tcl $(FLOW_DIR)/spares.tcl \
-		$(FLOW_DIR)/spares.py $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/ties.tcl $(OPENROAD_COMMON) \
+		$(FLOW_DIR)/spares.py $(FLOW_DIR)/spare_units.txt $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/ties.tcl $(OPENROAD_COMMON) \
 		$(if $(2),$(SPARE_LIST)) \
 		-- $(RUN_OPENROAD) $(FLOW_DIR)/gplace.tcl
 

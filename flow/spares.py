@@ -144,90 +144,96 @@ def greedy_cover(geometry, points, cells, radius, bin_size, step, inset):
                 count[other] -= 1
 
 
-def layout(args):
-    geometry = read_geometry(args.geometry)
-    control = []
-    every = []
-    register_flops = []
-    for number, fields in read_lines(args.cells):
-        if len(fields) != 3 or fields[2] not in ("cell", "control", "reg_flop"):
-            sys.exit(f"{args.cells}:{number}: cannot read {' '.join(fields)}")
-        x, y = float(fields[0]), float(fields[1])
-        every.append((x, y))
-        if fields[2] in ("control", "reg_flop"):
-            control.append((x, y))
-        if fields[2] == "reg_flop":
-            register_flops.append((x, y))
-    if not every or not control or not register_flops:
-        sys.exit(f"{args.cells}: needs cells, control cells and register-port flops")
+def read_cells(path):
+    cells = []
+    for number, fields in read_lines(path):
+        if len(fields) != 4 or fields[3] not in ("cell", "control", "reg_flop"):
+            sys.exit(f"{path}:{number}: cannot read {' '.join(fields)}")
+        cells.append((fields[0], float(fields[1]), float(fields[2]), fields[3]))
+    if not any(cell[3] == "control" for cell in cells) or not any(cell[3] == "reg_flop" for cell in cells):
+        sys.exit(f"{path}: needs control cells and register-port flops")
+    return cells
 
+
+def cluster_places(geometry, cells, args):
+    """Places that reach the control cells within the fine radius and every other cell within the coarse one."""
+    control = [(x, y) for _, x, y, kind in cells if kind != "cell"]
+    every = [(x, y) for _, x, y, _ in cells]
     points = Points(args.coarse_radius)
     greedy_cover(geometry, points, control, args.fine_radius - args.fine_margin, args.fine_bin, args.step, args.inset)
     fine = len(points.places)
     greedy_cover(geometry, points, every, args.coarse_radius - args.coarse_margin, args.coarse_bin, args.step,
                  args.inset)
-
     register = Points(args.fine_radius)
-    for x, y in register_flops:
-        register.add(x, y)
+    for _, x, y, kind in cells:
+        if kind == "reg_flop":
+            register.add(x, y)
+    domains = ["reg" if register.nearest(x, y, args.fine_radius) <= args.fine_radius else "servo"
+               for x, y in points.places]
+    return points.places, domains, fine
+
+
+def layout(args):
+    geometry = read_geometry(args.geometry)
+    cells = read_cells(args.cells)
+    places, domains, fine = cluster_places(geometry, cells, args)
+    order = sorted(range(len(places)), key=lambda index: (round(places[index][1] / 40.0), places[index][0]))
+
+    # Each cluster names the cells next to it, which carry it into revision B
+    named = Points(20.0)
+    names = {}
+    for name, x, y, _ in cells:
+        named.add(x, y)
+        names.setdefault((x, y), name)
     with open(args.out, "w") as out:
         out.write("# Spare clusters, written by flow/spares.py from revision A's global placement\n")
-        core = geometry["core"]
-        out.write(f"core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}\n")
-        for name, box in sorted(geometry["regions"].items()):
-            out.write(f"region {name} {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f}\n")
-        ordered = sorted(points.places, key=lambda place: (round(place[1] / 40.0), place[0]))
-        for index, (x, y) in enumerate(ordered):
-            domain = "reg" if register.nearest(x, y, args.fine_radius) <= args.fine_radius else "servo"
-            out.write(f"cluster c{index:03d} {x:.3f} {y:.3f} {domain}\n")
-    print(f"clusters {len(points.places)} (control units {fine}, coarse {len(points.places) - fine})")
-
-
-def map_place(source, target, x, y):
-    """Carries a place of revision A into revision B: by its region's box, else by the band edges in y."""
-    for name, box in source["regions"].items():
-        if inside(box, x, y) and name in target["regions"]:
-            other = target["regions"][name]
-            return (other[0] + (x - box[0]) / (box[2] - box[0]) * (other[2] - other[0]),
-                    other[1] + (y - box[1]) / (box[3] - box[1]) * (other[3] - other[1]))
-
-    def edges(geometry):
-        regions = geometry["regions"]
-        low = [box for name, box in regions.items() if name.startswith("lane_")]
-        south = min(box[1] for box in low)
-        north = max(box[3] for box in low)
-        zone_low = min(box[3] for box in low if box[1] == south)
-        zone_high = max(box[1] for box in low if box[3] == north)
-        return [geometry["core"][1], south, zone_low, zone_high, north, geometry["core"][3]]
-
-    from_edges, to_edges = edges(source), edges(target)
-    for i in range(len(from_edges) - 1):
-        if from_edges[i] <= y <= from_edges[i + 1]:
-            span = from_edges[i + 1] - from_edges[i]
-            share = (y - from_edges[i]) / span if span > 0 else 0.0
-            return x, to_edges[i] + share * (to_edges[i + 1] - to_edges[i])
-    return x, y
+        for number, index in enumerate(order):
+            x, y = places[index]
+            near = sorted(named.places, key=lambda place: abs(place[0] - x) + abs(place[1] - y))[:4]
+            anchors = " ".join(names[place] for place in near)
+            out.write(f"cluster c{number:03d} {x:.3f} {y:.3f} {domains[index]} {anchors}\n")
+    print(f"clusters {len(places)} (control units {fine}, coarse {len(places) - fine})")
 
 
 def place(args):
-    target = read_geometry(args.geometry)
-    source = {"core": None, "forbidden": [], "regions": {}}
+    """Places revision A's clusters in revision B: B's own cover, each place taken by the cluster whose cells lie
+    nearest to it in B, and any cluster left over beside its cells."""
+    geometry = read_geometry(args.geometry)
+    cells = read_cells(args.cells)
     clusters = []
     for number, fields in read_lines(args.list):
-        if fields[0] == "core" and len(fields) == 5:
-            source["core"] = tuple(map(float, fields[1:]))
-        elif fields[0] == "region" and len(fields) == 6:
-            source["regions"][fields[1]] = tuple(map(float, fields[2:]))
-        elif fields[0] == "cluster" and len(fields) == 5 and fields[4] in ("servo", "reg"):
-            clusters.append((fields[1], float(fields[2]), float(fields[3]), fields[4]))
-        else:
+        if fields[0] != "cluster" or len(fields) < 6 or fields[4] not in ("servo", "reg"):
             sys.exit(f"{args.list}:{number}: cannot read {' '.join(fields)}")
-    if source["core"] is None or not clusters:
-        sys.exit(f"{args.list}: no core or no cluster")
+        clusters.append((fields[1], fields[4], fields[5:]))
+    where = {name: (x, y) for name, x, y, _ in cells}
+    logical = []
+    for name, domain, anchors in clusters:
+        found = [where[anchor] for anchor in anchors if anchor in where]
+        if not found:
+            sys.exit(f"{args.list}: none of cluster {name}'s cells is in this placement")
+        xs = sorted(place[0] for place in found)
+        ys = sorted(place[1] for place in found)
+        logical.append((xs[len(xs) // 2], ys[len(ys) // 2]))
+
+    places, domains, fine = cluster_places(geometry, cells, args)
+    if len(places) > len(clusters):
+        sys.exit(f"this floorplan needs {len(places)} clusters and the list holds {len(clusters)}")
+    pairs = sorted((abs(logical[i][0] - places[j][0]) + abs(logical[i][1] - places[j][1]), i, j)
+                   for i in range(len(clusters)) for j in range(len(places)))
+    taken = {}
+    used = set()
+    for same_domain in (True, False):
+        for distance, i, j in pairs:
+            if i in taken or j in used or (same_domain and clusters[i][1] != domains[j]):
+                continue
+            taken[i] = places[j]
+            used.add(j)
     with open(args.out, "w") as out:
-        for name, x, y, domain in clusters:
-            x, y = allowed(target, *map_place(source, target, x, y), args.inset)
+        for i, (name, domain, _) in enumerate(clusters):
+            x, y = taken.get(i) or allowed(geometry, *logical[i], args.inset)
             out.write(f"{name} {x:.3f} {y:.3f} {domain}\n")
+    print(f"clusters {len(clusters)}: {len(places)} on this floorplan's own cover (control units {fine}), "
+          f"{len(clusters) - len(places)} beside their cells")
 
 
 def ties(args):
@@ -273,26 +279,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
-    command = commands.add_parser("layout", help="cluster places from revision A's placed cells")
-    command.add_argument("--cells", required=True)
-    command.add_argument("--geometry", required=True)
-    command.add_argument("--out", required=True)
-    command.add_argument("--fine-radius", type=float, default=75.0)
-    command.add_argument("--fine-margin", type=float, default=4.0)
-    command.add_argument("--fine-bin", type=float, default=2.0)
-    command.add_argument("--coarse-radius", type=float, default=150.0)
-    command.add_argument("--coarse-margin", type=float, default=6.0)
-    command.add_argument("--coarse-bin", type=float, default=4.0)
-    command.add_argument("--step", type=float, default=4.0)
-    command.add_argument("--inset", type=float, default=8.0)
-    command.set_defaults(run=layout)
-
-    command = commands.add_parser("place", help="cluster places of the list in a revision's floorplan")
-    command.add_argument("--list", required=True)
-    command.add_argument("--geometry", required=True)
-    command.add_argument("--out", required=True)
-    command.add_argument("--inset", type=float, default=8.0)
-    command.set_defaults(run=place)
+    for name, help in (("layout", "cluster places from revision A's placed cells"),
+                       ("place", "the list's clusters in another revision's floorplan")):
+        command = commands.add_parser(name, help=help)
+        command.add_argument("--cells", required=True)
+        command.add_argument("--geometry", required=True)
+        command.add_argument("--out", required=True)
+        if name == "place":
+            command.add_argument("--list", required=True)
+        command.add_argument("--fine-radius", type=float, default=75.0)
+        command.add_argument("--fine-margin", type=float, default=4.0)
+        command.add_argument("--fine-bin", type=float, default=2.0)
+        command.add_argument("--coarse-radius", type=float, default=150.0)
+        command.add_argument("--coarse-margin", type=float, default=10.0)
+        command.add_argument("--coarse-bin", type=float, default=4.0)
+        command.add_argument("--step", type=float, default=4.0)
+        command.add_argument("--inset", type=float, default=8.0)
+        command.set_defaults(run=layout if name == "layout" else place)
 
     command = commands.add_parser("ties", help="groups of tied loads that share one tie cell")
     command.add_argument("--loads", required=True)

@@ -35,9 +35,9 @@ foreach region [$block getRegions] {
 }
 close $handle
 
-# Cluster list, made once from revision A
-# The control units' cells, and the front end's framing registers with their fan-in cones, are reached more closely
-# than the rest (flow/spare_units.txt).
+# Control cells
+# The control units' cells, and the front end's framing registers with the gates of their fan-in cones, are reached
+# more closely than the rest (flow/spare_units.txt).
 proc fanin_cone {inst prefix cone} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
@@ -47,76 +47,104 @@ proc fanin_cone {inst prefix cone} {
             if {![$driver isOutputSignal]} continue
             set gate [$driver getInst]
             if {[dict exists $cone $gate] || [[$gate getMaster] isBlock] || [$gate findITerm CLK] ne "NULL"} continue
-            if {[string first $prefix [string map {\\ {}} [$gate getName]]] != 0} continue
-            dict set cone $gate 1
+            dict set cone $gate [expr {[string first $prefix [string map {\\ {}} [$gate getName]]] == 0}]
             set cone [fanin_cone $gate $prefix $cone]
         }
     }
     return $cone
 }
 
-if {$::env(SPARE_LAYOUT)} {
-    set units {}
-    set framing {}
-    set handle [open [file join [file dirname [info script]] spare_units.txt]]
-    foreach line [split [read $handle] \n] {
-        if {[regexp {^\s*(#|$)} $line]} continue
-        lassign $line kind name
-        if {$kind ni {unit framing}} {
-            error "spare_units.txt: cannot read $line"
-        }
-        lappend [expr {$kind eq "unit" ? "units" : "framing"}] $name
+set units {}
+set framing {}
+set handle [open [file join [file dirname [info script]] spare_units.txt]]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lassign $line kind name
+    if {$kind ni {unit framing}} {
+        error "spare_units.txt: cannot read $line"
     }
-    close $handle
-    set control [dict create]
-    foreach inst [$block getInsts] {
-        set name [string map {\\ {}} [$inst getName]]
-        foreach prefix $units {
-            if {[string first $prefix $name] == 0} {
-                dict set control $inst 1
-            }
-        }
-        foreach register $framing {
-            if {[regexp "^[string map {. \\.} $register](\\\[|\\\$|\$)" $name]} {
-                dict set control $inst 1
-                set control [fanin_cone $inst u_frontend. $control]
-            }
-        }
-    }
-
-    set register_flops [dict create]
-    foreach cell [all_registers -clock clk_reg -edge_triggered -cells] {
-        dict set register_flops [sta::sta_to_db_inst $cell] 1
-    }
-    set handle [open [file join $spare_scratch cells.txt] w]
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]} continue
-        set box [$inst getBBox]
-        set kind cell
-        if {[dict exists $register_flops $inst]} {
-            set kind reg_flop
-        } elseif {[dict exists $control $inst]} {
-            set kind control
-        }
-        puts $handle [format "%.3f %.3f %s" [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
-            [um [expr {([$box yMin] + [$box yMax]) / 2}]] $kind]
-    }
-    close $handle
-    puts [exec $::env(PYTHON) [file join [file dirname [info script]] spares.py] layout \
-        --cells [file join $spare_scratch cells.txt] --geometry [file join $spare_scratch geometry.txt] \
-        --out $::env(SPARE_LIST)]
+    lappend [expr {$kind eq "unit" ? "units" : "framing"}] $name
 }
-exec $::env(PYTHON) [file join [file dirname [info script]] spares.py] place --list $::env(SPARE_LIST) \
-    --geometry [file join $spare_scratch geometry.txt] --out [file join $spare_scratch places.txt]
+close $handle
+set control [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach prefix $units {
+        if {[string first $prefix $name] == 0} {
+            dict set control $inst 1
+        }
+    }
+    foreach register $framing {
+        if {[regexp "^[string map {. \\.} $register](\\\[|\\\$|\$)" $name]} {
+            dict set control $inst 1
+            dict for {gate inside} [fanin_cone $inst u_frontend. [dict create]] {
+                if {$inside} {
+                    dict set control $gate 1
+                }
+            }
+        }
+    }
+}
+
+set register_flops [dict create]
+foreach cell [all_registers -clock clk_reg -edge_triggered -cells] {
+    dict set register_flops [sta::sta_to_db_inst $cell] 1
+}
+set handle [open [file join $spare_scratch cells.txt] w]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]} continue
+    set box [$inst getBBox]
+    set kind cell
+    if {[dict exists $register_flops $inst]} {
+        set kind reg_flop
+    } elseif {[dict exists $control $inst]} {
+        set kind control
+    }
+    puts $handle [format "%s %.3f %.3f %s" [string map {\\ {}} [$inst getName]] \
+        [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] $kind]
+}
+
+# The port buffers come later, at their pins
+foreach bterm [$block getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found && [$bterm getSigType] eq "SIGNAL"} {
+        puts $handle [format "pin:%s %.3f %.3f cell" [$bterm getName] [um $x] [um $y]]
+    }
+}
+close $handle
+
+# Cluster places
+# Revision A makes the list. Revision B covers its own cells with as many places as it needs and gives each to the
+# cluster whose cells lie nearest, so that a cluster serves the same logic in both.
+set spares_py [file join [file dirname [info script]] spares.py]
+set places [file join $spare_scratch places.txt]
+if {$::env(SPARE_LAYOUT)} {
+    puts [exec $::env(PYTHON) $spares_py layout --cells [file join $spare_scratch cells.txt] \
+        --geometry [file join $spare_scratch geometry.txt] --out $::env(SPARE_LIST)]
+    set handle [open $::env(SPARE_LIST)]
+    set out [open $places w]
+    foreach line [split [string trim [read $handle]] \n] {
+        if {[lindex $line 0] eq "cluster"} {
+            puts $out [lrange $line 1 4]
+        }
+    }
+    close $out
+    close $handle
+} else {
+    puts [exec $::env(PYTHON) $spares_py place --list $::env(SPARE_LIST) --cells [file join $spare_scratch cells.txt] \
+        --geometry [file join $spare_scratch geometry.txt] --out $places]
+}
 
 # Cluster content
 # Enough for a late fix of a next-state term or one more flop, made in metal only: the gates, a buffer, a delay cell
-# for a hold miss and two diodes for an antenna miss on the rerouted nets. Two rows around the cluster's place.
+# for a hold miss and two diodes for an antenna miss on the rerouted nets. Rows of at most 17 um, stacked on the
+# cluster's place, keep every spare within about 10 um of it.
 set spare_rows {
-    {flop sg13g2_sdfrbpq_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 delay sg13g2_dlygate4sd3_1}
+    {flop sg13g2_sdfrbpq_1}
+    {mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 delay sg13g2_dlygate4sd3_1 buf sg13g2_buf_2}
     {inv_a sg13g2_inv_1 inv_b sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 aoi21 sg13g2_a21oi_1
-        oai21 sg13g2_o21ai_1 buf sg13g2_buf_2 diode_a sg13g2_antennanp diode_b sg13g2_antennanp}
+        oai21 sg13g2_o21ai_1 diode_a sg13g2_antennanp diode_b sg13g2_antennanp}
 }
 set clock_nets [dict create servo [[$block findBTerm clk_servo] getNet] reg [[$block findBTerm clk_reg] getNet]]
 # Each domain's reset is the net that resets most of its flops, the synchronized reset
@@ -148,7 +176,7 @@ set created [open [file join $::env(REPORTS_DIR) spares_created.txt] w]
 set spare_area 0.0
 set spare_count 0
 set cluster_count 0
-set handle [open [file join $spare_scratch places.txt]]
+set handle [open $places]
 foreach line [split [string trim [read $handle]] \n] {
     lassign $line cluster x y domain
     set rows $spare_rows
@@ -158,7 +186,7 @@ foreach line [split [string trim [read $handle]] \n] {
     set tied {}
     set flops {}
     set kept {}
-    set base_y [expr {round($y * $dbu) - $row_height}]
+    set base_y [expr {round($y * $dbu) - 2 * $row_height}]
     foreach row $rows {
         set width 0
         foreach {kind master_name} $row {
@@ -199,7 +227,7 @@ foreach line [split [string trim [read $handle]] \n] {
     set index 0
     for {set first 0} {$first < [llength $tied]} {incr first 8} {
         set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] spare_${cluster}_tie_$index]
-        $tie setLocation [expr {round($x * $dbu)}] $base_y
+        $tie setLocation [expr {round($x * $dbu) + ($index - 1) * [[$tie getMaster] getWidth]}] $base_y
         $tie setPlacementStatus PLACED
         lappend kept $tie
         set net [odb::dbNet_create $block spare_${cluster}_tie_$index]
