@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by reviewers who had only the requirements and the plan. Each case below was worked
+The plan was reviewed three times by reviewers who had only the requirements and the plan. Each case below was worked
 through the plan step by step and showed a fault; the plan now carries the fix. The runs are the testbench runs
 listed in ``design.json`` (named after their programs in ``tests/cases``) and the layout runs recorded in ``runs/``.
 
@@ -126,3 +126,99 @@ Second review
      - A captured access always completes once, and only its acknowledge is suppressed. No access starts until the
        crossing is idle.
      - ``regport``
+
+Third review: spare cells and shared ties
+-----------------------------------------
+
+Release 2.0's plan for shared tie cells and spare clusters (plan, sections Tie cells, Spare cells and Late changes)
+was worked through by a reviewer who had only the requirements and the plan. The cases cover the reach of the
+clusters, two typical fixes against a cluster's content, the clock tree and chains with the spare flops, the tie
+nets and revision B. Findings that the plan already met are listed at the end of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 9 33 22
+
+   * - Case and finding
+     - Severity
+     - Fix
+     - Covered by
+   * - Reach was measured to a cluster's mean place, but a cluster laid out in two rows of up to 52 um could leave
+       the flop 30 um from it, so a cell within 75 um of the mean could be 100 um from the spare that a fix needs.
+     - serious
+     - Rows of at most 17 um stacked on the place, the flop in the middle, so every spare lies within about 10 um of
+       the center.
+     - spare check and spare table of run r13 (distance of every spare to its cluster's center)
+   * - Revision B took A's places through the region boxes only, and its own placement left control cells up to
+       154 um and other cells up to 200 um from a cluster (first gplace of run r13).
+     - serious
+     - B runs both passes on its own placement and gives each place to the cluster whose cells lie nearest in B.
+       The stage stops if B needs more clusters than A's list holds.
+     - spare check of run r13, revision B
+   * - The cells held to the reach were not defined. The flat netlist names no module in most gates, and port,
+       repair and tree buffers come after the passes.
+     - serious
+     - Every standard cell counts, ties, fill and taps aside. The control units are named by prefix and the framing
+       by its registers and their fan-in cones in ``flow/spare_units.txt``, which the flow and the check share. The
+       pins enter the second pass, for the port buffers.
+     - spare check and its self-test, run r13
+   * - A failing reach would be found only on the final databases, hours after placement.
+     - moderate
+     - The spare check also runs on the placed databases before the tree is built. The regions are dissolved before
+       detailed placement, so no fence pushes a spare out.
+     - spare check on the placed databases of run r13
+   * - "The next cluster, at most 150 um away and 75 um in the control units, lends a kind" does not hold on a
+       lattice, where the second cluster may be twice the reach away.
+     - minor
+     - Plan corrected: up to 150 um in the control units and 300 um in the lanes. A wider change takes several
+       clusters.
+     - plan, section Late changes
+   * - A flop without reset was to take its ``RESET_B`` from a shared ``tie_hi`` net, but the groups in the dense
+       lanes are full. A register that resets to 1 and an inverted clock were not addressed.
+     - minor
+     - The cluster's inverter, whose input is tied low, gives the constant 1. Reset to 1 takes both inverters, and no
+       spare runs on an inverted clock.
+     - plan, section Late changes
+   * - The order of spare creation, chain stitching and tie sharing was unclear, and so was the lockup latch a spare
+       flop on the root net brings.
+     - minor
+     - Plan states the order (spares, chains, ties) and the latches each way.
+     - scan shift check and lockup count of run r13
+   * - Spare flops are left free for the tree builder, so repair could resize one, and they add loads to the reset
+       and ``scan_en`` nets with recovery checks of their own.
+     - moderate
+     - They stay free, because the repair stages edit register clock pins, which a ``dont_touch`` flop refuses
+       (ODB-0369). The spare check compares every spare's cell with the created list on the final databases, and
+       sign-off times recovery and removal.
+     - spare check and sign-off of run r13
+   * - The spare flops are ungated sinks spread over the core, so lightly loaded leaves could arrive early.
+     - moderate
+     - Insertion and skew are read after the tree is built and on the final databases against release 1.1's.
+     - clock-tree check of run r13
+   * - Revision B's setup margin had no gate before routing, and release 2.1 cannot resize anything.
+     - serious
+     - B is judged after the tree against run r11's figure at the same stage and routed only when it is no worse.
+     - run r13, tree stage of revision B
+   * - A metal-only change routes more than the touched nets, since the detailed router moves neighbours, and the
+       plan did not say how fill and antenna repair stay within metal.
+     - moderate
+     - Plan: hold untouched nets as special wires or run the full timing again. Filler cells stay, no metal fill is
+       inserted, and an antenna or hold miss takes a spare diode, delay cell or buffer, never a new cell.
+     - plan, section Late changes
+   * - No metal-only change has been tried on release 2.0's databases.
+     - moderate
+     - A trial of the sticky-flag fix and a one-bit stage, judged by ``[frozen]`` with the base layers kept, is
+       left to the first metal-only release.
+     - not run (open)
+   * - The tie figures used the wrong flop's pin capacitance, an SRAM slew limit that the timer never computes on a
+       tie net, and 22 tied inputs where register-port clusters have 23.
+     - minor
+     - Plan corrected (4.83 fF, the routing reason for SRAM ties, 23 inputs).
+     - plan, section Tie cells
+   * - Met as planned: a sticky flag with a clear fits one cluster (an inverter and a NOR); a taken flop keeps its
+       scan connections; the ``clk_reg`` spares sit on chain 8; a shared tie net stays under 90 fF with fanout 8 and
+       no antenna risk; both revisions stay in their utilization bands; equivalence and the structure check need no
+       entry for spares.
+     - none
+     - none
+     - run r13

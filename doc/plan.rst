@@ -404,13 +404,17 @@ global placement, the loads of each kind are grouped and each group gets one sha
 starts at the first free load in a serpentine scan of the core and takes the nearest free loads of the same kind
 within 50 um (Manhattan) of it, up to 8 in all, which is the Liberty's default fanout limit and sign-off's. Tie
 outputs have no timing arcs, so the only electrical figures on such a net are its fanout and capacitance: 8 reset
-pins of 5.2 fF and at most about 200 um of wire come to under 80 fF, against the Liberty's default limit of 300 fF.
+pins of 4.83 fF (``sg13g2_sdfrbpq_1`` at the slow corner, 5.41 fF at the fast one) and at most about 200 um of wire
+come to under 90 fF, against the Liberty's default limit of 300 fF. The tie outputs carry 0.30 and 0.39 um2 of
+diffusion, so the antenna rule leaves such a net far more wire than it has.
 In revision A's global placement the 7,010 shared loads (6,889 flop resets and 121 other tied pins, the lockup
 latches' resets among them) take 1,005 tie cells, and the longest tie net spans 134 um (half-perimeter).
 
-Three kinds of tie stay one per pin. The SRAMs' tied inputs keep a tie cell each in the strip in front of the pin,
-because those pins have a 0.38 ns slew limit and the tie cells are placed with the read registers before detailed
-placement. The spare cells have ties of their own (below), so that a metal-only change can cut a spare loose without
+Three kinds of tie stay one per pin. The SRAMs' tied inputs keep a tie cell each, placed in the strip right in front
+of the pin with the read registers. The memory pin rows are the most crowded routing of the block, and a tie per pin
+keeps each of these connections a stub of a few um instead of wires along the row. The SRAM inputs do have a slew
+limit (0.38 ns at the fast corner, 0.60 ns at the slow one), but a tie output has no timing arc and the timer
+computes no slew on it, so slew is no reason to keep them apart. The spare cells have ties of their own (below), so that a metal-only change can cut a spare loose without
 touching the logic's ties. The scan-out ports are never tied, since the chain stitcher drives them.
 
 Spare cells
@@ -468,35 +472,42 @@ of spare cells spread over the core, whose inputs are tied low and whose outputs
      - 1
      - only in clusters within 75 um of a register-port flop
 
-Each cluster also has three ``sg13g2_tielo`` cells for its 22 tied inputs. The spare flop is the design's own scan
+Each cluster also has three ``sg13g2_tielo`` cells for its 22 tied inputs (23 with ``flop_reg``). The cells stand in
+rows of at most 17 um stacked on the cluster's place, the flop in the middle, so every spare lies within about 10 um
+of the cluster's center and the distances below hold for each kind, not only for the center. The spare flop is the design's own scan
 flop, so it joins the clock tree, the scan chain and the reset like any other register. Its ``D`` is tied low, its
 clock pin is on the clock's root net (no clock gate), its ``RESET_B`` is on the domain's synchronized reset, so it
-holds 0 after reset, and the stitcher puts it on the chain of its place like any other flop (chains 0 to 7 for
-``clk_servo``, chain 8 for ``clk_reg``). A flop taken by a later change is therefore already scanned and reset.
+holds 0 after reset. The placement stage creates the spares first, then stitches the chains, then shares the ties,
+so the stitcher puts each spare flop on the chain of its place like any other flop (chains 0 to 7 for ``clk_servo``,
+chain 8 for ``clk_reg``). Spare flops sit on the clock's root net, so where a chain passes from a gated branch to a
+spare and on, it gets a lockup latch each way. A flop taken by a later change is therefore already scanned and reset.
 Every spare is named ``spare_<cluster>_<kind>`` (clusters ``c000`` up) and its ties ``spare_<cluster>_tie_<n>``, so
 that later stages, the metal-only change and the checks find them by name.
 
-The clusters are placed on the cells after global placement of revision A, in two passes. The first places clusters
+The clusters are placed after global placement, in two passes over the placed cells. The first places clusters
 until every cell of the control units lies within 75 um (Manhattan) of one: the sequencer, register file, register
 port, state controller, decoupling unit, output queue, and the front end's framing (its set state machine, word
-counts and framing flags with their fan-in cones inside the front end). The second adds clusters until every other
-standard cell lies within 150 um, so the lane bands get the coarse spacing. Each pass picks, from free places on a 4
-um grid, the place that reaches most of the cells still unreached, until none is left. On an open area this ends up
-close to a staggered lattice, whose points reach a Manhattan distance with about half the clusters of a square
-grid. Free places lie inside the core, outside every macro with its 6 um keep-out, and outside the strips of 18.9 um
-in front of the memory pins. The passes aim 4 um and 6 um inside the limits, and count cells by bins of 2 um and 4
-um, to leave room for the legalization of the cluster and of the cells around it. The distances are measured again
-on each final database by the spare check, from every cell to the mean place of a cluster's spare cells. Revision
-A's placement gives 166 clusters (87 from the first pass, 79 from the second) and 2,172 spare cells of 30,105 um2,
-about 2.5% of the standard-cell area. That is above the 1 to 2% that the content alone would suggest, because the
-control units lie in zones only 237 um high, where a 75 um reach needs more clusters than on an open area, and about
-a dozen control cells that global placement pulls into the lane bands each need a cluster of their own. The ties'
-saving (about 6,000 tie cells, 43,500 um2) pays for the spares, so the utilization still drops.
+counts and framing flags, with the front-end gates of their fan-in cones). The file ``flow/spare_units.txt`` lists
+them, and the flow and the spare check both read it. The second pass adds clusters until every other standard cell,
+and every pin, where the port buffers will stand, lies within 150 um, so the lane bands get the coarse spacing. Each
+pass picks, from free places on a 4 um grid, the place that reaches most of the cells still unreached, until none is
+left. On an open area this ends up close to a staggered lattice, whose points reach a Manhattan distance with about
+half the clusters of a square grid. Free places lie inside the core, outside every macro with its 6 um keep-out, and
+outside the strips of 18.9 um in front of the memory pins. The passes aim 4 um and 10 um inside the limits, and count
+cells by bins of 2 um and 4 um, to leave room for the legalization of the cluster and of the cells around it and for
+the cells that later stages add. The spare check measures the distances again on the placed and on each final
+database, from every standard cell (ties, fill and taps left out) to the center of a cluster's spare cells.
 
-Revision A's clusters are written as a list, and revision B places the same clusters, by name and content, in its
-own floorplan. A cluster inside a unit region keeps its relative place in that region's box. A cluster outside every
-region keeps its x and moves in y with the band edges (the lane bands keep their depth in B, and the zone between
-them is shorter), so a cluster at the north macro row moves down with it.
+Revision A's passes make the list: 166 clusters, 87 of them from the first pass, 2,172 spare cells of 30,105 um2 and
+498 ties of 3,614 um2, about 2.7% of the standard-cell area with the ties. That is above the 1 to 2% that the
+content alone would suggest, because the control units lie in zones only 237 um high, where a 75 um reach needs more
+clusters than on an open area, and about a dozen control cells that global placement pulls into the lane bands each
+need a cluster of their own. The ties' saving (about 6,000 tie cells, 43,500 um2) pays for the spares, so the
+utilization still drops. The list names, for each cluster, the four cells next to it. Revision B runs the same two
+passes on its own placement and gives each of its places to the cluster whose cells lie nearest to it in B, so that
+a cluster serves the same logic in both revisions. A cluster that B does not need stands beside its cells, and the
+stage stops if B needs more clusters than the list holds. Both revisions thus carry the same spares by name and
+kind, each placed for its own floorplan.
 
 The spare gates and the spares' ties and tie nets are marked ``dont_touch`` in the database, so the resizer neither
 sizes, buffers nor removes them, and the flow's buffer removal takes only the rebuffer cells by name. The spare
@@ -561,17 +572,23 @@ the power grid and stay. A typical change runs as follows:
 
 1. The fixed logic is mapped onto the cells of the nearest clusters. A gate in a flag's next state, say ``x = a &
    !b`` in place of ``x = a``, takes the cluster's inverter and NAND or NOR; an extra register on the command path
-   takes its ``flop``, whose clock, reset and scan connections are already made. Where one cluster lacks a kind, the
-   next one, at most 150 um away and 75 um in the control units, lends it.
+   takes its ``flop``, whose clock, reset and scan connections are already made. Where one cluster lacks a kind, a
+   neighbour lends it, which on the lattice may stand up to twice the reach away (150 um in the control units, 300
+   um in the lanes). A wider change, such as a 4-bit compare, takes several clusters.
 2. On the routed database, the used spares' inputs are taken off their tie nets and joined to the new signals, their
    outputs to the loads, and the loads' old drivers cut. A taken flop keeps its ``SCD``, ``SCE`` and chain output, so
    the chain is unchanged, and its ``Q`` gets the new loads as well as the next flop's scan input. A flop that must
-   not be reset has its ``RESET_B`` moved to the nearest shared ``tie_hi`` net with a free load.
+   not be reset has its ``RESET_B`` moved to the output of the cluster's inverter, whose input is already tied low.
+   The spare flop resets to 0, so a register that must reset to 1 takes both inverters around it. No spare runs on
+   an inverted clock.
 3. Only the touched nets lose their wires and are routed again incrementally (global route from the stored guides,
-   then detailed route), as for release 1.1's patch.
+   then detailed route), as for release 1.1's patch. The detailed router also moves neighbouring wires, so either
+   the untouched nets are held as special wires while the changed ones are routed, or the whole of sign-off's
+   timing is run again on the result, which it is in any case.
 4. A hold miss on a changed path is mended by the cluster's delay cell, or by the buffer, put in series on the
-   failing input. An antenna miss on a rerouted net gets one of the cluster's diodes on that net. Both are metal
-   connections to cells that already exist.
+   failing input. An antenna miss on a rerouted net gets one of the cluster's diodes on that net, or a jump to a
+   higher layer. Both are metal connections to cells that already exist, while ``repair_antennas`` and hold repair
+   would add cells and must not run. The filler cells stay as they are, and the flow inserts no metal fill.
 
 Sign-off then judges the change with ``[frozen]`` against release 2.0's databases, keeping the base layers, placement,
 clock tree, pins and outline.
