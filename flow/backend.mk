@@ -74,6 +74,7 @@ define signoff_and_checks
 		CHECK_SPEF_B=$(LEVEL_B)/6_final_slow.spef || failed="$$failed check-clock"; \
 	$(MAKE) --no-print-directory check-pins || failed="$$failed check-pins"; \
 	$(MAKE) --no-print-directory check-utilization || failed="$$failed check-utilization"; \
+	$(MAKE) --no-print-directory check-spares || failed="$$failed check-spares"; \
 	scripts/check_xprop.sh $(LEVEL_A)/6_final.v || failed="$$failed xprop-a"; \
 	scripts/check_xprop.sh $(LEVEL_B)/6_final.v || failed="$$failed xprop-b"; \
 	$(2) \

@@ -89,6 +89,16 @@ from a report, a review or a failing test. The freeze was lifted once, for relea
 | A | 2701.50 x 1350.75 | 2681.28 x 1334.34 |
 | B | 2701.50 x 1188.66 | 2681.28 x 1171.80 |
 
+## Earlier releases
+
+Each release is built from its own commit with that commit's makefiles, in a clean clone with an empty `build/` and
+the lock beside it:
+
+| Release | Commit | Build | Record |
+|---|---|---|---|
+| 1.0 | 99df4d2 | `git checkout 99df4d2 && make release` | `runs/r11_release.rst` |
+| 1.1 | 9952447 | `git checkout 9952447 && make release` (builds release 1.0 from its commit with `git archive`, so the clone needs the history) | `runs/r12_release.rst` |
+
 ## Repository
 
 | Folder | Contents |
@@ -117,13 +127,13 @@ kit in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`.
 |---|---|
 | `make ci` | The test command. Model self-test, program check, sign-off of function (bench, coverage, mutants), three-lane run, four-state check, flow through global placement of both revisions, floorplan targets, early sign-off of both levels. `.ci/run` installs what it needs and calls it. |
 | `make place place-b` | Flow of the current RTL, revision A or B, through detailed placement |
-| `make base` | Release 1.0 (commit 99df4d2) from its own sources, by `git archive` into `build/base/src`, built there through its final databases of both revisions, exactly as release 1.0 was built |
-| `make final final-b` | The release layout of revision A or B: release 1.0's final database with the patch stage on it (changed registers, their cones copied from the new synthesized netlist, incremental routing, antennas, extraction), and GDS |
-| `make implement implement-b` | A new layout of the current RTL from placement on: clock tree, routing and two rounds of the repair stage on the routed database (`ECO_REPAIR=1`, the default). No release is built this way from 1.1 on |
+| `make final final-b` | The release layout of revision A or B: clock tree, routing, two rounds of repair on the routed database, and GDS |
+| `make spare-table`, `make check-spares` | The table of every spare cell of both final databases (the input of a metal-only change), and the check of the spares and their reach |
 | `make views views-b` | Hand-off views of revision A or B from its final database (LEF, Liberty at both corners, netlist, GDS, SPEF, SDC) in `build/cabimas_a/views/` or `build/cabimas_b/views/` |
 | `make signoff` | Both revisions from a clean checkout to GDS and views, `signoff run` of both side by side (`SIGNOFF_FLAGS=--record` records), and every own layout check; fails unless both give SIGNOFF PASS and every check passes |
 | `make release` | The same with `signoff run --release` and the views' own check (`make check-views`). Sign-off compares a release's figures with `runs/signoff.csv` and refuses to record in it, so a changed design is recorded first with `make signoff SIGNOFF_FLAGS=--record` and the record committed |
 | `make check-layout`, `make check-views`, `make unit-pictures`, `make clock-table` | Own checks of the final layouts, of the views, the placement pictures, and the clock arrivals of the integration notes |
+| `make check-pins-self-test`, `make check-spares-self-test`, `make check-views-self-test` | The own checks on damaged inputs, each of which they must fail |
 | `make cases` | Regenerates the test programs from the model |
 
 Every stage is rerun when its inputs, its command or its settings change, the thread count included, so a run is
