@@ -160,7 +160,8 @@ nets and revision B. Findings that the plan already met are listed at the end of
      - serious
      - Every standard cell counts, ties, fill and taps aside. The control units are named by prefix and the framing
        by its registers and their fan-in cones in ``flow/spare_units.txt``, which the flow and the check share. The
-       pins enter the second pass, for the port buffers.
+       pins enter the second pass, for the port buffers, and so does every free place of the core, for the repair
+       buffers that the trial placement put in empty zones.
      - spare check and its self-test, run r13
    * - A failing reach would be found only on the final databases, hours after placement.
      - moderate

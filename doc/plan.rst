@@ -489,11 +489,14 @@ until every cell of the control units lies within 75 um (Manhattan) of one: the 
 port, state controller, decoupling unit, output queue, and the front end's framing (its set state machine, word
 counts and framing flags, with the front-end gates of their fan-in cones). The file ``flow/spare_units.txt`` lists
 them, and the flow and the spare check both read it. The second pass adds clusters until every other standard cell,
-and every pin, where the port buffers will stand, lies within 150 um, so the lane bands get the coarse spacing. Each
+every pin, where the port buffers will stand, and every free place of the core on a 20 um grid lies within 150 um, so
+the lane bands get the coarse spacing. The free places count because repair puts buffers where global placement left
+none: the first trial placement had 56 buffers on the lane product buses in the empty zone between the front end and
+the middle units, up to 252 um from a cluster. Each
 pass picks, from free places on a 4 um grid, the place that reaches most of the cells still unreached, until none is
 left. On an open area this ends up close to a staggered lattice, whose points reach a Manhattan distance with about
 half the clusters of a square grid. Free places lie inside the core, outside every macro with its 6 um keep-out, and
-outside the strips of 18.9 um in front of the memory pins. The passes aim 4 um and 10 um inside the limits, and count
+outside the strips of 18.9 um in front of the memory pins. The passes aim 7 um and 10 um inside the limits, and count
 cells by bins of 2 um and 4 um, to leave room for the legalization of the cluster and of the cells around it and for
 the cells that later stages add. The spare check measures the distances again on the placed and on each final
 database, from every standard cell (ties, fill and taps left out) to the center of a cluster's spare cells.

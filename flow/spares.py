@@ -15,13 +15,13 @@ def read_lines(path):
 
 
 def read_geometry(path):
-    geometry = {"core": None, "forbidden": [], "regions": {}}
+    geometry = {"core": None, "forbidden": [], "macros": [], "regions": {}}
     for number, fields in read_lines(path):
         kind = fields[0]
         if kind == "core" and len(fields) == 5:
             geometry["core"] = tuple(map(float, fields[1:]))
-        elif kind == "forbidden" and len(fields) == 5:
-            geometry["forbidden"].append(tuple(map(float, fields[1:])))
+        elif kind in ("forbidden", "macro") and len(fields) == 5:
+            geometry["forbidden" if kind == "forbidden" else "macros"].append(tuple(map(float, fields[1:])))
         elif kind == "region" and len(fields) == 6:
             geometry["regions"][fields[1]] = tuple(map(float, fields[2:]))
         else:
@@ -156,9 +156,19 @@ def read_cells(path):
 
 
 def cluster_places(geometry, cells, args):
-    """Places that reach the control cells within the fine radius and every other cell within the coarse one."""
+    """Places that reach the control cells within the fine radius, and every cell and every free place, where the
+    repair stages may put a buffer later, within the coarse one."""
     control = [(x, y) for _, x, y, kind in cells if kind != "cell"]
     every = [(x, y) for _, x, y, _ in cells]
+    core = geometry["core"]
+    y = core[1] + args.sample / 2
+    while y < core[3]:
+        x = core[0] + args.sample / 2
+        while x < core[2]:
+            if not any(inside(box, x, y) for box in geometry["macros"]):
+                every.append((x, y))
+            x += args.sample
+        y += args.sample
     points = Points(args.coarse_radius)
     greedy_cover(geometry, points, control, args.fine_radius - args.fine_margin, args.fine_bin, args.step, args.inset)
     fine = len(points.places)
@@ -288,11 +298,12 @@ def main():
         if name == "place":
             command.add_argument("--list", required=True)
         command.add_argument("--fine-radius", type=float, default=75.0)
-        command.add_argument("--fine-margin", type=float, default=4.0)
+        command.add_argument("--fine-margin", type=float, default=7.0)
         command.add_argument("--fine-bin", type=float, default=2.0)
         command.add_argument("--coarse-radius", type=float, default=150.0)
         command.add_argument("--coarse-margin", type=float, default=10.0)
         command.add_argument("--coarse-bin", type=float, default=4.0)
+        command.add_argument("--sample", type=float, default=20.0)
         command.add_argument("--step", type=float, default=4.0)
         command.add_argument("--inset", type=float, default=8.0)
         command.set_defaults(run=layout if name == "layout" else place)

@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
     }
     puts $handle [format "forbidden %.3f %.3f %.3f %.3f" [expr {[um [$box xMin]] - $halo}] $low \
         [expr {[um [$box xMax]] + $halo}] $high]
+    puts $handle [format "macro %.3f %.3f %.3f %.3f" [expr {[um [$box xMin]] - $halo}] \
+        [expr {[um [$box yMin]] - $halo}] [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
 }
 foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
