@@ -405,6 +405,17 @@ set worst_all {-1 ""}
 set worst_control {-1 ""}
 set far_all {}
 set far_control {}
+
+# A cell that global placement left over a macro is judged at the macro's nearest edge, where legalization puts it.
+# Final databases have none.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set over_macro 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
@@ -415,8 +426,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[dict size $centers] == 0 || [string match sg13g2_tie* [$master getName]]} continue
     set box [$inst getBBox]
-    set distance [expr {[nearest [expr {([$box xMin] + [$box xMax]) / 2.0}] \
-        [expr {([$box yMin] + [$box yMax]) / 2.0}]] / $dbu}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    foreach macro $macro_boxes {
+        lassign $macro left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            lassign [lindex [lsort -real -index 0 [list [list [expr {$x - $left}] $left $y] \
+                [list [expr {$right - $x}] $right $y] [list [expr {$y - $bottom}] $x $bottom] \
+                [list [expr {$top - $y}] $x $top]]] 0] -> x y
+            incr over_macro
+        }
+    }
+    set distance [expr {[nearest $x $y] / $dbu}]
 
     set name [string map {\\ {}} [$inst getName]]
     set unit "top level"
@@ -495,6 +516,7 @@ foreach unit [lsort [dict keys $units]] {
         [expr {$control ? $limit_control : $limit_all}] $where]
 }
 
+puts [format "     %-28s %d" "cells over a macro" $over_macro]
 if {[dict size $centers] == 0} {
     check "reach of every cell" 0 "no cluster centers"
 } else {
