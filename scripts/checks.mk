@@ -19,7 +19,7 @@ CHECK_CLOCK := $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/chec
 CLOCK_LINES := ^(database|parasitics|group|flops|SRAMs|insertion|skew|late|CLOCK|Error|\[ERROR)
 
 .PHONY: check-scan check-clock check-pins check-pins-self-test check-utilization check-views check-views-self-test \
-	check-layout sources unit-pictures clock-table spare-table check-spares check-spares-self-test
+	check-layout sources unit-pictures clock-table spare-table check-spares check-spares-self-test tie-figures
 
 check-layout: check-scan check-clock check-pins check-utilization check-spares
 
@@ -146,6 +146,15 @@ check-spares-self-test:
 	if [ -n "$$missed" ]; then echo "SPARES SELF-TEST FAILED: not shown:$$missed"; exit 1; fi; \
 	echo "SPARES SELF-TEST PASSED: the missing spare, the unread line and the reach without the clusters of" \
 		"$(SPARES_SELF_TEST_REGION) each failed the check"
+
+# Tie cells of both final layouts by what they drive, with the longest tie net
+tie-figures:
+	@mkdir -p $(CHECK_LOGS); for database in $(CHECK_DB_A) $(CHECK_DB_B); do \
+		TIE_DB=$$database $(OPENROAD) -no_init -exit -threads 1 scripts/tie_figures.tcl \
+			> $(CHECK_LOGS)/tie_figures.log 2>&1; status=$$?; \
+		grep -vE '^(OpenROAD|Features|This program|Components|\[INFO)' $(CHECK_LOGS)/tie_figures.log; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
 
 # Sign-off's feed points, regenerated from both routed DEFs and compared with signoff/
 # The first line names the DEF that a file was made from, so it is left out of the comparison.
