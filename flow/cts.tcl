@@ -286,6 +286,15 @@ proc balance_clock_gates {clock buffer_cell rounds} {
 set balance_buffers [balance_clock_gates clk_servo sg13g2_buf_2 4]
 stage_report [file join $reports cts_before_repair.txt]
 
+# Spare flops
+# The tree builder needs them free, and from here on no repair may resize them: in the first run with spares, repair
+# upsized three spare flops whose scan outputs ran long. The resizer leaves dont_touch loads out of hold buffering.
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_c\d+_flop} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Setup and hold repair at both corners
 # What the resizer leaves of setup is then met by useful skew: in r06 the lane paths that still missed here (-0.173
 # ns in A, -0.132 in B) were launched up to 0.26 ns after their capture, and the same paths missed at sign-off. The
