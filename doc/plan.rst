@@ -489,14 +489,14 @@ until every cell of the control units lies within 75 um (Manhattan) of one: the 
 port, state controller, decoupling unit, output queue, and the front end's framing (its set state machine, word
 counts and framing flags, with the front-end gates of their fan-in cones). The file ``flow/spare_units.txt`` lists
 them, and the flow and the spare check both read it. The second pass adds clusters until every other standard cell,
-every pin, where the port buffers will stand, and every free place of the core on a 20 um grid lies within 150 um, so
+every pin, where the port buffers will stand, and every free place of the core on a 10 um grid lies within 150 um, so
 the lane bands get the coarse spacing. The free places count because repair puts buffers where global placement left
 none: the first trial placement had 56 buffers on the lane product buses in the empty zone between the front end and
 the middle units, up to 252 um from a cluster. Each
 pass picks, from free places on a 4 um grid, the place that reaches most of the cells still unreached, until none is
 left. On an open area this ends up close to a staggered lattice, whose points reach a Manhattan distance with about
 half the clusters of a square grid. Free places lie inside the core, outside every macro with its 6 um keep-out, and
-outside the strips of 18.9 um in front of the memory pins. The passes aim 10 um inside both limits, and count
+outside the strips of 18.9 um in front of the memory pins. The passes aim 15 um and 10 um inside the limits, and count
 cells by bins of 2 um and 4 um, to leave room for the legalization of the cluster and of the cells around it and for
 the cells that later stages add. The spare check measures the distances again on the placed and on each final
 database, from every standard cell (ties, fill and taps left out) to the center of a cluster's spare cells.
@@ -514,9 +514,12 @@ kind, each placed for its own floorplan.
 
 The spare gates and the spares' ties and tie nets are marked ``dont_touch`` in the database, so the resizer neither
 sizes, buffers nor removes them, and the flow's buffer removal takes only the rebuffer cells by name. The spare
-flops stay free, because the clock-tree builder stops on a ``dont_touch`` sink (ODB-0370). A spare flop's only
-timing paths are its scan shift into the next flop, and its ``D`` is constant, so repair has no reason to touch it.
-The spare check compares every spare's cell in the final database with the list that the placement stage wrote.
+flops stay free until the tree is built, because the clock-tree builder stops on a ``dont_touch`` sink (ODB-0370),
+and are marked ``dont_touch`` right after it. A spare flop in an empty area drives a long scan wire to the next flop,
+and repair upsized three of them in the first run with spares. The resizer leaves ``dont_touch`` loads out of hold
+buffering, and the flow's own clock-pin buffers go only to failing setup endpoints, which a flop with a constant
+``D`` never is. The spare check compares every spare's cell in the final database with the list that the placement
+stage wrote.
 
 Power and clock tree
 --------------------
