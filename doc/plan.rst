@@ -496,7 +496,7 @@ the middle units, up to 252 um from a cluster. Each
 pass picks, from free places on a 4 um grid, the place that reaches most of the cells still unreached, until none is
 left. On an open area this ends up close to a staggered lattice, whose points reach a Manhattan distance with about
 half the clusters of a square grid. Free places lie inside the core, outside every macro with its 6 um keep-out, and
-outside the strips of 18.9 um in front of the memory pins. The passes aim 15 um and 10 um inside the limits, and count
+outside the strips of 18.9 um in front of the memory pins. The passes aim 23 um and 10 um inside the limits, and count
 cells by bins of 2 um and 4 um, to leave room for the legalization of the cluster and of the cells around it and for
 the cells that later stages add. The spare check measures the distances again on the placed and on each final
 database, from every standard cell (ties, fill and taps left out) to the center of a cluster's spare cells.

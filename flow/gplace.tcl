@@ -72,6 +72,14 @@ source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] ties.tcl]
 
+# Spare flops are kept from resizing once the chains are stitched, so that a long scan wire out of one gets a buffer.
+# The clock-tree stage releases them for the tree builder.
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_c\d+_flop} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Port buffers and electrical repair
 # buffer_ports skips inputs under case analysis, so the two test inputs get their buffers by hand.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2

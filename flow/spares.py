@@ -298,7 +298,7 @@ def main():
         if name == "place":
             command.add_argument("--list", required=True)
         command.add_argument("--fine-radius", type=float, default=75.0)
-        command.add_argument("--fine-margin", type=float, default=15.0)
+        command.add_argument("--fine-margin", type=float, default=23.0)
         command.add_argument("--fine-bin", type=float, default=2.0)
         command.add_argument("--coarse-radius", type=float, default=150.0)
         command.add_argument("--coarse-margin", type=float, default=10.0)

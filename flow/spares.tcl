@@ -242,7 +242,7 @@ foreach line [split [string trim [read $handle]] \n] {
     }
 
     # global_connect skips a dont_touch cell, so the supplies are joined first
-    foreach inst $kept {
+    foreach inst [concat $kept [dict keys $flops]] {
         foreach iterm [$inst getITerms] {
             switch [[$iterm getMTerm] getSigType] {
                 POWER {$iterm connect $supply_net}
