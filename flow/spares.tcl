@@ -249,7 +249,9 @@ foreach line [split [string trim [read $handle]] \n] {
                 GROUND {$iterm connect $ground_net}
             }
         }
-        $inst setDoNotTouch 1
+        if {$inst in $kept} {
+            $inst setDoNotTouch 1
+        }
     }
     incr cluster_count
 }
