@@ -58,13 +58,7 @@ if {[llength $memory_pins] != 10} {
 }
 
 # Clock trees
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most eight sinks. The spare flops are
-# released for the tree builder, which stops on a dont_touch sink (ODB-0370), and marked again after the clock edits.
-foreach inst [$block getInsts] {
-    if {[regexp {^spare_c\d+_flop} [$inst getName]]} {
-        $inst setDoNotTouch 0
-    }
-}
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most eight sinks.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -291,13 +285,6 @@ proc balance_clock_gates {clock buffer_cell rounds} {
 
 set balance_buffers [balance_clock_gates clk_servo sg13g2_buf_2 4]
 stage_report [file join $reports cts_before_repair.txt]
-
-# Spare flops kept again
-foreach inst [$block getInsts] {
-    if {[regexp {^spare_c\d+_flop} [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
 
 # Setup and hold repair at both corners
 # What the resizer leaves of setup is then met by useful skew: in r06 the lane paths that still missed here (-0.173

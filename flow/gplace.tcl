@@ -72,11 +72,16 @@ source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] ties.tcl]
 
-# Spare flops are kept from resizing once the chains are stitched, so that a long scan wire out of one gets a buffer.
-# The clock-tree stage releases them for the tree builder.
+# Scan output of each spare flop
+# A spare flop in an empty area has a long scan wire to the next flop of its chain, and repair upsized such flops in
+# earlier runs. A buffer beside each one drives its scan wire, so that repair sizes the buffer and the flop keeps its
+# cell. A flop taken by a later change gets its new loads on Q ahead of this buffer.
 foreach inst [$block getInsts] {
-    if {[regexp {^spare_c\d+_flop} [$inst getName]]} {
-        $inst setDoNotTouch 1
+    if {[regexp {^spare_(c\d+)_flop(_reg)?$} [$inst getName]]} {
+        set net [[$inst findITerm Q] getNet]
+        lassign [$inst getLocation] x y
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name scan_buffer_[$inst getName] \
+            -location [list [um $x] [um $y]]
     }
 }
 
