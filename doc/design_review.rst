@@ -188,9 +188,10 @@ nets and revision B. Findings that the plan already met are listed at the end of
    * - Spare flops are left free for the tree builder, so repair could resize one, and they add loads to the reset
        and ``scan_en`` nets with recovery checks of their own.
      - moderate
-     - They are marked ``dont_touch`` right after the tree is built, once the first run with spares had three of
-       them upsized. The resizer leaves such loads out of hold buffering. The spare check compares every spare's
-       cell with the created list, and sign-off times recovery and removal.
+     - They stay free, since ``dont_touch`` flops stop the tree builder and the resizer's buffering of the reset
+       net. The upsizing that the first builds showed came from long scan wires, so a buffer beside each spare flop
+       drives its scan output. The spare check compares every spare's cell with the created list, and sign-off
+       times recovery and removal.
      - spare check and sign-off of run r13
    * - The spare flops are ungated sinks spread over the core, so lightly loaded leaves could arrive early.
      - moderate

@@ -514,12 +514,13 @@ kind, each placed for its own floorplan.
 
 The spare gates and the spares' ties and tie nets are marked ``dont_touch`` in the database, so the resizer neither
 sizes, buffers nor removes them, and the flow's buffer removal takes only the rebuffer cells by name. The spare
-flops stay free until the tree is built, because the clock-tree builder stops on a ``dont_touch`` sink (ODB-0370),
-and are marked ``dont_touch`` right after it. A spare flop in an empty area drives a long scan wire to the next flop,
-and repair upsized three of them in the first run with spares. The resizer leaves ``dont_touch`` loads out of hold
-buffering, and the flow's own clock-pin buffers go only to failing setup endpoints, which a flop with a constant
-``D`` never is. The spare check compares every spare's cell in the final database with the list that the placement
-stage wrote.
+flops stay free, because the clock-tree builder stops on a ``dont_touch`` sink (ODB-0370) and the resizer stops on
+a ``dont_touch`` load of a net that it buffers (RSZ-3006, seen on the reset net). A spare flop in an empty area has a
+long scan wire to the next flop of its chain, and repair upsized such flops in the first builds with spares. A
+``sg13g2_buf_2`` beside each spare flop (``scan_buffer_spare_<cluster>_flop``) therefore drives its scan output, so
+repair sizes the buffer and the flop keeps its cell. A flop taken by a later change gets its new loads on ``Q``
+ahead of that buffer. The spare check compares every spare's cell in the final database with the list that the
+placement stage wrote.
 
 Power and clock tree
 --------------------
