@@ -407,8 +407,8 @@ outputs have no timing arcs, so the only electrical figures on such a net are it
 pins of 4.83 fF (``sg13g2_sdfrbpq_1`` at the slow corner, 5.41 fF at the fast one) and at most about 200 um of wire
 come to under 90 fF, against the Liberty's default limit of 300 fF. The tie outputs carry 0.30 and 0.39 um2 of
 diffusion, so the antenna rule leaves such a net far more wire than it has.
-In revision A's global placement the 7,010 shared loads (6,889 flop resets and 121 other tied pins, the lockup
-latches' resets among them) take 1,005 tie cells, and the longest tie net spans 134 um (half-perimeter).
+In revision A's global placement the 7,012 shared loads (6,889 flop resets and 123 other tied pins, the lockup
+latches' resets among them) take 1,011 tie cells, and the longest tie net spans 134 um (half-perimeter).
 
 Three kinds of tie stay one per pin. The SRAMs' tied inputs keep a tie cell each, placed in the strip right in front
 of the pin with the read registers. The memory pin rows are the most crowded routing of the block, and a tie per pin
@@ -501,12 +501,14 @@ cells by bins of 2 um and 4 um, to leave room for the legalization of the cluste
 the cells that later stages add. The spare check measures the distances again on the placed and on each final
 database, from every standard cell (ties, fill and taps left out) to the center of a cluster's spare cells.
 
-Revision A's passes make the list: 166 clusters, 87 of them from the first pass, 2,172 spare cells of 30,105 um2 and
-498 ties of 3,614 um2, about 2.7% of the standard-cell area with the ties. That is above the 1 to 2% that the
-content alone would suggest, because the control units lie in zones only 237 um high, where a 75 um reach needs more
-clusters than on an open area, and about a dozen control cells that global placement pulls into the lane bands each
-need a cluster of their own. The ties' saving (about 6,000 tie cells, 43,500 um2) pays for the spares, so the
-utilization still drops. The list names, for each cluster, the four cells next to it. Revision B runs the same two
+Revision A's passes make the list: 253 clusters, 131 of them from the first pass, 3,311 spare cells of 45,924 um2
+and 759 ties of 5,508 um2, about 4% of the standard-cell area. That is well above the 1 to 2% that the content
+alone would suggest, for three reasons. The control units lie in zones only 237 um high, where a 75 um reach needs
+more clusters than an open area does, and about a dozen control cells that global placement pulls into the lane
+bands each need a cluster of their own. The passes aim 23 um inside the 75 um limit, because legalization and the
+tree stage's repair moved control cells by up to 18 um after global placement in the trial builds. And the free
+places count, so the empty zones and channels get clusters too. The ties' saving (about 6,000 tie cells, 38,000
+um2) pays for most of the spares, and both revisions stay in their utilization bands. The list names, for each cluster, the four cells next to it. Revision B runs the same two
 passes on its own placement and gives each of its places to the cluster whose cells lie nearest to it in B, so that
 a cluster serves the same logic in both revisions. A cluster that B does not need stands beside its cells, and the
 stage stops if B needs more clusters than the list holds. Both revisions thus carry the same spares by name and
