@@ -15,6 +15,11 @@ layout from release 1.0's sources before the patch. Both revisions gave SIGNOFF 
 layout checks in both runs (section Revision B). Sign-off's DRC ran without the kit's extra
 rules, which it leaves out for a design of over 10,000 cells.
 
+Release 2.0 is a new layout of release 1.1's logic with spare cells and shared tie cells (plan, sections Tie cells
+and Spare cells). Its outline, pins and power grid are release 1.1's, which the pin check holds to release 1.1's
+abstracts. The layout figures on this page, the clock arrivals, scan chain lengths, cells behind the pins and
+antenna shares among them, are still release 1.1's and are measured again on release 2.0's databases for its release.
+
 Outline and pins
 ----------------
 
