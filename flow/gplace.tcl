@@ -108,17 +108,25 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set clashes [lmap net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net getName
+}]
 set report [open [file join $::env(REPORTS_DIR) gplace.txt] w]
 foreach line [concat $spare_lines $tie_lines $chain_lines] {
     puts $report $line
 }
 puts $report "unconnected_supply_pins $loose"
+puts $report "nets_named_like_instances [llength $clashes]"
 with_output_to_variable setup_check {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
     -generated_clocks}
 puts $report $setup_check
 close $report
 if {$loose} {
     error "$loose supply pins are not connected"
+}
+if {[llength $clashes]} {
+    error "[llength $clashes] nets are named like instances, which SPEF reads back as pins: [lrange $clashes 0 4]"
 }
 if {[regexp {unconstrained endpoints|no clock|Warning} $setup_check]} {
     error "check_setup found problems, see gplace.txt"

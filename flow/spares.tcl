@@ -232,7 +232,7 @@ foreach line [split [string trim [read $handle]] \n] {
         $tie setLocation [expr {round($x * $dbu) + ($index - 1) * [[$tie getMaster] getWidth]}] $base_y
         $tie setPlacementStatus PLACED
         lappend kept $tie
-        set net [odb::dbNet_create $block spare_${cluster}_tie_$index]
+        set net [odb::dbNet_create $block spare_${cluster}_tie_${index}_net]
         [$tie findITerm L_LO] connect $net
         foreach iterm [lrange $tied $first [expr {$first + 7}]] {
             $iterm connect $net

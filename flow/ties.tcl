@@ -88,7 +88,8 @@ foreach line [split [string trim [read $handle]] \n] {
     set tie [odb::dbInst_create $block [dict get $masters $kind] $name]
     $tie setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $tie setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # A net named like an instance reads back from SPEF as that instance's pins (STA-1652)
+    set net [odb::dbNet_create $block ${name}_net]
     [$tie findITerm [dict get $outputs $kind]] connect $net
     foreach member $members {
         set iterm [lindex $loads $member]
