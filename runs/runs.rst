@@ -224,3 +224,21 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router), clean (deck)
      - 1,246,683
+   * - r13 A
+     - ca1cafe; release 2.0, spares and shared ties
+     - Detailed routing; the route stage stopped on SPEF names of the tie nets (record ``r13_release.rst``)
+     - -0.120 (routed, flow)
+     - -3.182
+     - +0.031 (routed, flow)
+     - 0
+     - 0 (router)
+     - 1,271,847
+   * - r13 B
+     - ca1cafe; release 2.0, spares and shared ties
+     - Detailed routing; the route stage stopped on SPEF names of the tie nets
+     - -0.211 (routed, flow)
+     - -7.790
+     - +0.007 (routed, flow)
+     - 0
+     - 0 (router)
+     - 1,261,712

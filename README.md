@@ -8,7 +8,16 @@ eight SRAMs, delivered in two outline revisions: A, and B with the north 12% of 
 
 ![Revision A's placement in run r11, cells coloured by unit: the front end on the west, the lanes in bands beside their coefficient banks along the north and south edges, the sequencer, gain scheduler, state control and register file in the middle, decoupling and output queue on the east](runs/units_a.png)
 
-**Status: signed off, release 1.1.** Release 1.1 saturates every actuator command to the amplifier link's
+**Status: release 1.1 is signed off. Release 2.0 (spare cells and shared tie cells in new layouts of release
+1.1's logic) is in progress and not signed off.** Its flow, its own checks and the plan are committed, and the
+first build of them, run r13 (commit ca1cafe, clean clone, empty `build/`), placed, built the clock trees and routed
+both revisions with no overflow and no router or antenna violation. It carries 3,311 spares in 253 clusters and
+2,878 tie cells in place of release 1.1's 8,119, and the spare check passed on both routed databases. The route
+stage then stopped on tie nets named like their tie cells, which the extracted SPEF reads back as pins. Commit
+49f0f5d renames them and guards against the clash, and release 2.0's build, record and release run come next. Its
+record is `runs/r13_release.rst`. Release 2.0 keeps release 1.1's outline and pins exactly.
+
+Release 1.1 saturates every actuator command to the amplifier link's
 symmetric range (-524,287 to +524,287, with 0x80000 reserved), patched into release 1.0's routed layouts of both
 revisions without a new place and route. Run r12 rebuilt release 1.0 (commit 99df4d2) from its own sources, which
 gave run r11's figures exactly, and patched 103 cells into each revision with every release-1.0 cell left in place.
@@ -63,19 +72,26 @@ steps alike.
 
 ## Closed and open
 
-Closed in r12: the symmetric command range, as a patch on release 1.0's layouts that moves no cell and keeps B's
-+0.008 ns; antenna areas on every pin of both abstracts, held by the views' own check, so the chip's router can
-check its wires into the block. Closed in r11: B's setup, A's routed utilization, release 1.0 with its views.
+Closed for release 2.0 so far (run r13, routed databases): shared tie cells (1,011 ties for 7,012 loads, longest tie
+net 137 um), spare clusters with every standard cell within 143.1 um (A) and 141.9 um (B) of one and every
+control-unit cell within 61.8 and 60.2 um, the same 3,311 spares in both revisions, and release 1.1's outline and
+pins. The views stage now writes partial metal and cut areas on every abstract pin, checked against the wire on
+release 1.1's databases, so the chip no longer needs a ratio margin for the block's own wire (integration notes,
+section Views). The committed abstracts get them with release 2.0. A clean build no longer needs the repository's history.
+Closed in r12: the symmetric command range. Closed in r11: B's setup, A's routed utilization, release 1.0.
 
 Open:
 
-- B's setup margin is small (+0.008 ns at sign-off), so a change anywhere in the flow may take it below zero
-  again. The patch of release 1.1 lies on the command path, which keeps over 3.5 ns.
+- Release 2.0 has no final database, sign-off, views or record yet: r13's route stage stopped on the tie-net names
+  (fixed in 49f0f5d, not yet rebuilt).
+- Revision B's setup after routing was -0.211 ns in r13 (r11: -0.094 ns), on lane 5's product path, which launches
+  0.24 ns after its capture. In r11 the repair stages took B to +0.008 ns. Whether they close r13's layout is open.
+- The spares take 3.6% of the standard-cell area, above the 1 to 2% aimed at, because of the 75 um reach in thin
+  zones, the margin that legalization needs and the empty zones (plan, section Spare cells).
+- No metal-only change has been tried on a release-2.0 database.
+- The integration notes' layout figures are release 1.1's until release 2.0 is measured.
 - The kit's extra DRC rules were not run (over 10,000 cells, as the release bar allows).
 - The power figure rests on the SRAMs' typical Liberty model and is an estimate.
-- The abstracts give no partial metal area for the block's own wire from a pin to its cell, so the chip should run
-  its antenna repair with a ratio margin of at least 30% (integration notes, section Views).
-- A clean build needs the repository's history, since release 1.0's sources come from its commit.
 
 ## RTL freeze and outline
 
@@ -109,9 +125,9 @@ the lock beside it:
 | `tests/` | Generated test programs (`cases/`), model self-test, four-state and scan benches |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` and `flow/backend.mk` |
-| `scripts/` | CI driver and own checks (floorplan targets, scan shift, clock tree, kept pins, utilization, views, four-state reset, feed points, worst paths, placement picture) |
+| `scripts/` | CI driver and own checks (floorplan targets, scan shift, clock tree, kept pins, utilization, spares, views, four-state reset, feed points, worst paths, placement picture, tie figures) |
 | `signoff/` | Sign-off configuration of both revisions, the locked limits, the feed points and the open items |
-| `views/` | Hand-off abstracts and timing views of both revisions, generated by `flow/views.tcl` and held to the build by sign-off |
+| `views/` | Hand-off abstracts and timing views of both revisions, generated by `flow/views.tcl` and held to the build by sign-off; `views/release-1.1/` keeps release 1.1's abstracts as the reference of the pin check |
 | `doc/` | Plan (the specification), interface, design review, integration notes |
 | `runs/` | Run table, run records and layout pictures |
 
@@ -125,7 +141,7 @@ kit in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Model self-test, program check, sign-off of function (bench, coverage, mutants), three-lane run, four-state check, flow through global placement of both revisions, floorplan targets, early sign-off of both levels. `.ci/run` installs what it needs and calls it. |
+| `make ci` | The test command. Model self-test, program check, sign-off of function (bench, coverage, mutants), three-lane run, four-state check, flow through global placement of both revisions, floorplan targets, spare check on both global placements, early sign-off of both levels. `.ci/run` installs what it needs and calls it. |
 | `make place place-b` | Flow of the current RTL, revision A or B, through detailed placement |
 | `make final final-b` | The release layout of revision A or B: clock tree, routing, two rounds of repair on the routed database, and GDS |
 | `make spare-table`, `make check-spares` | The table of every spare cell of both final databases (the input of a metal-only change), and the check of the spares and their reach |
