@@ -66,7 +66,9 @@ the instance ``tie_hi_790`` (1,001 STA-1652 warnings in each revision, which the
 constraint naming nothing). Only tie nets were misread, so the figures below stand, but the stage stopped before the
 repair stages, and release 2.0 has no final database yet. Commit 49f0f5d names the tie nets ``..._net`` and makes
 the placement stage stop on any net named like an instance. On this build's placement of revision A that guard
-finds 1,770 such nets (759 spare ties and 1,011 shared ties), and on release 1.1's final database none.
+finds 1,770 such nets (759 spare ties and 1,011 shared ties), and on release 1.1's final database none. A build of
+49f0f5d through detailed placement found none, and gave r13's placement figures exactly (utilization 45.35% and
+51.65%, setup -0.126 and -0.321 ns), so the renaming changes no cell's place.
 
 Figures by stage
 ----------------
