@@ -68,7 +68,8 @@ repair stages, and release 2.0 has no final database yet. Commit 49f0f5d names t
 the placement stage stop on any net named like an instance. On this build's placement of revision A that guard
 finds 1,770 such nets (759 spare ties and 1,011 shared ties), and on release 1.1's final database none. A build of
 49f0f5d through detailed placement found none, and gave r13's placement figures exactly (utilization 45.35% and
-51.65%, setup -0.126 and -0.321 ns), so the renaming changes no cell's place.
+51.65%, setup -0.126 and -0.321 ns), so the renaming changes no cell's place. Its tree stage also gave r13's figures exactly (setup -0.027 and +0.047
+ns); its routing had not finished when this record was written.
 
 Figures by stage
 ----------------
