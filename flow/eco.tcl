@@ -42,6 +42,38 @@ proc cell_places {} {
     return $places
 }
 
+# Nets over the fanout limit only through their antenna diodes
+# Sign-off counts no antenna diode as a load (fanout_violations), and the timer counts each one. In run r13 the route
+# stage's diodes took six nets of revision B from 8 loads to 9 to 11 pins, repair_design split them as fanout
+# violations, and one of its buffers, a sg13g2_buf_1 on the state bus into lane 4, then drove 0.30 pF with a 1.89 ns
+# slew, which took setup from -0.222 to -0.718 ns after routing. Such nets are held while repair_design runs.
+proc diode_fanout_nets {{limit 8}} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set loads 0
+        set diodes 0
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                incr loads
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "NULL"} {
+                if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                    incr diodes
+                } else {
+                    incr loads
+                }
+            }
+        }
+        if {$loads <= $limit && $loads + $diodes > $limit} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # Violations left on the routed database
 # Each repair here costs a full pass of the detailed router, so the stage only copies the database when nothing is
 # left to repair, or when the repair is switched off (ECO_REPAIR = 0).
@@ -76,7 +108,16 @@ if {$violations == 0 || !$::env(ECO_REPAIR)} {
     puts "$stage: capture clocks from [clock format [clock seconds] -format %T]"
     set capture_buffers [delay_capture_clocks ${stage}_capture_delay 0.05 sg13g2_buf_2 2 0.15 0.5 2.6]
     puts "$stage: repair from [clock format [clock seconds] -format %T]"
+    set held_nets [diode_fanout_nets]
+    puts "$stage: [llength $held_nets] nets over the fanout limit only through diodes held in repair_design"
+    foreach net $held_nets {
+        puts "  [$net getName]"
+        $net setDoNotTouch 1
+    }
     repair_design
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
     repair_timing -setup -setup_margin 0.08 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal
     repair_hold_both_modes
