@@ -12,7 +12,8 @@ source [file join [file dirname [info script]] repair.tcl]
 # the flow's limit with 163 buffers, among them a single sg13g2_buf_1 that then drove 94 fF on the state bus into
 # lane 0, and revision B went from -0.190 ns before the repair to -0.683 ns after routing again. The repair here
 # therefore adds no net that carries a long wire: it delays capture clocks at the register, sizes cells on their
-# own nets, adds hold cells next to their loads, and buffers only for sign-off's own electrical misses.
+# own nets, adds hold cells next to their loads, and buffers only for sign-off's own electrical misses and, with a
+# strong buffer beside the driver, for logic cells that no size can speed up (buffer_weak_drivers).
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -74,6 +75,52 @@ proc diode_fanout_nets {{limit 8}} {
     return $nets
 }
 
+# Logic cells at the top of their drive range that drive a slow, heavy net on a failing path
+# The kit's logic cells end at drive 2 (NAND2, NOR2, XOR2 at 1, NAND4 and AOI22 at 1), so sizing cannot speed such a
+# stage up. In run r13 after both repair rounds, revision B's worst paths ran through 21 of them, among them lane 5's
+# sg13g2_nand2_2 driving 0.130 pF of product bus in 0.547 ns and a sg13g2_a22oi_1 driving 53 fF in 0.843 ns. Each gets
+# a buffer beside it that takes over the net's loads. The timer sees the gain only once the stage has routed again:
+# until then the driver keeps the old net's extracted wire and the buffer's net has none.
+proc buffer_weak_drivers {prefix margin min_delay min_cap paths} {
+    set report [report_text report_checks -path_delay max -group_path_count $paths -endpoint_path_count 1 \
+        -slack_max $margin -fields {cap slew fanout} -format full -digits 3]
+    set drivers [dict create]
+    foreach line [split $report \n] {
+        if {![regexp {^\s+(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)} \
+                $line -> fanout cap slew delay time inst_name pin_name cell]} continue
+        if {$delay < $min_delay || $cap < $min_cap || [dict exists $drivers "$inst_name/$pin_name"]} continue
+        if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $cell -> family size]} continue
+        if {$family in {sg13g2_buf sg13g2_inv} || [string match sg13g2_*df* $family]
+            || [string match sg13g2_dl* $family]} continue
+        set larger 0
+        foreach lib_cell [get_lib_cells -quiet ${family}_*] {
+            if {[regexp {_([0-9]+)$} [get_name $lib_cell] -> other] && $other > $size} {
+                set larger 1
+            }
+        }
+        if {!$larger} {
+            dict set drivers "$inst_name/$pin_name" [list $cap $delay $cell]
+        }
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inserted 0
+    dict for {pin_path figures} $drivers {
+        lassign $figures cap delay cell
+        set pin [get_pins $pin_path]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set net [get_nets -of_objects $pin]
+        if {[[sta::sta_to_db_net $net] isDoNotTouch] || [$inst isDoNotTouch]} continue
+        lassign [$inst getLocation] x y
+        set buffer [expr {$cap > 0.06 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+        insert_buffer -buffer_cell $buffer -net $net -location [list [expr {double($x) / $dbu}] \
+            [expr {double($y) / $dbu}]] -buffer_name ${prefix}_$inserted -net_name ${prefix}_${inserted}_net
+        puts [format "  %s (%s): %.3f pF, %.3f ns, %s" $pin_path $cell $cap $delay $buffer]
+        incr inserted
+    }
+    return $inserted
+}
+
 # Violations left on the routed database
 # Each repair here costs a full pass of the detailed router, so the stage only copies the database when nothing is
 # left to repair, or when the repair is switched off (ECO_REPAIR = 0).
@@ -91,6 +138,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set changed_cells {}
 set rerouted 0
 set capture_buffers 0
+set weak_driver_buffers 0
 if {$violations == 0 || !$::env(ECO_REPAIR)} {
     puts "$stage: no repair, $violations kinds of violation left"
     set antennas [check_antennas -report_file [file join $reports ${stage}_antennas.txt]]
@@ -120,6 +168,9 @@ if {$violations == 0 || !$::env(ECO_REPAIR)} {
     }
     repair_timing -setup -setup_margin 0.08 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal
+    puts "$stage: buffers for weak drivers"
+    set weak_driver_buffers [buffer_weak_drivers ${stage}_weak_driver 0.08 0.35 0.02 500]
+    puts "$stage: $weak_driver_buffers weak drivers buffered"
     repair_hold_both_modes
 
     # Legalize only the new and resized cells
@@ -211,6 +262,7 @@ set spef $output.spef
 extracted_reports $spef $stage [list \
     changed_cells [llength $changed_cells] \
     capture_delay_buffers $capture_buffers \
+    weak_driver_buffers $weak_driver_buffers \
     rerouted_nets $rerouted \
     overflow [count_lines [file join $reports ${stage}_congestion.rpt] {violation type}] \
     drc_violations [count_lines [file join $reports ${stage}_drc.rpt] {violation type}] \
