@@ -552,7 +552,10 @@ Repair before routing works to a setup margin of 0.25 ns, which covers what the 
 revision B lost 0.14 ns from the tree stage's estimate to extraction. Hold is repaired to 0.05 ns in both modes. The
 repair stage on the routed database reads the extracted wires of both corners, with sign-off's capacitance scaling,
 and repairs what is left to a setup margin of 0.08 ns, by delaying capture clocks at the register, sizing cells and
-adding hold buffers next to their loads, never by a new net that carries a long wire. Only the nets that it changes
+adding hold buffers next to their loads, never by a new net that carries a long wire. A logic cell at the top of
+its drive range (the kit's logic cells end at size 1 or 2) that is slow into a large load on a failing path gets a
+strong buffer right beside it, so that the long wire hangs on the buffer. Nets over the fanout limit only through
+the router's antenna diodes, which sign-off does not count as loads, are left whole. Only the nets that it changes
 get new global routes; every other net keeps its guide, and the detailed router routes all nets again from the
 guides, so that slack moves by little between the repair's own timing and extraction. A second round repairs what
 the first leaves on its own extracted wires, or copies the first when nothing is left. Its figures are meant to lie

@@ -242,3 +242,21 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router)
      - 1,261,712
+   * - r14 A
+     - e8fdc54; release 2.0, spares and shared ties
+     - Two repair rounds on the routed database, GDS, views, sign-off (record ``r14_release.rst``)
+     - +0.009 (final, flow)
+     - 0
+     - +0.051 (final, flow)
+     - 0
+     - 0 (router)
+     - 1,274,560
+   * - r14 B
+     - e8fdc54; release 2.0, spares and shared ties
+     - Two repair rounds on the routed database, GDS, views, sign-off; setup missed on one endpoint
+     - -0.019 (final, flow)
+     - -0.019
+     - +0.049 (final, flow)
+     - 0
+     - 0 (router)
+     - 1,268,001

@@ -9,13 +9,16 @@ eight SRAMs, delivered in two outline revisions: A, and B with the north 12% of 
 ![Revision A's placement in run r11, cells coloured by unit: the front end on the west, the lanes in bands beside their coefficient banks along the north and south edges, the sequencer, gain scheduler, state control and register file in the middle, decoupling and output queue on the east](runs/units_a.png)
 
 **Status: release 1.1 is signed off. Release 2.0 (spare cells and shared tie cells in new layouts of release
-1.1's logic) is in progress and not signed off.** Its flow, its own checks and the plan are committed, and the
-first build of them, run r13 (commit ca1cafe, clean clone, empty `build/`), placed, built the clock trees and routed
-both revisions with no overflow and no router or antenna violation. It carries 3,311 spares in 253 clusters and
-2,878 tie cells in place of release 1.1's 8,119, and the spare check passed on both routed databases. The route
-stage then stopped on tie nets named like their tie cells, which the extracted SPEF reads back as pins. Commit
-49f0f5d renames them and guards against the clash, and release 2.0's build, record and release run come next. Its
-record is `runs/r13_release.rst`. Release 2.0 keeps release 1.1's outline and pins exactly.
+1.1's logic) is built to GDS and views in both revisions but not signed off:** revision B misses setup by 0.019 ns
+on one endpoint. Run r14 (clean clone of commit e8fdc54, empty `build/`, record `runs/r14_release.rst`) took both
+revisions through placement, the clock tree, routing, two repair rounds on the routed databases, GDS and views.
+Revision A ends at +0.009 ns of setup and +0.051 ns of hold, revision B at -0.019 ns and +0.049 ns, lane 5's
+preload read into `sat_acc_q` through a single-size `sg13g2_o21ai_1` that drives 58 fF. Sign-off of r14's final databases passed every class of revision A but the record (which still holds release
+1.1's figures) and failed revision B on setup, on the record and on one spare tie net (`spare_c059_tie_0_net`)
+without extracted parasitics. Both carry 3,311 spares in
+253 clusters and about 2,880 tie cells in place of release 1.1's 8,119, in their utilization bands (49.31% and
+55.94% routed). The committed views under `views/` stay release 1.1's until release 2.0 signs off. Release 2.0
+keeps release 1.1's outline and pins exactly.
 
 Release 1.1 saturates every actuator command to the amplifier link's
 symmetric range (-524,287 to +524,287, with 0x80000 reserved), patched into release 1.0's routed layouts of both
@@ -72,24 +75,27 @@ steps alike.
 
 ## Closed and open
 
-Closed for release 2.0 so far (run r13, routed databases): shared tie cells (1,011 ties for 7,012 loads, longest tie
-net 137 um), spare clusters with every standard cell within 143.1 um (A) and 141.9 um (B) of one and every
-control-unit cell within 61.8 and 60.2 um, the same 3,311 spares in both revisions, and release 1.1's outline and
-pins. The views stage now writes partial metal and cut areas on every abstract pin, checked against the wire on
-release 1.1's databases, so the chip no longer needs a ratio margin for the block's own wire (integration notes,
-section Views). The committed abstracts get them with release 2.0. A clean build no longer needs the repository's history.
+Closed for release 2.0 so far (runs r13 and r14): shared tie cells (about 1,010 logic ties for 7,012 loads, longest
+tie net about 137 um), the same 3,311 spares in both revisions with every standard cell within 150 um and every
+control-unit cell within 75 um of a cluster (spare check, run r13 on the routed databases, and run r14 on the final
+ones as recorded), release 1.1's outline and pins, and a clean build without the repository's history. The views
+stage writes partial metal and cut areas on every abstract pin, so the chip no longer needs a ratio margin for the
+block's own wire (integration notes, section Views). Revision A's final layout has +0.009 ns of setup in the flow.
 Closed in r12: the symmetric command range. Closed in r11: B's setup, A's routed utilization, release 1.0.
 
 Open:
 
-- Release 2.0 has no final database, sign-off, views or record yet: r13's route stage stopped on the tie-net names
-  (fixed in 49f0f5d, not yet rebuilt).
-- Revision B's setup after routing was -0.211 ns in r13 (r11: -0.094 ns), on lane 5's product path, which launches
-  0.24 ns after its capture. In r11 the repair stages took B to +0.008 ns. Whether they close r13's layout is open.
+- Release 2.0 is not signed off. Revision B's final layout misses setup by 0.019 ns on one endpoint, lane 5's
+  `sat_acc_q`, whose last gate (a single-size `sg13g2_o21ai_1`) drives 58 fF after the second repair round routed the
+  block again. A buffer beside that gate, by a scripted repair stage on the final database, is the next step. Its
+  sign-off record, committed views, `make signoff SIGNOFF_FLAGS=--record` and `make release` have not run.
+- In revision B's final layout sign-off finds one spare tie net, `spare_c059_tie_0_net`, with no or partial
+  parasitics, while LVS and the routing check pass. The cause is not yet found.
+- Revision B's routing did not repeat between two builds of the same stage inputs at the same thread count (-0.222
+  and -0.320 ns after routing), while revision A's did, so a release build can land on another B than the record.
 - The spares take 3.6% of the standard-cell area, above the 1 to 2% aimed at, because of the 75 um reach in thin
   zones, the margin that legalization needs and the empty zones (plan, section Spare cells).
 - No metal-only change has been tried on a release-2.0 database.
-- The integration notes' layout figures are release 1.1's until release 2.0 is measured.
 - The kit's extra DRC rules were not run (over 10,000 cells, as the release bar allows).
 - The power figure rests on the SRAMs' typical Liberty model and is an estimate.
 
