@@ -9,10 +9,10 @@ GDS_VIEWS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds
 	$(KIT)/sg13g2_sram/gds/$(SRAM_TP).gds
 BACKEND_COMMON := $(OPENROAD_COMMON) $(FLOW_DIR)/figures.tcl $(FLOW_DIR)/repair.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 
-.PHONY: cts cts-b route route-b eco eco-b eco2 eco2-b final final-b signoff release views views-b
+.PHONY: cts cts-b route route-b eco eco-b eco2 eco2-b eco3 eco3-b final final-b signoff release views views-b
 
 
-# Per revision: clock tree and repair, routing, two repair rounds on the routed database, and the GDS
+# Per revision: clock tree and repair, routing, three repair rounds on the routed database, and the GDS
 define backend_stages
 cts$(2): place$(2)
 	@STAGE_SETTINGS="$(OPENROAD_SETTINGS)" REPORTS_DIR=$(1)/reports INPUT=$(1)/4_place.odb OUTPUT=$(1)/5_cts.odb \
@@ -34,12 +34,20 @@ eco$(2): route$(2)
 
 eco2$(2): eco$(2)
 	@STAGE_SETTINGS="$(OPENROAD_SETTINGS) ECO_REPAIR ECO_STAGE" ECO_STAGE=eco2 REPORTS_DIR=$(1)/reports \
-	INPUT=$(1)/6_eco.odb OUTPUT=$(1)/6_final.odb \
-	$(STAGE) eco2 $(1)/6_final.odb $(1)/6_eco.odb $(1)/6_eco_slow.spef $(1)/6_eco_fast.spef \
+	INPUT=$(1)/6_eco.odb OUTPUT=$(1)/6_eco2.odb \
+	$(STAGE) eco2 $(1)/6_eco2.odb $(1)/6_eco.odb $(1)/6_eco_slow.spef $(1)/6_eco_fast.spef \
 		$(FLOW_DIR)/eco.tcl $(BACKEND_COMMON) \
 		-- $(RUN_OPENROAD) $(FLOW_DIR)/eco.tcl
 
-final$(2): eco2$(2)
+# The third round routes only the nets that it touches, and copies the second round's database when it finds
+# nothing to repair
+eco3$(2): eco2$(2)
+	@STAGE_SETTINGS="$(OPENROAD_SETTINGS)" REPORTS_DIR=$(1)/reports INPUT=$(1)/6_eco2.odb OUTPUT=$(1)/6_final.odb \
+	$(STAGE) eco3 $(1)/6_final.odb $(1)/6_eco2.odb $(1)/6_eco2.def $(1)/6_eco2.v $(1)/6_eco2.spef \
+		$(1)/6_eco2_slow.spef $(1)/6_eco2_fast.spef $(1)/reports/eco2.txt $(FLOW_DIR)/eco_incremental.tcl \
+		$(BACKEND_COMMON) -- $(RUN_OPENROAD) $(FLOW_DIR)/eco_incremental.tcl
+
+final$(2): eco3$(2)
 	@$(STAGE) gds $(1)/6_final.gds $(1)/6_final.def $(1)/6_final.odb $(FLOW_DIR)/gds.py $(GDS_VIEWS) \
 		$(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
 		-- $(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $(1)/6_final.def --top $(DESIGN_TOP) \

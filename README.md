@@ -149,7 +149,7 @@ kit in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`.
 |---|---|
 | `make ci` | The test command. Model self-test, program check, sign-off of function (bench, coverage, mutants), three-lane run, four-state check, flow through global placement of both revisions, floorplan targets, spare check on both global placements, early sign-off of both levels. `.ci/run` installs what it needs and calls it. |
 | `make place place-b` | Flow of the current RTL, revision A or B, through detailed placement |
-| `make final final-b` | The release layout of revision A or B: clock tree, routing, two rounds of repair on the routed database, and GDS |
+| `make final final-b` | The release layout of revision A or B: clock tree, routing, three rounds of repair on the routed database (the third routes only the nets that it changes), and GDS |
 | `make spare-table`, `make check-spares` | The table of every spare cell of both final databases (the input of a metal-only change), and the check of the spares and their reach |
 | `make views views-b` | Hand-off views of revision A or B from its final database (LEF, Liberty at both corners, netlist, GDS, SPEF, SDC) in `build/cabimas_a/views/` or `build/cabimas_b/views/` |
 | `make signoff` | Both revisions from a clean checkout to GDS and views, `signoff run` of both side by side (`SIGNOFF_FLAGS=--record` records), and every own layout check; fails unless both give SIGNOFF PASS and every check passes |
