@@ -2,32 +2,32 @@ name,figure,value
 cabimas_a,bench_cycles,28335
 cabimas_a,bench_loop_latency_cycles,53
 cabimas_a,bench_sample_interval_cycles,128
-cabimas_a,cell_area_um2,1.25438e+06
+cabimas_a,cell_area_um2,1.27456e+06
 cabimas_a,core_area_um2,3.57774e+06
 cabimas_a,die_area_um2,3.64905e+06
 cabimas_a,excepted_endpoints,332
 cabimas_a,exceptions,12
-cabimas_a,hold_slack_ns,0.051559
+cabimas_a,hold_slack_ns,0.050542
 cabimas_a,max_delays_ns,7
 cabimas_a,period_ns,7.1428
-cabimas_a,power_mw,71.1442
-cabimas_a,setup_slack_ns,0.039328
+cabimas_a,power_mw,77.3737
+cabimas_a,setup_slack_ns,0.009139
 cabimas_a,synth_cells,71506
-cabimas_a,timed_endpoints,37067
-cabimas_a,wire_length_um,4.36723e+06
+cabimas_a,timed_endpoints,38169
+cabimas_a,wire_length_um,4.45596e+06
 cabimas_b,bench_cycles,28335
 cabimas_b,bench_loop_latency_cycles,53
 cabimas_b,bench_sample_interval_cycles,128
-cabimas_b,cell_area_um2,1.24668e+06
+cabimas_b,cell_area_um2,1.26802e+06
 cabimas_b,core_area_um2,3.14192e+06
 cabimas_b,die_area_um2,3.21116e+06
 cabimas_b,excepted_endpoints,332
 cabimas_b,exceptions,12
-cabimas_b,hold_slack_ns,0.048407
+cabimas_b,hold_slack_ns,0.048812
 cabimas_b,max_delays_ns,7
 cabimas_b,period_ns,7.1428
-cabimas_b,power_mw,72.6598
-cabimas_b,setup_slack_ns,0.007803
+cabimas_b,power_mw,78.2185
+cabimas_b,setup_slack_ns,0.023418
 cabimas_b,synth_cells,71506
-cabimas_b,timed_endpoints,37065
-cabimas_b,wire_length_um,4.14001e+06
+cabimas_b,timed_endpoints,38183
+cabimas_b,wire_length_um,4.21202e+06
