@@ -192,16 +192,16 @@ nets and revision B. Findings that the plan already met are listed at the end of
        net. The upsizing that the first builds showed came from long scan wires, so a buffer beside each spare flop
        drives its scan output. The spare check compares every spare's cell with the created list, and sign-off
        times recovery and removal.
-     - spare check of runs r13 and r14, and r14's sign-off
+     - spare check of runs r13, r14 and r15, and r15's release sign-off
    * - The spare flops are ungated sinks spread over the core, so lightly loaded leaves could arrive early.
      - moderate
      - Insertion and skew are read after the tree is built and on the final databases against release 1.1's.
-     - clock-tree check of run r14 on both final databases
+     - clock-tree check of runs r14 and r15 on both final databases
    * - Revision B's setup margin had no gate before routing, and release 2.1 cannot resize anything.
      - serious
      - B is judged after the tree against run r11's figure at the same stage and routed only when it is no worse.
      - runs r13 and r14, tree stage of revision B (+0.047 ns against r11's +0.062 ns, routed all the same;
-       see run r14's record)
+       see run r14's record); B closed at +0.023 ns after run r15's third repair round
    * - A metal-only change routes more than the touched nets, since the detailed router moves neighbours, and the
        plan did not say how fill and antenna repair stay within metal.
      - moderate

@@ -558,8 +558,18 @@ strong buffer right beside it, so that the long wire hangs on the buffer. Nets o
 the router's antenna diodes, which sign-off does not count as loads, are left whole. Only the nets that it changes
 get new global routes; every other net keeps its guide, and the detailed router routes all nets again from the
 guides, so that slack moves by little between the repair's own timing and extraction. A second round repairs what
-the first leaves on its own extracted wires, or copies the first when nothing is left. Its figures are meant to lie
+the first leaves on its own extracted wires, or copies the first when nothing is left. Since each of these rounds
+routes the whole block again and so moves some nets, a third round routes only what it changes: a strong buffer
+beside the slowest weak logic driver of each path that still fails, legalized with every other cell locked, and new
+routes for the changed nets alone. It copies the second round when nothing fails. Its figures are meant to lie
 within about 25 ps of sign-off's, and each run record gives both.
+
+The extractor (OpenRCX, in the flow and in sign-off alike) rebuilds each routed wire's tree from its shapes, and it
+can leave out a segment that continues another, collinear, at a point where several paths and vias meet, and with
+it the pin at its end; the routing and LVS checks still pass. The third round also writes the wire of each net that
+the timer finds partially annotated again, with each run of collinear segments on a layer as one segment, which
+keeps the metal exactly and gives a network that reaches every pin (run r15, one spare tie net of revision B). The
+stage fails if any such net is left.
 
 Revision B closed with +0.008 ns of setup at sign-off in releases 1.0 and 1.1 (runs r11 and r12), on lane 2's
 product path from ``product_target_copy_q`` into ``lane_product_q``, while new placements moved its worst slack by up

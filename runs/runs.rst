@@ -260,3 +260,23 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router)
      - 1,268,001
+   * - r15 A
+     - 90cf07c, 2bfbebf; release 2.0
+     - Third repair round (nothing to repair, r14's files copied), record and release sign-off (record
+       ``r15_release.rst``): SIGNOFF PASS with ``--release``
+     - +0.009 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,274,560
+   * - r15 B
+     - 90cf07c, 2bfbebf; release 2.0
+     - Third repair round (one weak-driver buffer, two nets routed, one spare tie net's wire written again), record
+       and release sign-off: SIGNOFF PASS with ``--release``
+     - +0.023 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,268,015

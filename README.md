@@ -8,93 +8,87 @@ eight SRAMs, delivered in two outline revisions: A, and B with the north 12% of 
 
 ![Revision A's placement in run r11, cells coloured by unit: the front end on the west, the lanes in bands beside their coefficient banks along the north and south edges, the sequencer, gain scheduler, state control and register file in the middle, decoupling and output queue on the east](runs/units_a.png)
 
-**Status: release 1.1 is signed off. Release 2.0 (spare cells and shared tie cells in new layouts of release
-1.1's logic) is built to GDS and views in both revisions but not signed off:** revision B misses setup by 0.019 ns
-on one endpoint. Run r14 (clean clone of commit e8fdc54, empty `build/`, record `runs/r14_release.rst`) took both
-revisions through placement, the clock tree, routing, two repair rounds on the routed databases, GDS and views.
-Revision A ends at +0.009 ns of setup and +0.051 ns of hold, revision B at -0.019 ns and +0.049 ns, lane 5's
-preload read into `sat_acc_q` through a single-size `sg13g2_o21ai_1` that drives 58 fF. Sign-off of r14's final databases passed every class of revision A but the record (which still holds release
-1.1's figures) and failed revision B on setup, on the record and on one spare tie net (`spare_c059_tie_0_net`)
-without extracted parasitics. Both carry 3,311 spares in
-253 clusters and about 2,880 tie cells in place of release 1.1's 8,119, in their utilization bands (49.31% and
-55.94% routed). The committed views under `views/` stay release 1.1's until release 2.0 signs off. Release 2.0
-keeps release 1.1's outline and pins exactly.
+**Status: release 2.0 is signed off in both revisions.** Release 2.0 is a new place and route of release 1.1's
+logic, unchanged, with 3,311 spare cells in 253 clusters for later fixes in metal only and shared tie cells (2,878
+in A and 2,875 in B, against release 1.1's 8,119), in release 1.1's outline with its pins exactly. Its layouts are
+run r14's (clean clone of commit e8fdc54, empty `build/`, record `runs/r14_release.rst`) with run r15's third
+repair round (commit 90cf07c, record `runs/r15_release.rst`), which buffered one weak driver in revision B and
+wrote one wire of B again for the extractor, and copied A unchanged. The sign-off record and views are commit
+2bfbebf. `make release` of 2bfbebf, run in r15's build folder (every stage stamp held, so only sign-off and the own
+checks ran), gave **SIGNOFF PASS with `--release` in both revisions**, 31 checks passed in each with the lock and
+record checks among them, every own check and the views' own check passing. Setup is +0.009 ns (A) and +0.023 ns
+(B), hold +0.051 and +0.049 ns. `signoff/pending` is empty. A rebuild from an empty `build/` was not run for r15,
+and revision B's routing does not repeat exactly between builds (see Open).
 
-Release 1.1 saturates every actuator command to the amplifier link's
-symmetric range (-524,287 to +524,287, with 0x80000 reserved), patched into release 1.0's routed layouts of both
-revisions without a new place and route. Run r12 rebuilt release 1.0 (commit 99df4d2) from its own sources, which
-gave run r11's figures exactly, and patched 103 cells into each revision with every release-1.0 cell left in place.
-Release 1.1 is commit 9952447, with its sign-off record in commit 2e37e32. `make release` on a clean clone of
-9952447 with an empty `build/` built release 1.0 and the patch on it (final DEF files identical to those of the
-working build that made the record) and gave **SIGNOFF PASS with `--release` in both revisions**, 32 checks passed
-in each with the lock, frozen and record checks among them, and every own check and the views' own check passing.
-Setup is +0.039 ns (A) and +0.008 ns (B) and hold +0.052 ns and +0.048 ns, as in release 1.0, and no release-1.0
-cell moved. The record is `runs/r12_release.rst`, and `signoff/pending` is empty. Release 1.0 stays buildable from
-commit 99df4d2, and its record is `runs/r11_release.rst`.
+Release 1.1 (commit 9952447, record `runs/r12_release.rst`) saturates every actuator command to the amplifier
+link's symmetric range (-524,287 to +524,287, with 0x80000 reserved), patched into release 1.0's routed layouts of
+both revisions; it stays buildable from its commit, as does release 1.0 (commit 99df4d2, `runs/r11_release.rst`).
 
 ## Targets against results
 
-Figures of run r12 (release 1.1: RTL of commit 04ca8b1, release 1.0's layouts with the patch of commit 9952447),
-recorded in `runs/r12_release.rst` and `runs/signoff.csv`, unless the last column names another run. Figures of
-r11 that the patch cannot change (placement and the clock tree before routing) keep r11's name. The flow's thread
-count is 6 for every layout stage (`THREADS`), in recorded runs, `make signoff`, `make release` and CI's placement
-steps alike.
+Figures of release 2.0: run r15's `make release` of commit 2bfbebf on the layouts of runs r14 and r15, recorded in
+`runs/r15_release.rst` and `runs/signoff.csv`, unless the last column names another run. Placement figures are
+r14's (`runs/r14_release.rst`), which r15 did not change. The flow's thread count is 6 for every layout stage
+(`THREADS`), in recorded runs, `make signoff`, `make release` and CI's placement steps alike.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Loop latency, six lanes | 64 cycles | 53 cycles | r12 (sign-off bench) |
+| Loop latency, six lanes | 64 cycles | 53 cycles | r15 (sign-off bench) |
 | Loop latency, three lanes | 80 cycles | 65 cycles | r12 (`scripts/sim_lanes3.sh`), passes in CI on every commit |
-| Sample interval | 128 cycles | 128 at a 128-cycle strobe period; 121 back to back | r12 (sign-off bench), r01 |
-| Command range | -524,287 to +524,287, 0x80000 never sent, every clamp flagged | edge sets at -524,288, below it, -524,287, +524,287 and +524,288 pass in the bench and the three-lane run; they fail on release 1.0's RTL | r12 |
-| Coverage | 90% of lines and branches | 97.8% lines, 95.5% branches | r12 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 19 of 20 (95%); the survivors (lane 4's accumulate carry term, the register file's `start`) are the two argued in run r01's record | r12 |
-| Size | synthesized cells within 1.5 x 62,000; the specification's about 31,000 instances | 71,506 synthesized cells (59,060 logic cells; ratio 1.15); 79,880 (A) and 79,888 (B) routed cells without fill, against the plan's corrected 71,394 synthesized (r02) | r12 |
-| Setup after placement, slow corner, scaled estimates | WNS no worse than -0.36 ns | -0.067 ns (A), +0.061 ns (B) | r11 |
-| Setup, sign-off, slow corner, 5% OCV | 0 | +0.039 ns (A), +0.008 ns (B) | r12 |
-| Hold and recovery, sign-off, all corners and modes | 0 | met in both (hold +0.052 ns in A, +0.048 ns in B) | r12 |
-| Command path after the patch | 0 | +3.531 ns (A), +3.608 ns (B), from +3.742 and +3.750 ns in release 1.0 | r12 (patch stage) |
-| Flow's final timing against sign-off's | within about 25 ps | equal to 1 ps in setup and hold, both revisions | r12 |
-| Servo clock insertion delay, slow corner | 2.7 ns | 2.307 ns (A), 2.418 ns (B) | r12 (`scripts/check_clock_tree.tcl`) |
-| Servo clock skew, slow corner | 0.6 ns | 0.462 ns (A), 0.422 ns (B) | r12 (`scripts/check_clock_tree.tcl`) |
-| Slew, capacitance, fanout, port buffers | Liberty and 8; a buffer at every port | met in both | r12 |
-| Antennas | ratio 200 | clean in both | r12 |
-| Static IR drop | 3% per rail | 0.052% (A), 0.072% (B), fed at the chip's TopMetal2 crossings (616 and 585 points in A, 528 and 495 in B) | r12 |
-| Power over the workload | none | 71.1 mW (A), 72.7 mW (B), an estimate on the SRAMs' typical model | r12 |
-| Utilization | about 46% (A), 55% (B); own band 46-50% and 53-57% | placed 45.0% / 51.3% (r11); routed 48.74% / 55.26% (about 48% planned for A, since both figures cannot hold) | r12 (`scripts/check_utilization.tcl`) |
-| Outline | die at most 3,650,000 um2 (A), 3,212,000 um2 (B) | 3,649,051 and 3,211,165 um2 | r12 |
-| Patch against release 1.0 | placement, clock tree, ports, pins, pin order and outline kept | frozen check passed in both; cells added 103 / 103, removed 32 / 33, resized 0 / 0, moved 0 / 0; nets rerouted 258 / 232 | r12 |
-| Equivalence, final to synthesized netlist and to RTL | proved | proved in both revisions against the new RTL; B against A's netlist | r12 |
-| Routing | no violation | 0 router violations, no short or open in either revision | r12 |
-| DRC | no marker | clean in both (the kit's extra rules left out above 10,000 cells, as the release bar does) | r12 |
-| LVS | no error | clean in both | r12 |
-| Gate simulation of the final netlists | every run passes | passes in both revisions | r12 |
-| Four-state reset check | no unknown control output | passes on the RTL and on both final netlists | r12 (`scripts/check_xprop.sh`) |
-| Revision B's kept pins | unchanged | west 70, south 85, east 26 identical; north 28 keep order and x | r12 (`scripts/compare_pins.py`) |
-| Scan chains | 9, shift through each; lockup latch between clock-gate branches | chains as in release 1.0 (1,019 or 1,020 flops in chains 0 to 7, 90 in chain 8), all shift in both revisions | r12 (`scripts/check_scan.sh`) |
-| Hand-off views | read back, pins and antenna areas equal to the layout, timing within 10 ps + 1% of the routed block | VIEWS CHECK PASSED in both revisions, antenna areas of all 209 pins equal to the database, every compared port within 1 ps; its self-test on A's views sees a moved pin, a larger gate area, a missing diffusion area, a longer setup table and a cut file fail | r12 (`make check-views` in `make release`) |
+| Sample interval | 128 cycles | 128 at a 128-cycle strobe period; 121 back to back | r15 (sign-off bench), r01 |
+| Command range | -524,287 to +524,287, 0x80000 never sent, every clamp flagged | edge sets at -524,288, below it, -524,287, +524,287 and +524,288 pass in the bench and the three-lane run; they fail on release 1.0's RTL | r12; the bench passes again in r15 |
+| Coverage | 90% of lines and branches | 97.8% lines, 95.5% branches | r15 |
+| Mutants | 26 of 30, 14 of 20 (sign-off's 85% and 70%) | A 29 of 30 (96.7%), B 28 of 30 (93.3%); 19 of 20 (95%) in both. Survivors: lane 4's accumulate carry term and the register file's `start` (both argued in run r01's record), and in B lane 3's `g_slice[2].y_q` bit 2 stuck at 1, which A's run set aside by the tool's rule | r15 |
+| Size | synthesized cells within 1.5 x 62,000; the specification's about 31,000 instances | 71,506 synthesized cells (59,060 logic cells; ratio 1.15); 78,752 routed cells without fill in each revision | r15 (`scripts/check_utilization.tcl`) |
+| Setup after placement, slow corner, scaled estimates | WNS no worse than -0.36 ns | -0.126 ns (A), -0.321 ns (B) | r14 |
+| Setup, sign-off, slow corner, 5% OCV | 0 | +0.009 ns (A), +0.023 ns (B) | r15 |
+| Hold and recovery, sign-off, all corners and modes | 0 | met in both (hold +0.051 ns in A, +0.049 ns in B) | r15 |
+| Flow's final timing against sign-off's | within about 25 ps | equal to 1 ps in setup and hold, both revisions | r15 |
+| Servo clock insertion delay, slow corner | 2.7 ns | 2.233 ns (A), 2.384 ns (B) | r15 (`scripts/check_clock_tree.tcl`) |
+| Servo clock skew, slow corner | 0.6 ns | 0.452 ns (A), 0.489 ns (B) | r15 (`scripts/check_clock_tree.tcl`) |
+| Slew, capacitance, fanout, port buffers | Liberty and 8; a buffer at every port | met in both | r15 |
+| Antennas | ratio 200 | clean in both | r15 |
+| Parasitics | every loaded net extracted in full | all nets at all three corners in both (one spare tie net of B written again by the third repair round) | r15 |
+| Static IR drop | 3% per rail | 0.048% (A), 0.059% (B), fed at the chip's TopMetal2 crossings (616 and 585 points in A, 528 and 495 in B) | r15 |
+| Power over the workload | none | 77.4 mW (A), 78.2 mW (B), an estimate on the SRAMs' typical model; release 1.1 had 71.1 and 72.7 mW | r15 |
+| Utilization | about 46% (A), 55% (B); own band 46-50% and 53-57% | placed 45.35% / 51.65% (r14); routed 49.31% / 55.94% (about 48% planned for A, since both figures cannot hold) | r15 (`scripts/check_utilization.tcl`) |
+| Outline | die at most 3,650,000 um2 (A), 3,212,000 um2 (B) | 3,649,051 and 3,211,165 um2, release 1.1's | r15 |
+| Spare cells | spread for metal-only fixes | 3,311 in 253 clusters, the same in both revisions; every cell within 141.9 um (limit 150) and every control-unit cell within 60.2 um (limit 75) of a cluster; 45,924 um2, 3.6% of the standard-cell area | r15 (`make check-spares`) |
+| Tie cells | shared | 2,878 (A) and 2,875 (B), against 8,119 in release 1.1; 20,887 and 20,866 um2; longest tie net 136.6 and 115.7 um | r15 (`make tie-figures`) |
+| Equivalence, final to synthesized netlist and to RTL | proved | proved in both revisions | r15 |
+| Routing | no violation | 0 router violations, no short or open in either revision | r15 |
+| DRC | no marker | clean in both (the kit's extra rules left out above 10,000 cells, as the release bar does) | r15 |
+| LVS | no error | clean in both | r15 |
+| Gate simulation of the final netlists | every run passes | passes in both revisions | r15 |
+| Four-state reset check | no unknown control output | passes on the RTL and on both final netlists | r15 (`scripts/check_xprop.sh`) |
+| Pins | release 1.1's; B's kept pins unchanged | the die and all 211 pins of each revision equal release 1.1's abstract; B keeps A's west 70, south 85 and east 26 pins, and the north 28 in order and x | r15 (`scripts/compare_pins.py`) |
+| Scan chains | 9, shift through each; lockup latch between clock-gate branches | 1,050 or 1,051 flops in chains 0 to 7 and 112 in chain 8 (8,519 flops, spare flops among them), all shift in both revisions | r15 (`scripts/check_scan.sh`) |
+| Hand-off views | read back, pins and antenna areas equal to the layout, timing within 10 ps + 1% of the routed block | VIEWS CHECK PASSED in both revisions, partial antenna areas rebuilt and equal (889 figures in A, 899 in B); its self-test on A's views sees a moved pin, a larger gate area, a missing diffusion area, a larger partial metal area, a missing partial cut area, a longer setup check and a cut timing view fail | r15 (`make check-views` in `make release`, `make check-views-self-test`) |
 
 ## Closed and open
 
-Closed for release 2.0 so far (runs r13 and r14): shared tie cells (about 1,010 logic ties for 7,012 loads, longest
-tie net about 137 um), the same 3,311 spares in both revisions with every standard cell within 150 um and every
-control-unit cell within 75 um of a cluster (spare check, run r13 on the routed databases, and run r14 on the final
-ones as recorded), release 1.1's outline and pins, and a clean build without the repository's history. The views
-stage writes partial metal and cut areas on every abstract pin, so the chip no longer needs a ratio margin for the
-block's own wire (integration notes, section Views). Revision A's final layout has +0.009 ns of setup in the flow.
-Closed in r12: the symmetric command range. Closed in r11: B's setup, A's routed utilization, release 1.0.
+Closed in r15 (release 2.0): sign-off with `--release` in both revisions; B's last setup endpoint (lane 5's
+`sat_acc_q`, by a buffer beside its single-size last gate, with only its nets routed again); the spare tie net of B
+whose extracted network missed a pin (an extractor fault on two collinear segments, cured by writing the wire as one
+segment with the same metal; plan, section Timing models); the record and the committed views. Closed in r13 and
+r14: shared tie cells, the same 3,311 spares in both revisions within their reach, release 1.1's outline and pins,
+partial antenna areas on every abstract pin. Closed in r12: the symmetric command range. Closed in r11: B's setup,
+A's routed utilization, release 1.0.
 
 Open:
 
-- Release 2.0 is not signed off. Revision B's final layout misses setup by 0.019 ns on one endpoint, lane 5's
-  `sat_acc_q`, whose last gate (a single-size `sg13g2_o21ai_1`) drives 58 fF after the second repair round routed the
-  block again. A buffer beside that gate, by a scripted repair stage on the final database, is the next step. Its
-  sign-off record, committed views, `make signoff SIGNOFF_FLAGS=--record` and `make release` have not run.
-- In revision B's final layout sign-off finds one spare tie net, `spare_c059_tie_0_net`, with no or partial
-  parasitics, while LVS and the routing check pass. The cause is not yet found.
 - Revision B's routing did not repeat between two builds of the same stage inputs at the same thread count (-0.222
-  and -0.320 ns after routing), while revision A's did, so a release build can land on another B than the record.
+  and -0.320 ns after routing, run r14), while revision A's did. Release 2.0's layouts are r14's build continued by
+  r15's third round; a build of commit 2bfbebf from an empty `build/` (about five hours) was not run, and it can end
+  on another B than the record, which the record class would then judge.
+- The mutant class counts the same draw differently between runs and revisions: lane 3's `g_slice[2].y_q` bit 2
+  stuck at 1 (`rtl/srv_lane.sv:674`) survived in B's release run and was set aside by the tool's rule in A's. The
+  testbench is locked at release 1.1's content, so no test was added for it; it stays a listed weakness beside the
+  two survivors of release 1.1.
+- Setup margin is small: +0.009 ns in A and +0.023 ns in B at sign-off.
 - The spares take 3.6% of the standard-cell area, above the 1 to 2% aimed at, because of the 75 um reach in thin
-  zones, the margin that legalization needs and the empty zones (plan, section Spare cells).
+  zones, the margin that legalization needs and the empty zones (plan, section Spare cells). Power is about 8% above
+  release 1.1's.
 - No metal-only change has been tried on a release-2.0 database.
 - The kit's extra DRC rules were not run (over 10,000 cells, as the release bar allows).
 - The power figure rests on the SRAMs' typical Liberty model and is an estimate.
@@ -111,15 +105,17 @@ from a report, a review or a failing test. The freeze was lifted once, for relea
 | A | 2701.50 x 1350.75 | 2681.28 x 1334.34 |
 | B | 2701.50 x 1188.66 | 2681.28 x 1171.80 |
 
-## Earlier releases
+## Releases
 
 Each release is built from its own commit with that commit's makefiles, in a clean clone with an empty `build/` and
-the lock beside it:
+the lock beside it. Releases 1.0 and 1.1 were rebuilt that way to their records; release 2.0's record comes from a
+continued build folder (runs r14 and r15), and its build from an empty folder has not been run:
 
 | Release | Commit | Build | Record |
 |---|---|---|---|
 | 1.0 | 99df4d2 | `git checkout 99df4d2 && make release` | `runs/r11_release.rst` |
 | 1.1 | 9952447 | `git checkout 9952447 && make release` (builds release 1.0 from its commit with `git archive`, so the clone needs the history) | `runs/r12_release.rst` |
+| 2.0 | 2bfbebf | `git checkout 2bfbebf && make release` | `runs/r14_release.rst`, `runs/r15_release.rst` |
 
 ## Repository
 
