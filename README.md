@@ -8,17 +8,29 @@ eight SRAMs, delivered in two outline revisions: A, and B with the north 12% of 
 
 ![Revision A's placement in run r11, cells coloured by unit: the front end on the west, the lanes in bands beside their coefficient banks along the north and south edges, the sequencer, gain scheduler, state control and register file in the middle, decoupling and output queue on the east](runs/units_a.png)
 
-**Status: release 2.0 is signed off in both revisions.** Release 2.0 is a new place and route of release 1.1's
-logic, unchanged, with 3,311 spare cells in 253 clusters for later fixes in metal only and shared tie cells (2,878
-in A and 2,875 in B, against release 1.1's 8,119), in release 1.1's outline with its pins exactly. Its layouts are
-run r14's (clean clone of commit e8fdc54, empty `build/`, record `runs/r14_release.rst`) with run r15's third
-repair round (commit 90cf07c, record `runs/r15_release.rst`), which buffered one weak driver in revision B and
-wrote one wire of B again for the extractor, and copied A unchanged. The sign-off record and views are commit
-2bfbebf. `make release` of 2bfbebf, run in r15's build folder (every stage stamp held, so only sign-off and the own
-checks ran), gave **SIGNOFF PASS with `--release` in both revisions**, 31 checks passed in each with the lock and
-record checks among them, every own check and the views' own check passing. Setup is +0.009 ns (A) and +0.023 ns
-(B), hold +0.051 and +0.049 ns. `signoff/pending` is empty. A rebuild from an empty `build/` was not run for r15,
-and revision B's routing does not repeat exactly between builds (see Open).
+**Status: release 2.0 is signed off in revision A, and its revision B cannot be rebuilt.** Release 2.0 is a new
+place and route of release 1.1's logic, unchanged, with 3,311 spare cells in 253 clusters for later fixes in metal
+only and shared tie cells (2,878 in A and 2,875 in B, against release 1.1's 8,119), in release 1.1's outline with its
+pins exactly. Its record (`runs/signoff.csv`) and views are commit 2bfbebf, made by `make release` in run r15's build
+folder, which held run r14's layouts (clean clone of commit e8fdc54, record `runs/r14_release.rst`) with r15's third
+repair round (commit 90cf07c, record `runs/r15_release.rst`). That gave SIGNOFF PASS with `--release` in both
+revisions, 31 checks passed in each. A build of the same flow from an empty `build/` (commit 5d4abe5, whose flow and
+sources are 2bfbebf's, `make -j2 signoff`, 3 h 21 min) gives a different B:
+
+- Revision A repeats run r15 exactly: SIGNOFF PASS, 31 passed, setup +0.009139 ns, hold +0.050542 ns, 77.3737 mW,
+  4,455,961 um of wire, 78,752 placed cells.
+- Revision B's placement and tree figures equal r14's, but routing gives -0.222 ns (r14: -0.320 ns), the first
+  repair round -0.019 ns and the second +0.083 ns. Sign-off fails only `rebuilt`, since the committed views of B
+  differ from the rebuilt ones (305 entries of the slow Liberty, and the LEF). Every other class passes, the record
+  class too (setup +0.082585 ns, hold +0.047803 ns, 78.35 mW, 78,786 placed cells, insertion 2.378 ns, skew 0.478
+  ns), as does every own check.
+
+So `make signoff` and `make release` of release 2.0 fail from a clean checkout, in revision B only. The released
+layout of B, r15's, was kept only in r15's build folder, which no longer exists; its views, record and run record
+are committed, its DEF and GDS are not. Revision B is therefore laid out again by a flow whose routing repeats, and
+signed off as release 2.0.1 of B, which becomes B's base for metal-only changes. Revision A repeats from 2bfbebf,
+so its rebuilt final DEF, once its sign-off figures equal the record exactly, is A's base. `signoff/pending` is
+empty.
 
 Release 1.1 (commit 9952447, record `runs/r12_release.rst`) saturates every actuator command to the amplifier
 link's symmetric range (-524,287 to +524,287, with 0x80000 reserved), patched into release 1.0's routed layouts of
@@ -77,10 +89,11 @@ A's routed utilization, release 1.0.
 
 Open:
 
-- Revision B's routing did not repeat between two builds of the same stage inputs at the same thread count (-0.222
-  and -0.320 ns after routing, run r14), while revision A's did. Release 2.0's layouts are r14's build continued by
-  r15's third round; a build of commit 2bfbebf from an empty `build/` (about five hours) was not run, and it can end
-  on another B than the record, which the record class would then judge.
+- Revision B's routing does not repeat between builds of the same stage inputs at the same thread count (-0.320 ns
+  after routing in run r14, -0.222 ns in an earlier build of 49f0f5d and in a clean build of 5d4abe5), while revision
+  A's does. The released B (r15's) cannot be rebuilt and its DEF was not kept, so `make signoff` of release 2.0
+  fails `rebuilt` in B from a clean checkout. The cause is being traced stage by stage in two builds from empty
+  folders.
 - The mutant class counts the same draw differently between runs and revisions: lane 3's `g_slice[2].y_q` bit 2
   stuck at 1 (`rtl/srv_lane.sv:674`) survived in B's release run and was set aside by the tool's rule in A's. The
   testbench is locked at release 1.1's content, so no test was added for it; it stays a listed weakness beside the
@@ -108,14 +121,15 @@ from a report, a review or a failing test. The freeze was lifted once, for relea
 ## Releases
 
 Each release is built from its own commit with that commit's makefiles, in a clean clone with an empty `build/` and
-the lock beside it. Releases 1.0 and 1.1 were rebuilt that way to their records; release 2.0's record comes from a
-continued build folder (runs r14 and r15), and its build from an empty folder has not been run:
+the lock beside it. Releases 1.0 and 1.1 were rebuilt that way to their records. Release 2.0 rebuilds so in revision
+A only; its revision B's routing does not repeat, so a clean build ends on another B than the released one and fails
+`rebuilt`:
 
 | Release | Commit | Build | Record |
 |---|---|---|---|
 | 1.0 | 99df4d2 | `git checkout 99df4d2 && make release` | `runs/r11_release.rst` |
 | 1.1 | 9952447 | `git checkout 9952447 && make release` (builds release 1.0 from its commit with `git archive`, so the clone needs the history) | `runs/r12_release.rst` |
-| 2.0 | 2bfbebf | `git checkout 2bfbebf && make release` | `runs/r14_release.rst`, `runs/r15_release.rst` |
+| 2.0 | 2bfbebf | `git checkout 2bfbebf && make release`: revision A repeats the record; revision B's released layout (r15's) is not kept and a new build of B differs from it | `runs/r14_release.rst`, `runs/r15_release.rst` |
 
 ## Repository
 
