@@ -7,7 +7,8 @@ SIGNOFF ?= signoff
 
 GDS_VIEWS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_SP).gds \
 	$(KIT)/sg13g2_sram/gds/$(SRAM_TP).gds
-BACKEND_COMMON := $(OPENROAD_COMMON) $(FLOW_DIR)/figures.tcl $(FLOW_DIR)/repair.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+BACKEND_COMMON := $(OPENROAD_COMMON) $(FLOW_DIR)/figures.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/mirror.tcl \
+	$(PLATFORM_DIR)/rcx_patterns.rules
 
 .PHONY: cts cts-b route route-b eco eco-b eco2 eco2-b eco3 eco3-b final final-b signoff release views views-b
 

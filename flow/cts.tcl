@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $::env(INPUT)
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layers.tcl]
+source [file join [file dirname [info script]] mirror.tcl]
 source [file join [file dirname [info script]] figures.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
@@ -303,7 +304,7 @@ set capture_buffers [delay_capture_clocks cts_capture_delay 0.1 sg13g2_buf_2 3 0
 repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_buffering
 repair_hold_both_modes
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # Reports

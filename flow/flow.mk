@@ -136,7 +136,7 @@ gplace$(2): pdn$(2) $(if $(2),gplace)
 
 place$(2): gplace$(2)
 	@STAGE_SETTINGS="$(PLACE_SETTINGS)" REPORTS_DIR=$(1)/reports INPUT=$(1)/4_gplace.odb OUTPUT=$(1)/4_place.odb \
-	$(STAGE) place $(1)/4_place.odb $(1)/4_gplace.odb $(FLOW_DIR)/place.tcl $(OPENROAD_COMMON) \
+	$(STAGE) place $(1)/4_place.odb $(1)/4_gplace.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/mirror.tcl $(OPENROAD_COMMON) \
 		-- $(RUN_OPENROAD) $(FLOW_DIR)/place.tcl
 endef
 $(eval $(call level_stages,$(LEVEL_A),,A))

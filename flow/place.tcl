@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $::env(INPUT)
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layers.tcl]
+source [file join [file dirname [info script]] mirror.tcl]
 
 # Legal placement
 # The regions have done their work in global placement. The detailed placer's own region legalization stops on
@@ -14,7 +15,7 @@ foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
 }
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # Electrical repair on the legal placement, with the test inputs released as in global placement
@@ -56,7 +57,7 @@ if {[llength $chained]} {
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_buffering
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 

@@ -3,6 +3,7 @@ read_db $::env(INPUT)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layers.tcl]
+source [file join [file dirname [info script]] mirror.tcl]
 source [file join [file dirname [info script]] figures.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
@@ -20,7 +21,7 @@ set level [file dirname $::env(OUTPUT)]
 # The detailed placer puts every cell back in its row's orientation, which undoes the clock tree stage's mirroring:
 # in r07's first route stage on A, legalization after this step took the wire length up by 1.4% and setup from
 # -0.030 ns (-0.054 ns in all) to -0.076 ns (-2.003 ns in all). Each legalization in this stage is therefore followed
-# by optimize_mirroring; on the same database that left -0.028 ns (-0.056 ns in all).
+# by mirroring (then optimize_mirroring, now mirror_cells); on the same database that left -0.028 ns (-0.056 ns in all).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 stage_report [file join $reports route_skew_before.txt]
@@ -30,7 +31,7 @@ if {$late_capture_buffers} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
     repair_hold_both_modes
     detailed_placement
-    optimize_mirroring
+    mirror_cells
     check_placement -verbose
 }
 estimate_parasitics -placement
@@ -50,7 +51,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_hold_both_modes
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [file join $reports route_congestion_repair.rpt]
 
