@@ -200,6 +200,37 @@ normally. Its sample is not lost, but the sample of the overrun strobe is: once 
 end enters Discard and drops that sample's words on both streams until the next strobe. A strobe while
 ``CTRL.ENABLE`` is 0 is ignored and is not an overrun.
 
+Halt on fault
+~~~~~~~~~~~~~
+
+An overrun, a metrology framing error and a trajectory framing error each cost a sample. Software that would rather
+stop the loop than run on with a sample missing sets ``CTRL.HALT_ON_FAULT``. While it is 1, each of these three
+events also clears ``CTRL.ENABLE``, at the same clock edge at which it sets its flag in ``FLAGS``. From there on the
+block behaves as after a register write of ``ENABLE`` = 0. A set in flight at an overrun still completes and its
+commands leave. The front end then enters Discard, where strobes are ignored and are not overruns.
+``STATUS.ENABLED`` and ``status_enabled`` follow ``ENABLE`` as usual.
+
+The front end opens no set until software writes ``ENABLE`` = 1 again. The flags need not be cleared for that. The
+saturation flags never clear ``ENABLE``, and no event changes ``HALT_ON_FAULT``. Because a servo reset clears
+``HALT_ON_FAULT``, a halt (``CTRL`` reads 0x2) can be told from a servo reset (``CTRL`` reads 0). With
+``HALT_ON_FAULT`` at 0 the three events only set their flags, as described above.
+
+As an example, take a trajectory source that closes one set after eleven words:
+
+1. Software writes ``CTRL`` = 0x3, which sets ``ENABLE`` and ``HALT_ON_FAULT``. The next strobe opens a set.
+2. The trajectory stream sends words 0 to 10 with ``trj_last`` on word 10. Word 10 shows the error, and at one clock
+   edge ``FLAGS.TRJ_FRAMING`` sets and ``ENABLE`` clears. The set is dropped as any malformed set is, so no command
+   leaves and ``SET_COUNT`` does not advance. The front end enters Discard and drops the rest of the set's words on
+   both streams.
+3. The strobes that follow find ``ENABLE`` at 0. They open no set and do not set ``FLAGS.OVERRUN``, and the front end
+   stays in Discard and drops every word of those samples. ``CTRL`` reads 0x2 and ``FLAGS`` reads 0x04. In
+   ``STATUS``, ``ENABLED`` is 0 and the front-end state is 0 (Discard).
+4. Software writes ``FLAGS`` = 0x04 to clear the flag and then ``CTRL`` = 0x3. The words of a sample whose strobe
+   came before this write are still dropped. The first strobe after the write finds ``status_busy`` low and opens a
+   set, and a good set runs as normal and advances ``SET_COUNT``.
+
+Writing ``CTRL`` = 0x1 in step 4 would restart the loop as well, but with ``HALT_ON_FAULT`` cleared.
+
 Actuator stream
 ~~~~~~~~~~~~~~~
 
@@ -247,7 +278,8 @@ Reads of unmapped addresses return 0, and writes to them are ignored but acknowl
    * - 0x0004
      - ``CTRL``
      - RW
-     - Bit 0 ``ENABLE``. Reset 0.
+     - Bit 0 ``ENABLE``, bit 1 ``HALT_ON_FAULT`` (section Halt on fault). Both are 0 after a servo reset and keep
+       their values through a register-port reset.
    * - 0x0008
      - ``COMMAND``
      - W
@@ -336,8 +368,13 @@ Where requests meet
        completes during the set applies to that set is free. Software writes them while ``ENABLE`` is 0.
    * - ``ENABLE`` cleared while a set is open or in flight
      - The set completes and its commands leave. The front end then enters Discard.
-   * - ``FLAGS`` clear and a new event on the same flag
-     - The flag stays set.
+   * - ``FLAGS`` clear in the servo cycle in which a new event sets its flag
+     - The flag stays set, even if the write clears it. With ``HALT_ON_FAULT`` at 1, an overrun or a framing error
+       clears ``ENABLE`` as well.
+   * - ``CTRL`` write in the servo cycle in which an overrun or a framing error sets its flag
+     - The value of ``HALT_ON_FAULT`` before that cycle decides. If it was 1, the fault wins and ``ENABLE`` is 0
+       afterwards whatever was written, so an ``ENABLE`` = 1 in that write is lost and must be written again. If it
+       was 0, ``ENABLE`` takes the written value. ``HALT_ON_FAULT`` takes the written value in both cases.
 
 Resets
 ------
@@ -352,7 +389,7 @@ reset, stretched and synchronized into that side's clock, so neither side sees a
    * - Event
      - Outcome
    * - ``rst_servo_n`` low
-     - All ``clk_servo`` logic resets: ``ENABLE`` 0, page 0 active, flags, position, set count, queue and front end
+     - All ``clk_servo`` logic resets: ``CTRL`` 0, page 0 active, flags, position, set count, queue and front end
        cleared. ``met_ready``, ``trj_ready`` and ``act_valid`` are low while the reset is held and for two cycles
        after it is released. The front end then enters Discard. A clear of all filter states starts and runs for 24
        cycles. On the register side, no access is captured while the servo side is in reset and for about 8 servo
