@@ -102,6 +102,9 @@ module srv_regfile #(
   logic        write_y_origin;
   logic [31:0] read_data;
 
+  logic        ctrl_halt_on_fault;
+  logic        halt;
+
   logic [7:0]  flags;
   logic [7:0]  flag_events;
   logic [7:0]  flag_clears;
@@ -224,18 +227,27 @@ module srv_regfile #(
   assign write_x_origin = write_enable & (access_addr == REG_X_ORIGIN);
   assign write_y_origin = write_enable & (access_addr == REG_Y_ORIGIN);
 
+  // Halt on fault. A fault wins over a CTRL write in its cycle, judged with the halt bit from before the write.
+  assign halt = ctrl_halt_on_fault & (ev_overrun | ev_met_framing | ev_trj_framing);
+
   // Configuration registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_enable <= 1'b0;
+      ctrl_halt_on_fault <= 1'b0;
       sched_x_head <= 4'd0;
       sched_y_head <= 4'd1;
       sched_shift <= 5'd0;
       x_origin <= '0;
       y_origin <= '0;
     end else begin
-      if (write_ctrl) begin
+      if (halt) begin
+        ctrl_enable <= 1'b0;
+      end else if (write_ctrl) begin
         ctrl_enable <= access_wdata[0];
+      end
+      if (write_ctrl) begin
+        ctrl_halt_on_fault <= access_wdata[1];
       end
       if (write_sched) begin
         sched_x_head <= access_wdata[3:0];
@@ -313,7 +325,7 @@ module srv_regfile #(
   always_comb begin
     case (access_addr)
       REG_ID: read_data = ID_VALUE;
-      REG_CTRL: read_data = {31'd0, ctrl_enable};
+      REG_CTRL: read_data = {30'd0, ctrl_halt_on_fault, ctrl_enable};
       REG_STATUS: read_data = {25'd0, fe_state, status_busy, clear_pending, swap_pending, active_page, ctrl_enable};
       REG_FLAGS: read_data = {24'd0, flags};
       REG_SCHED: read_data = {19'd0, sched_shift, sched_y_head, sched_x_head};
