@@ -39,6 +39,13 @@ SAT_STATE = 1 << 6
 SAT_COMMAND = 1 << 7
 SATURATION_FLAGS = SAT_ERROR | SAT_ACC | SAT_RESULT | SAT_STATE | SAT_COMMAND
 
+# CTRL bits
+CTRL_ENABLE = 1 << 0
+CTRL_HALT_ON_FAULT = 1 << 1
+
+# Events that drop a sample set, and the flag that each one sets
+FAULT_FLAGS = {"overrun": OVERRUN, "met": MET_FRAMING, "trj": TRJ_FRAMING}
+
 # COMMAND bits
 COMMAND_SWAP = 1 << 0
 COMMAND_CLEAR = 1 << 1
@@ -177,6 +184,7 @@ class CabimasModel:
 
     def reset_servo(self):
         self.enable = 0
+        self.halt_on_fault = 0
         self.active_page = 0
         self.swap_pending = False
         self.clear_pending = True
@@ -222,9 +230,9 @@ class CabimasModel:
         address &= 0xFFFC
         data &= 0xFFFFFFFF
         if address == ADDR_CTRL:
-            self.enable = data & 1
-            if not self.enable and self.front_end == IDLE:
-                self.front_end = DISCARD
+            self.enable = data & CTRL_ENABLE
+            self.halt_on_fault = int(bool(data & CTRL_HALT_ON_FAULT))
+            self.leave_idle()
         elif address == ADDR_COMMAND:
             if data & COMMAND_SWAP:
                 self.swap_pending = True
@@ -247,6 +255,10 @@ class CabimasModel:
             bank, word = self.shadow_location(address)
             self.banks[bank][PAGE_WORDS * (self.active_page ^ 1) + word] = data
 
+    def leave_idle(self):
+        if not self.enable and self.front_end == IDLE:
+            self.front_end = DISCARD
+
     def status(self, busy=0, front_end=None):
         if front_end is None:
             front_end = self.front_end
@@ -262,7 +274,7 @@ class CabimasModel:
         if address == ADDR_ID:
             value = 0xCAB10000 + self.lanes
         elif address == ADDR_CTRL:
-            value = self.enable
+            value = self.enable | self.halt_on_fault << 1
         elif address == ADDR_STATUS:
             value = self.status()
         elif address == ADDR_FLAGS:
@@ -347,14 +359,29 @@ class CabimasModel:
         assert len(met_lasts) == HEADS and len(trj_lasts) == TRAJECTORY_WORDS, "a good set has exactly its words"
         return None
 
-    def drop_set(self, stream):
-        self.flags |= MET_FRAMING if stream == "met" else TRJ_FRAMING
+    def fault(self, event, halt=None):
+        """An overrun or a framing error. halt is HALT_ON_FAULT as it stood before the cycle of the event."""
+        if halt is None:
+            halt = self.halt_on_fault
+        self.flags |= FAULT_FLAGS[event]
         self.front_end = DISCARD
-        self.open_gains = None
+        if event != "overrun":
+            self.open_gains = None
+        if halt:
+            self.enable = 0
+
+    def meet(self, event, address, data):
+        """A register write executed in the same servo cycle as an event: the event is applied last, with the
+        HALT_ON_FAULT of the cycle before, so it wins over ENABLE and over a FLAGS clear."""
+        halt = self.halt_on_fault
+        self.write(address, data)
+        self.fault(event, halt)
+
+    def drop_set(self, stream):
+        self.fault(stream)
 
     def overrun(self):
-        self.flags |= OVERRUN
-        self.front_end = DISCARD
+        self.fault("overrun")
 
     def run_set(self, heads, trajectory):
         """A good set: returns the twelve commands and updates states, flags, position and count."""

@@ -7,8 +7,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from cabimas_model import (  # noqa: E402
     ADDR_COMMAND, ADDR_CTRL, ADDR_FLAGS, ADDR_ID, ADDR_SCHED, ADDR_SHADOW, ADDR_STATUS, ADDR_X_ORIGIN, ADDR_Y_ORIGIN, AXES, HEADS,
-    MET_FRAMING, OVERRUN, SAT_ACC, SAT_COMMAND, SAT_ERROR, SAT_RESULT, WORD_BIQUAD, WORD_DECOUPLE,
-    WORD_GRID, CabimasModel, coefficient_fields, coefficient_word, grid_coordinate, grid_weights,
+    DISCARD, IDLE, MET_FRAMING, OVERRUN, SAT_ACC, SAT_COMMAND, SAT_ERROR, SAT_RESULT, TRJ_FRAMING, WORD_BIQUAD,
+    WORD_DECOUPLE, WORD_GRID, CabimasModel, coefficient_fields, coefficient_word, grid_coordinate, grid_weights,
     multiply, result, saturate, saturate_symmetric, to_state,
 )
 
@@ -243,6 +243,83 @@ def test_registers():
     model.write(ADDR_FLAGS, OVERRUN)
     assert model.read(ADDR_FLAGS) == SAT_ERROR
     assert model.pins() == 0x10
+
+
+def halting_model(halt=1):
+    model = integrator_model()
+    model.write(ADDR_CTRL, 1 | halt << 1)
+    model.open_set()
+    model.run_set([1000] * HEADS, [1000] * HEADS + [0] * AXES)
+    return model
+
+
+def test_halt_on_each_fault():
+    for event, flag in (("overrun", OVERRUN), ("met", MET_FRAMING), ("trj", TRJ_FRAMING)):
+        model = halting_model()
+        if event != "overrun":
+            model.open_set()
+        model.fault(event)
+        assert model.read(ADDR_FLAGS) == flag
+        assert model.read(ADDR_CTRL) == 2
+        assert model.read(ADDR_STATUS) & 1 == 0 and model.pins() & 1 == 0
+        assert model.front_end == DISCARD
+
+
+def test_no_halt_with_the_bit_clear():
+    for event in ("overrun", "met", "trj"):
+        model = halting_model(halt=0)
+        if event != "overrun":
+            model.open_set()
+        model.fault(event)
+        assert model.read(ADDR_CTRL) == 1
+        assert model.read(ADDR_STATUS) & 1 == 1 and model.pins() & 1 == 1
+
+
+def test_saturation_never_halts():
+    model = halting_model()
+    model.open_set()
+    model.run_set([0] * HEADS, [1 << 24] * HEADS + [0] * AXES)
+    assert model.read(ADDR_FLAGS) == SAT_ERROR
+    assert model.read(ADDR_CTRL) == 3 and model.front_end == IDLE
+
+
+def test_enable_again_after_a_halt():
+    model = halting_model()
+    model.open_set()
+    model.drop_set("trj")
+    model.write(ADDR_CTRL, 3)
+    assert model.read(ADDR_FLAGS) == TRJ_FRAMING
+    model.open_set()
+    assert len(model.run_set([1000] * HEADS, [1000] * HEADS + [0] * AXES)) == 12
+    assert model.read(ADDR_CTRL) == 3 and model.front_end == IDLE
+
+
+def test_fault_wins_over_a_ctrl_write():
+    for data in (0, 1, 2, 3):
+        model = halting_model()
+        model.meet("overrun", ADDR_CTRL, data)
+        assert model.read(ADDR_CTRL) == data & 2
+    model = halting_model(halt=0)
+    model.meet("overrun", ADDR_CTRL, 3)
+    assert model.read(ADDR_CTRL) == 3
+
+
+def test_fault_wins_over_a_flags_clear():
+    model = halting_model()
+    model.fault("overrun")
+    model.write(ADDR_CTRL, 3)
+    model.open_set()
+    model.meet("met", ADDR_FLAGS, MET_FRAMING | OVERRUN)
+    assert model.read(ADDR_FLAGS) == MET_FRAMING
+    assert model.read(ADDR_CTRL) == 2
+
+
+def test_halt_bit_through_resets():
+    model = halting_model()
+    model.reset_reg()
+    assert model.read(ADDR_CTRL) == 3
+    model.reset_servo()
+    assert model.read(ADDR_CTRL) == 0
 
 
 def main():
