@@ -25,6 +25,7 @@ module cabimas_tb;
   localparam logic [7:0] OP_WRITE_NOACK = 8'h12;
   localparam logic [7:0] OP_READ_AT_RESET_END = 8'h13;
   localparam logic [7:0] OP_RESET_AFTER = 8'h14;
+  localparam logic [7:0] OP_MEET = 8'h15;
 
   // The program array is filled with this word first, so a program without END stops on it.
   localparam logic [31:0] PAST_END = 32'hFF00_0000;
@@ -35,6 +36,8 @@ module cabimas_tb;
   localparam int MAX_ERRORS = 20;
   localparam int MET = 0;
   localparam int TRJ = 1;
+  localparam int EVENT_OVERRUN = 0;
+  localparam int EVENT_TRJ_FRAMING = 2;
 
   // Clocks and drive points
   localparam real REG_PERIOD_NS = 20.0;
@@ -48,9 +51,14 @@ module cabimas_tb;
   localparam real SERVO_RESET_ASSERT = 0.55;
   localparam real SERVO_RESET_RELEASE = 0.65;
 
+  // A write is timed only from a quiet port and a clk_reg edge this far from every clk_servo edge
+  localparam int QUIET_REG_CYCLES = 12;
+  localparam real EDGE_MARGIN_NS = 1.0;
+
   // Register map and stated latencies
   localparam logic [15:0] ID_HIGH = 16'hCAB1;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
+  localparam logic [15:0] ADDR_FLAGS = 16'h0010;
   localparam int LATENCY_SIX_LANES = 53;
   localparam int LATENCY_THREE_LANES = 65;
 
@@ -211,10 +219,41 @@ module cabimas_tb;
   logic [31:0] reset_read_expect = '0;
   logic [31:0] reset_read_mask = '0;
 
-  // CTRL.ENABLE as the acknowledged writes and the servo resets leave it, unknown while a write to CTRL is under
-  // way and after one that lost its acknowledge
+  // CTRL.ENABLE and HALT_ON_FAULT as the acknowledged writes, the servo resets and the halts leave them, unknown
+  // while a write to CTRL is under way and after one that lost its acknowledge
   logic enable_known = 1'b1;
   logic enable_value = 1'b0;
+  logic halt_known = 1'b1;
+  logic halt_value = 1'b0;
+  logic enabled_previous = 1'b0;
+  logic overrun_previous = 1'b0;
+  logic framing_previous = 1'b0;
+
+  // Measured timing: servo cycles from a write's first clk_reg edge to its effect on the pins, and from a strobe
+  // to the rise of its overrun or framing flag; -1 until seen
+  int ctrl_write_delay = -1;
+  int flags_write_delay = -1;
+  int overrun_delay = -1;
+  int framing_delay = -1;
+  int unsigned reg_quiet_cycles = 0;
+  logic timed_write = 1'b0;
+  logic [15:0] timed_addr = '0;
+  logic [31:0] timed_wdata = '0;
+  longint unsigned timed_launch = 0;
+
+  // Meetings of a write and an event
+  int unsigned meets_active = 0;
+  logic meet_launch_pending = 1'b0;
+  logic meet_checking = 1'b0;
+  int meet_event = 0;
+  int meet_write_delay = 0;
+  int meet_event_delay = 0;
+  logic meet_strobe_armed = 1'b0;
+  longint unsigned meet_launch_cycle = 0;
+  logic meet_flag_low = 1'b0;
+  logic meet_flag_rose = 1'b0;
+  longint unsigned meet_strobe_cycle = 0;
+  logic streams_held = 1'b0;
 
   // Reporting
   function automatic void fail(input string reason);
@@ -253,6 +292,21 @@ module cabimas_tb;
 
   function automatic logic stream_ready(input int stream);
     return (stream == MET) ? met_ready : trj_ready;
+  endfunction
+
+  function automatic logic edge_clear(input real edge_ns);
+    real since;
+    since = edge_ns - servo_period_ns / 2.0;
+    since = since - servo_period_ns * $floor(since / servo_period_ns);
+    return since > EDGE_MARGIN_NS && servo_period_ns - since > EDGE_MARGIN_NS;
+  endfunction
+
+  function automatic logic is_ctrl(input logic [15:0] addr);
+    return (addr & 16'hFFFC) == ADDR_CTRL;
+  endfunction
+
+  function automatic logic is_flags(input logic [15:0] addr);
+    return (addr & 16'hFFFC) == ADDR_FLAGS;
   endfunction
 
   // Clocks
@@ -313,8 +367,15 @@ module cabimas_tb;
       opening_seen = 1'b0;
     end
 
+    check_halt();
+    time_flags();
+    time_write();
     if (enable_known && status_enabled != enable_value)
-      fail($sformatf("status_enabled %0d while CTRL.ENABLE was last written %0d", status_enabled, enable_value));
+      fail($sformatf("status_enabled %0d while CTRL.ENABLE was last written or halted to %0d", status_enabled,
+                     enable_value));
+    enabled_previous = status_enabled;
+    overrun_previous = status_overrun;
+    framing_previous = status_framing;
     if (act_valid && !status_busy)
       fail("act_valid high with status_busy low");
 
@@ -404,10 +465,72 @@ module cabimas_tb;
     end
   endfunction
 
+  // With HALT_ON_FAULT set, an overrun or framing flag that rises takes status_enabled down in the same cycle.
+  // An event on a flag that is already set shows on no pin, so a fall is also taken while either pin is high.
+  function automatic void check_halt();
+    logic fault_rise;
+    fault_rise = (status_overrun && !overrun_previous) || (status_framing && !framing_previous);
+    if (!(enable_known && enable_value && halt_known && halt_value))
+      return;
+    if (fault_rise && status_enabled)
+      fail("overrun or framing flag rose with HALT_ON_FAULT set while status_enabled stayed high");
+    else if (!status_enabled && !fault_rise && !overrun_previous && !framing_previous)
+      fail("status_enabled fell with HALT_ON_FAULT set and no overrun or framing flag");
+    else if (!status_enabled)
+      enable_value = 1'b0;
+  endfunction
+
+  // flag rise after the last strobe
+  function automatic void time_flags();
+    int delay;
+    delay = int'(servo_cycle - strobe_cycle);
+    if (status_overrun && !overrun_previous) begin
+      if (meet_checking && meet_event == EVENT_OVERRUN && delay != meet_event_delay)
+        fail($sformatf("MEET: OVERRUN rose %0d cycles after the strobe, %0d measured before", delay,
+                       meet_event_delay));
+      if (meet_checking && meet_event == EVENT_OVERRUN)
+        meet_flag_rose = 1'b1;
+      overrun_delay = delay;
+    end
+    if (status_framing && !framing_previous) begin
+      if (meet_checking && meet_event != EVENT_OVERRUN && delay != meet_event_delay)
+        fail($sformatf("MEET: framing flag rose %0d cycles after the strobe, %0d measured before", delay,
+                       meet_event_delay));
+      if (meet_checking && meet_event != EVENT_OVERRUN)
+        meet_flag_rose = 1'b1;
+      framing_delay = delay;
+    end
+  endfunction
+
+  // A timed write to CTRL shows when status_enabled takes the written ENABLE, one to FLAGS when a pin that it
+  // clears falls.
+  function automatic void time_write();
+    logic seen;
+    int delay;
+    if (!timed_write)
+      return;
+    if (is_ctrl(timed_addr))
+      seen = status_enabled == timed_wdata[0] && enabled_previous != timed_wdata[0];
+    else
+      seen = (timed_wdata[0] && overrun_previous && !status_overrun)
+             || (timed_wdata[2:1] != 2'b00 && framing_previous && !status_framing);
+    if (!seen)
+      return;
+    timed_write = 1'b0;
+    delay = int'(servo_cycle - timed_launch);
+    if (meet_checking && delay != meet_write_delay)
+      fail($sformatf("MEET: write to 0x%04h took effect %0d cycles after its launch, %0d measured before",
+                     timed_addr, delay, meet_write_delay));
+    if (is_ctrl(timed_addr))
+      ctrl_write_delay = delay;
+    else
+      flags_write_delay = delay;
+  endfunction
+
   function automatic void drive_stream(input int stream);
     logic [31:0] noise;
 
-    if (!stream_offering[stream] && stream_queue[stream].size() > 0) begin
+    if (!stream_offering[stream] && stream_queue[stream].size() > 0 && !streams_held) begin
       if (!stream_front_loaded[stream]) begin
         stream_gap_left[stream] = stream_queue[stream][0].gap;
         stream_front_loaded[stream] = 1'b1;
@@ -436,6 +559,13 @@ module cabimas_tb;
 
     if (sample_strobe) begin
       sample_strobe = 1'b0;
+    end else if (meet_strobe_armed && servo_cycle + 1 >= meet_strobe_cycle) begin
+      if (servo_cycle + 1 != meet_strobe_cycle)
+        fail($sformatf("MEET: strobe due at servo cycle %0d could not be driven", meet_strobe_cycle));
+      sample_strobe = 1'b1;
+      meet_strobe_armed = 1'b0;
+      meet_flag_low = meet_event == EVENT_OVERRUN ? !status_overrun : !status_framing;
+      meet_flag_rose = 1'b0;
     end else if (program_strobe_pending) begin
       sample_strobe = 1'b1;
       program_strobe_pending = 1'b0;
@@ -447,6 +577,9 @@ module cabimas_tb;
       periodic_strobe_pending--;
     end
 
+    // A meeting's words follow its strobe as those of STROBE do, first seen at the second edge after it.
+    if (streams_held && !meet_strobe_armed && meet_strobe_cycle != 0 && servo_cycle > meet_strobe_cycle)
+      streams_held = 1'b0;
     drive_stream(MET);
     drive_stream(TRJ);
 
@@ -496,9 +629,34 @@ module cabimas_tb;
                        reg_rdata));
       end
     end
+    if (reg_req && !reg_req_previous)
+      launch_reg();
+    reg_quiet_cycles = reg_req ? 0 : reg_quiet_cycles + 1;
     reg_ack_previous = reg_ack;
     reg_req_previous = reg_req;
     reg_rdata_previous = reg_rdata;
+  endfunction
+
+  // First clk_reg edge of a request. A write to CTRL or FLAGS from a quiet port at a clear edge is timed, and a
+  // meeting's strobe is placed from here.
+  function automatic void launch_reg();
+    logic clear;
+    clear = reg_quiet_cycles >= QUIET_REG_CYCLES && edge_clear($realtime) && rst_reg_n && rst_servo_n;
+    timed_write = clear && reg_waiting && reg_write && (is_ctrl(reg_addr) || is_flags(reg_addr));
+    timed_addr = reg_addr;
+    timed_wdata = reg_wdata;
+    timed_launch = servo_cycle;
+    if (!meet_launch_pending)
+      return;
+    meet_launch_pending = 1'b0;
+    if (!timed_write || servo_cycle != meet_launch_cycle)
+      fail($sformatf("MEET: the write started in servo cycle %0d, planned for %0d from a quiet port at a clear edge",
+                     servo_cycle, meet_launch_cycle));
+  endfunction
+
+  // clk_servo rising edges up to a time, as servo_cycle counts them
+  function automatic longint servo_edges_until(input real edge_ns);
+    return longint'($floor((edge_ns - servo_period_ns / 2.0) / servo_period_ns)) + 1;
   endfunction
 
   task automatic run_reg_side();
@@ -534,8 +692,10 @@ module cabimas_tb;
     reg_write = write;
     reg_addr = addr;
     reg_wdata = wdata;
-    if (write && (addr & 16'hFFFC) == ADDR_CTRL)
+    if (write && is_ctrl(addr)) begin
       enable_known = 1'b0;
+      halt_known = 1'b0;
+    end
     reg_acked = 1'b0;
     reg_abandoned = 1'b0;
     reg_waiting = 1'b1;
@@ -546,11 +706,14 @@ module cabimas_tb;
         fail_now($sformatf("watchdog: no reg_ack for the %s of 0x%04h", write ? "write" : "read", addr));
     end
     reg_waiting = 1'b0;
+    timed_write = 1'b0;
     completed = reg_acked;
     rdata = reg_ack_rdata;
-    if (write && completed && (addr & 16'hFFFC) == ADDR_CTRL) begin
+    if (write && completed && is_ctrl(addr)) begin
       enable_known = 1'b1;
       enable_value = wdata[0];
+      halt_known = 1'b1;
+      halt_value = wdata[1];
     end
     if (!keep || !completed)
       reg_req = 1'b0;
@@ -567,8 +730,11 @@ module cabimas_tb;
   endtask
 
   function automatic void abandon_access();
-    if (reg_req && reg_write && (reg_addr & 16'hFFFC) == ADDR_CTRL)
+    if (reg_req && reg_write && is_ctrl(reg_addr)) begin
       enable_known = 1'b0;
+      halt_known = 1'b0;
+    end
+    timed_write = 1'b0;
     if (reg_req) begin
       reg_req = 1'b0;
       reg_unacked_outstanding = 1'b1;
@@ -635,6 +801,8 @@ module cabimas_tb;
     servo_reset_serial++;
     enable_known = 1'b1;
     enable_value = 1'b0;
+    halt_known = 1'b1;
+    halt_value = 1'b0;
     abandon_access();
     repeat (cycles == 0 ? 1 : cycles) @(posedge clk_servo);
     #(servo_period_ns * SERVO_RESET_RELEASE);
@@ -669,6 +837,64 @@ module cabimas_tb;
     background_resets--;
   endtask
 
+  // A write launched so that its servo cycle and an event's are offset cycles apart (0 is the same cycle), from
+  // delays measured earlier in the run. The bench drives the strobe of the event: an overrun strobe, or the strobe
+  // of a set whose queued words show the framing error, held until after it.
+  task automatic meet(input int event_kind, input logic [15:0] addr, input logic [31:0] wdata, input int offset);
+    logic [31:0] rdata;
+    logic completed;
+    longint unsigned start;
+    int edges_ahead;
+    real launch_ns;
+    longint strobe_cycle_due;
+
+    start = servo_cycle;
+    do begin
+      reg_align();
+      check_watchdog(start, "MEET");
+    end while (reg_quiet_cycles < QUIET_REG_CYCLES);
+    meet_event = event_kind;
+    meet_write_delay = is_ctrl(addr) ? ctrl_write_delay : flags_write_delay;
+    meet_event_delay = event_kind == EVENT_OVERRUN ? overrun_delay : framing_delay;
+
+    // The first clear clk_reg edge from which the strobe is still ahead, since a framing error can follow its
+    // strobe by more cycles than a write takes
+    edges_ahead = 0;
+    do begin
+      edges_ahead++;
+      launch_ns = $realtime - REG_DRIVE_NS + REG_PERIOD_NS * real'(edges_ahead);
+      meet_launch_cycle = servo_edges_until(launch_ns);
+      strobe_cycle_due = longint'(meet_launch_cycle) + longint'(meet_write_delay + offset - meet_event_delay);
+    end while (!edge_clear(launch_ns) || strobe_cycle_due < longint'(servo_cycle) + 2);
+    meet_strobe_cycle = strobe_cycle_due;
+    meet_strobe_armed = 1'b1;
+    meet_checking = 1'b1;
+    repeat (edges_ahead - 1) reg_align();
+    meet_launch_pending = 1'b1;
+    reg_access(1'b1, addr, wdata, 1'b0, 1'b1, rdata, completed);
+    if (!completed)
+      fail("MEET: the write was not acknowledged");
+
+    // The fault may have won over ENABLE, so only the program's reads tell it from here.
+    if (is_ctrl(addr))
+      enable_known = 1'b0;
+
+    while (meet_strobe_armed || streams_held || servo_cycle < meet_strobe_cycle + longint'(meet_event_delay) + 2)
+      servo_align();
+    if (meet_flag_low && !meet_flag_rose)
+      fail("MEET: the event's flag was clear at the strobe and did not rise");
+    $display("MEET write to 0x%04h due in servo cycle %0d, event %0d due in cycle %0d", addr,
+             meet_launch_cycle + longint'(meet_write_delay), event_kind,
+             meet_strobe_cycle + longint'(meet_event_delay));
+    meet_checking = 1'b0;
+    meets_active--;
+  endtask
+
+  task automatic wait_for_meets();
+    while (meets_active != 0)
+      servo_align();
+  endtask
+
   // Interpreter
   task automatic run_program();
     int unsigned pc;
@@ -695,7 +921,8 @@ module cabimas_tb;
       case (op)
         OP_END: begin
           start = servo_cycle;
-          while (!(drivers_empty() && expect_queue.size() == 0 && strobes_done() && background_resets == 0)) begin
+          while (!(drivers_empty() && expect_queue.size() == 0 && strobes_done() && background_resets == 0
+                   && meets_active == 0)) begin
             servo_align();
             check_watchdog(start, "END");
           end
@@ -709,12 +936,14 @@ module cabimas_tb;
         end
 
         OP_WRITE: begin
+          wait_for_meets();
           next_op = program_words[(pc + 3) % PROGRAM_WORDS][31:24];
           reg_access(1'b1, operand0[15:0], operand1, next_op == OP_WRITE || next_op == OP_READ, 1'b0, rdata, completed);
           pc += 3;
         end
 
         OP_READ: begin
+          wait_for_meets();
           next_op = program_words[(pc + 4) % PROGRAM_WORDS][31:24];
           reg_check_read(operand0[15:0], operand1, operand2, next_op == OP_WRITE || next_op == OP_READ, 1'b0);
           pc += 4;
@@ -765,7 +994,7 @@ module cabimas_tb;
 
         OP_IDLE: begin
           start = servo_cycle;
-          while (!(drivers_empty() && expect_queue.size() == 0 && busy_settled_low)) begin
+          while (!(drivers_empty() && expect_queue.size() == 0 && busy_settled_low && meets_active == 0)) begin
             servo_align();
             check_watchdog(start, "IDLE");
           end
@@ -841,13 +1070,16 @@ module cabimas_tb;
         end
 
         OP_WRITE_NOACK: begin
+          wait_for_meets();
           reg_align();
           reg_req = 1'b1;
           reg_write = 1'b1;
           reg_addr = operand0[15:0];
           reg_wdata = operand1;
-          if ((operand0[15:0] & 16'hFFFC) == ADDR_CTRL)
+          if (is_ctrl(operand0[15:0])) begin
             enable_known = 1'b0;
+            halt_known = 1'b0;
+          end
           repeat (2) reg_align();
           reg_req = 1'b0;
           reg_unacked_outstanding = 1'b1;
@@ -876,6 +1108,30 @@ module cabimas_tb;
             reset_after(which, delay, cycles);
           join_none
           pc += 3;
+        end
+
+        OP_MEET: begin
+          if (arg > 24'(EVENT_TRJ_FRAMING))
+            program_error(pc, "MEET with event above 2");
+          if (meets_active != 0)
+            program_error(pc, "MEET while another is under way");
+          if ((is_ctrl(operand0[15:0]) ? ctrl_write_delay : flags_write_delay) < 0)
+            program_error(pc, "MEET before a timed write to the same register took effect");
+          if ((arg == 24'(EVENT_OVERRUN) ? overrun_delay : framing_delay) < 0)
+            program_error(pc, "MEET before a strobe's flag of the same kind rose");
+          if (!is_ctrl(operand0[15:0]) && !is_flags(operand0[15:0]))
+            program_error(pc, "MEET with a write to neither CTRL nor FLAGS");
+          meets_active++;
+          streams_held = 1'b1;
+          meet_strobe_cycle = 0;
+          fork
+            automatic int event_kind = int'(arg);
+            automatic logic [15:0] addr = operand0[15:0];
+            automatic logic [31:0] wdata = operand1;
+            automatic int offset = int'(operand2);
+            meet(event_kind, addr, wdata, offset);
+          join_none
+          pc += 4;
         end
 
         default: begin
