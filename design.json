@@ -65,7 +65,8 @@
       "+case=tests/cases/regport.hex",
       "+case=tests/cases/reset_servo.hex",
       "+case=tests/cases/reset_reg.hex",
-      "+case=tests/cases/integrator.hex"
+      "+case=tests/cases/integrator.hex",
+      "+case=tests/cases/halt.hex"
     ],
     "timescale": "1ns/1ps"
   },

@@ -42,6 +42,7 @@ OP_STROBE_PERIODIC = 0x11
 OP_WRITE_NOACK = 0x12
 OP_READ_AT_RESET_END = 0x13
 OP_RESET_AFTER = 0x14
+OP_MEET = 0x15
 
 ACT_HIGH = 0
 ACT_LOW = 1
@@ -49,6 +50,8 @@ ACT_RANDOM = 2
 
 SERVO = 0
 REG = 1
+
+MEET_EVENTS = {"overrun": 0, "met": 1, "trj": 2}
 
 FULL = 0xFFFFFFFF
 STATUS_STEADY = 0x0F
@@ -202,6 +205,26 @@ class Program:
         self.op(OP_RESET_REG, cycles, (), "register-port reset")
         self.model.reset_reg()
         self.time += 3 * cycles + 10
+
+    def meet(self, event, address, data, offset, heads, trajectory, met_lasts=None, trj_lasts=None, comment=None):
+        """A write whose servo cycle comes offset cycles before the event's (0: the same cycle). The bench drives
+        the event's strobe, and the words that follow are those of the overrun sample or of the malformed set."""
+        self.op(OP_MEET, MEET_EVENTS[event], (address, data, offset),
+                f"write {address:04x} and {event} event {offset} cycles apart")
+        if event != "overrun":
+            self.model.open_set()
+        if offset < 0:
+            self.model.fault(event)
+            self.model.write(address, data)
+        elif offset == 0:
+            self.model.meet(event, address, data)
+        else:
+            self.model.write(address, data)
+            self.model.fault(event)
+        self.quiet = False
+        self.time += ACCESS_CYCLES + 12
+        self.pending_strobes = [self.time]
+        self.sample(heads, trajectory, met_lasts=met_lasts, trj_lasts=trj_lasts, opens=False, comment=comment)
 
     def reset_after(self, which, delay, cycles):
         self.op(OP_RESET_AFTER, which, (delay, cycles),
@@ -1318,6 +1341,197 @@ def run_lanes3_short():
     return program
 
 
+# A write from a port that has been quiet this long is timed by the bench, and the meetings are placed from it
+QUIET_CYCLES = 48
+
+
+def run_halt():
+    program = Program("halt", "CTRL.HALT_ON_FAULT: a halt on each fault, none with the bit clear, CTRL writes and "
+                      "FLAGS clears in the cycle of a fault, both resets")
+    rng = random.Random(1313)
+    standard_bring_up(program, 131)
+    stage = Stage(1313)
+
+    def good(comment=None):
+        program.strobe()
+        program.sample(*stage.sample(local_positions(rng)), comment=comment)
+        program.idle()
+
+    def timed(address, data, comment):
+        program.wait(QUIET_CYCLES)
+        program.write(address, data, comment)
+
+    def check():
+        program.read(ADDR_CTRL)
+        program.read(ADDR_FLAGS)
+        program.read_status()
+        program.pins()
+
+    # Each fault comes in one fixed shape, so that the delay from strobe to flag that the bench measured on the
+    # last fault of a kind holds for the next
+    def busy_set():
+        program.act_ready(ACT_LOW)
+        program.strobe()
+        program.sample(*stage.sample(local_positions(rng)), comment="commands held in the queue")
+        program.wait(300)
+
+    def met_framing():
+        heads, trajectory = stage.sample(local_positions(rng))
+        return {"heads": heads[:1], "trajectory": trajectory, "met_lasts": [1]}
+
+    def trj_framing():
+        heads, trajectory = stage.sample(local_positions(rng))
+        return {"heads": [], "trajectory": trajectory[:1], "trj_lasts": [1]}
+
+    def overrun():
+        busy_set()
+        program.strobe()
+        program.model.overrun()
+        program.sample(*stage.sample(local_positions(rng)), opens=False, comment="overrun sample")
+        program.act_ready(ACT_HIGH)
+        program.idle()
+
+    def framing(words):
+        program.strobe()
+        program.sample(comment="malformed", **words)
+        program.idle()
+
+    def meet_overrun(address, data, offset):
+        busy_set()
+        program.meet("overrun", address, data, offset, *stage.sample(local_positions(rng)), comment="overrun sample")
+        program.read(ADDR_CTRL, comment="read while the set in flight waits")
+        program.act_ready(ACT_HIGH)
+        program.idle()
+        check()
+
+    def meet_framing(event, address, data, offset):
+        words = met_framing() if event == "met" else trj_framing()
+        program.meet(event, address, data, offset, comment="malformed", **words)
+        program.idle()
+        check()
+
+    program.note("HALT_ON_FAULT at 0: every fault leaves ENABLE set")
+    good()
+    overrun()
+    check()
+    framing(met_framing())
+    check()
+    framing(trj_framing())
+    check()
+    program.write(ADDR_FLAGS, FLAGS_MASK, "clear all flags")
+
+    program.note("bit written with ENABLE at 0, then ENABLE")
+    timed(ADDR_CTRL, 2, "HALT_ON_FAULT alone")
+    check()
+    timed(ADDR_CTRL, 3, "enable with HALT_ON_FAULT")
+    check()
+    good()
+
+    program.note("halt on an overrun: the set in flight completes, then no set opens until ENABLE is written")
+    overrun()
+    check()
+    program.strobe()
+    program.sample(*stage.sample(local_positions(rng)), opens=False, comment="halted, dropped")
+    program.idle()
+    check()
+    program.read(ADDR_SET_COUNT)
+    timed(ADDR_CTRL, 3, "enable again, OVERRUN left set")
+    good("first set after the halt")
+    timed(ADDR_FLAGS, OVERRUN, "clear OVERRUN")
+    check()
+
+    program.note("halt on a metrology framing error")
+    framing(met_framing())
+    check()
+    program.strobe()
+    program.sample(*stage.sample(local_positions(rng)), opens=False, comment="halted, dropped")
+    program.idle()
+    timed(ADDR_CTRL, 3, "enable again")
+    good("first set after the halt")
+    program.read(ADDR_SET_COUNT)
+
+    program.note("halt on a trajectory framing error")
+    framing(trj_framing())
+    check()
+    timed(ADDR_CTRL, 3, "enable again")
+    good("first set after the halt")
+    program.write(ADDR_FLAGS, FLAGS_MASK, "clear all flags")
+
+    program.note("saturation never halts")
+    errors = [1 << 24] + [100] * (HEADS - 1)
+    program.strobe()
+    program.sample(*stage.sample(local_positions(rng), errors=errors), comment="head 0 error clamps")
+    program.idle()
+    assert program.model.read(ADDR_FLAGS) & SAT_ERROR
+    check()
+    program.write(ADDR_FLAGS, FLAGS_MASK, "clear all flags")
+    program.write(ADDR_COMMAND, COMMAND_CLEAR, "clear states")
+    good()
+
+    program.note("CTRL write of ENABLE alone a cycle before, in and a cycle after the overrun's cycle")
+    for offset in (-1, 0, 1):
+        meet_overrun(ADDR_CTRL, 1, offset)
+        timed(ADDR_CTRL, 3, "enable with HALT_ON_FAULT")
+        timed(ADDR_FLAGS, OVERRUN, "clear OVERRUN")
+        good()
+
+    program.note("CTRL writes in the cycle of a framing error, with HALT_ON_FAULT at 1 and at 0 before it")
+    framing(met_framing())
+    timed(ADDR_CTRL, 3, "enable again")
+    program.write(ADDR_FLAGS, FLAGS_MASK, "clear all flags")
+    meet_framing("met", ADDR_CTRL, 1, 0)
+    program.write(ADDR_FLAGS, FLAGS_MASK, "clear all flags")
+    timed(ADDR_CTRL, 1, "enable without HALT_ON_FAULT")
+    framing(trj_framing())
+    check()
+    timed(ADDR_CTRL, 3, "enable with HALT_ON_FAULT")
+    program.write(ADDR_FLAGS, FLAGS_MASK, "clear all flags")
+    meet_framing("trj", ADDR_CTRL, 3, 0)
+    timed(ADDR_CTRL, 1, "enable without HALT_ON_FAULT")
+    program.write(ADDR_FLAGS, FLAGS_MASK, "clear all flags")
+    meet_framing("trj", ADDR_CTRL, 3, 0)
+
+    program.note("FLAGS clear of MET_FRAMING in the cycle of a metrology framing error, and a cycle after it")
+    program.write(ADDR_FLAGS, FLAGS_MASK, "clear all flags")
+    framing(met_framing())
+    timed(ADDR_CTRL, 3, "enable again, MET_FRAMING left set")
+    meet_framing("met", ADDR_FLAGS, MET_FRAMING, 0)
+    timed(ADDR_CTRL, 3, "enable again")
+    meet_framing("met", ADDR_FLAGS, MET_FRAMING, -1)
+    timed(ADDR_CTRL, 3, "enable again")
+    good()
+
+    program.note("register-port reset with sets running keeps the bit, read from the first cycle after it")
+    count = 6
+    program.strobe_periodic(128, count)
+    for _ in range(count):
+        program.sample(*stage.sample(local_positions(rng)))
+    program.wait(300)
+    program.read_after_reset(REG, ADDR_CTRL)
+    program.reset_reg(4)
+    program.read(ADDR_STATUS, mask=STATUS_STEADY, expect=program.model.status() & STATUS_STEADY)
+    program.idle()
+    framing(trj_framing())
+    check()
+
+    program.note("servo reset with commands in the queue clears the bit, read from the first cycle after it")
+    timed(ADDR_CTRL, 3, "enable again")
+    program.write(ADDR_FLAGS, FLAGS_MASK, "clear all flags")
+    busy_set()
+    program.model.reset_servo()
+    program.read_after_reset(SERVO, ADDR_CTRL)
+    program.reset_servo(4)
+    program.flush()
+    program.act_ready(ACT_HIGH)
+    program.idle()
+    check()
+    reconfigure(program)
+    good("zero states")
+    program.check_registers()
+    program.end()
+    return program
+
+
 RUNS = [
     run_workload,
     run_backpressure,
@@ -1330,6 +1544,7 @@ RUNS = [
     run_reset_reg,
     run_integrator,
     run_lanes3_short,
+    run_halt,
 ]
 
 
