@@ -622,3 +622,172 @@ The testbench in ``tb/`` is self-checking and compares every command, flag and r
 model. Its runs are listed in ``design.json``. The workload run offers a set every 128 cycles and prints the loop latency
 and the sample interval, which the specification's goals read. The design review table names the run that covers
 each finding.
+
+Halt on fault
+~~~~~~~~~~~~~
+
+The program ``halt`` covers ``CTRL.HALT_ON_FAULT`` (interface, section Halt on fault). It runs each of the three
+faults with the bit at 0 and then at 1, restarts after each halt with ``CTRL`` = 0x3 while the flag is still set, and
+shows that a clamped head error leaves ``ENABLE`` alone. It ends with a register-port reset and a servo reset during
+traffic, each with a read of ``CTRL`` held from the first cycle after the reset, which must return 0x3 and 0. Besides
+the reads of ``CTRL``, ``FLAGS``, ``STATUS`` and the status pins, the testbench watches ``status_enabled`` in every
+cycle. With the bit set, an overrun or framing flag that rises must take ``status_enabled`` down in the same cycle,
+and ``status_enabled`` may fall only while one of those flags is set. This relies on ``status_enabled`` and the flag
+pins following their register bits with the same delay, which every halt in the run confirms.
+
+The meetings in the interface, section Where requests meet, need a write that the servo side performs in a known
+cycle. The testbench cannot see that cycle, so it measures two delays earlier in the same run and works from them:
+
+- from the first ``clk_reg`` edge of a write to the cycle in which ``status_enabled`` takes the written ``ENABLE``
+  (``CTRL``), or in which a flag pin that the write clears falls (``FLAGS``),
+- from a strobe to the rise of the overrun or framing flag that it causes.
+
+A write is timed only when the port has been idle for 12 ``clk_reg`` cycles and its first edge lies at least 1 ns
+from every ``clk_servo`` edge, so that the request synchronizer takes it at a known edge. The operation ``MEET``
+launches a write from such an edge and drives the strobe of the fault, holding the set's words until after it, so
+that the flag is set a given number of cycles from the write. It fails when the flag rises or the write shows in
+another cycle than planned, and it prints both cycles. The delay from strobe to flag depends on the shape of the
+malformed set, so the program clears the flags and runs a plain fault of the same shape before each meeting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 18 26
+
+   * - Write, and ``HALT_ON_FAULT`` before it
+     - Fault
+     - Fault's cycle
+     - Outcome
+   * - ``CTRL`` = 0x1, bit at 1
+     - Overrun
+     - One before
+     - ``CTRL`` 0x1
+   * - ``CTRL`` = 0x1, bit at 1
+     - Overrun
+     - Same
+     - ``CTRL`` 0x0
+   * - ``CTRL`` = 0x1, bit at 1
+     - Overrun
+     - One after
+     - ``CTRL`` 0x1
+   * - ``CTRL`` = 0x1, bit at 1
+     - Metrology framing
+     - Same
+     - ``CTRL`` 0x0
+   * - ``CTRL`` = 0x3, bit at 1
+     - Trajectory framing
+     - Same
+     - ``CTRL`` 0x2
+   * - ``CTRL`` = 0x3, bit at 0
+     - Trajectory framing
+     - Same
+     - ``CTRL`` 0x3
+   * - ``FLAGS`` = 0x02 with ``MET_FRAMING`` set, bit at 1
+     - Metrology framing
+     - Same
+     - ``FLAGS`` 0x02, ``CTRL`` 0x2
+   * - ``FLAGS`` = 0x02 with ``MET_FRAMING`` set, bit at 1
+     - Metrology framing
+     - One before
+     - ``FLAGS`` 0, ``CTRL`` 0x2
+
+Note that a fault on a flag that is already set shows no edge of its own. In the seventh row neither the write nor
+the fault changes a pin, so its timing rests only on the plain fault just before it.
+
+On release 2.0's register file the program fails at its first read of the bit (bench class, commit f9ad4d6)::
+
+    BENCH FAIL read of 0x0004 returned 0x00000000, expected 0x00000002 under mask 0xffffffff (94508.217 ns, servo cycle 13231)
+
+We also altered release 2.1's register file by hand in six ways, in copies outside the repository, and ran the
+program on each. Every copy fails it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Alteration
+     - First failure
+   * - A ``CTRL`` write wins over a fault in its cycle
+     - ``read of 0x0004 returned 0x00000001, expected 0x00000000`` (overrun in the write's cycle)
+   * - The halt comes one cycle after the flag
+     - ``overrun or framing flag rose with HALT_ON_FAULT set while status_enabled stayed high``
+   * - The halt is judged with the bit being written
+     - As the first row, and ``read of 0x0004 returned 0x00000002, expected 0x00000003`` with the bit at 0 before
+   * - The servo reset sets the bit
+     - ``read of 0x0004 returned 0x00000002, expected 0x00000000`` after the servo reset
+   * - ``SAT_ERROR`` halts as well
+     - ``status_enabled fell with HALT_ON_FAULT set and no overrun or framing flag``
+   * - A metrology framing error does not halt
+     - ``overrun or framing flag rose with HALT_ON_FAULT set while status_enabled stayed high``
+
+A testbench whose measured write delay was increased by one cycle placed the meetings one cycle late and failed with
+``read of 0x0004 returned 0x00000000, expected 0x00000001``, so a mistimed meeting cannot pass unseen.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Three mutants of the draw survive every run. None of them changes an output, for the reasons below, and the design
+is not changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Survivor
+     - Why no output changes
+   * - Carry term of column 46 of lane 4's accumulate adder stuck at 0 (``generate_bit[196]``, ``srv_adder.sv``
+       line 31)
+     - The term carries the generate of columns 40 to 43 through the propagates of 44 to 46, and only sum bit 47
+       depends on it. It is 1 only for a negative base with a scaled product that has a one in bits 40 to 43 and
+       zeros in bits 44 to 46, where the true sum is already beyond 40 bits. The wrong bit 47 leaves it beyond, and
+       bit 50 keeps its carry, so the clamp, its sign and ``SAT_ACC`` come out the same. We enumerated bits 39 to 50
+       of both operands and the carry into bit 39 (8,192 cases): the sum differs in 480 of them, the clamped result
+       in none.
+   * - Register file's ``start`` inverted for ``access_write`` (``srv_regfile.sv`` line 204)
+     - The mutant copies ``hold_write`` at every edge but the start edge, so DECODE sees the copy from the edge
+       before start and EXECUTE the copy from the edge after it. ``hold_write`` changes only at a capture, which
+       raises the request level at the same ``clk_reg`` edge, and that level needs two ``clk_servo`` edges through
+       its synchronizer before start. Both copies are therefore taken after the capture. The next capture waits for
+       the acknowledge to return, or after a register-port reset for the fifth ``clk_reg`` edge after its release,
+       long after the servo side, which drops the request within three cycles of the reset, has left EXECUTE.
+   * - Lane 3's ``acc_y`` bit 18 set in every cycle that does not write it (``g_slice[2].y_q[2]`` on the hold
+       input, ``srv_lane.sv`` line 674)
+     - The written value is correct and goes wrong only from the second edge after the write. ``acc_y`` is read
+       only through the result path, by the next biquad's ``b0`` product and by ``x_8`` into the history, in the
+       cycle after its write. Those reads sit at fixed edges of the sequencer's run, which advances in every cycle
+       once it has started, so no input can move them. A copy of the RTL in which every lane overwrites ``y_q``
+       with 0xA5 in every cycle without a write passes all eleven runs.
+
+Copies of the RTL with the carry survivor in the accumulate adders of all six lanes, and with each of the other two
+as drawn, pass all eleven runs as well. The tool counts the third survivor differently between runs: release 2.0's
+run of revision A set it aside by its rule, while B's release run and the run below count it as a survivor.
+
+Figures
+~~~~~~~
+
+From ``signoff run signoff/cabimas_a.toml --only lock,design,bench,coverage,mutants -j 2`` on commit 72701ae, which
+holds release 2.1's RTL and the eleven runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Check
+     - Bar
+     - Result
+   * - Bench
+     - 12 runs at most, 40 s together
+     - 11 runs pass in 2.2 s of simulation
+   * - Coverage
+     - 90% of lines and of branches
+     - 97.8% of lines (1,121 of 1,146), 96.0% of branches (428 of 446)
+   * - Mutants, all modules
+     - 26 of 30
+     - 28 of 30
+   * - Mutants, control logic
+     - 14 of 20
+     - 19 of 20
+
+Both mutants drawn in the new halt logic are caught by ``halt``. The three-lane build passes its own program, and
+the four-state check passes on the same commit. Gate-level simulation needs the netlists of the new layouts and was
+not run, nor were revision B's function classes. The program ``halt`` is written for six lanes and is not run on
+the three-lane build.
