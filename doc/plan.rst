@@ -693,7 +693,8 @@ malformed set, so the program clears the flags and runs a plain fault of the sam
 Note that a fault on a flag that is already set shows no edge of its own. In the seventh row neither the write nor
 the fault changes a pin, so its timing rests only on the plain fault just before it.
 
-On release 2.0's register file the program fails at its first read of the bit (bench class, commit f9ad4d6)::
+On release 2.0's RTL, with this release's testbench and programs, the program fails at its first read of the bit
+(bench class)::
 
     BENCH FAIL read of 0x0004 returned 0x00000000, expected 0x00000002 under mask 0xffffffff (94508.217 ns, servo cycle 13231)
 
@@ -764,8 +765,8 @@ run of revision A set it aside by its rule, while B's release run and the run be
 Figures
 ~~~~~~~
 
-From ``signoff run signoff/cabimas_a.toml --only lock,design,bench,coverage,mutants -j 2`` on commit 72701ae, which
-holds release 2.1's RTL and the eleven runs:
+From ``signoff run signoff/cabimas_a.toml --only lock,design,bench,coverage,mutants -j 2`` on release 2.1's RTL,
+testbench and eleven runs (the sources of commit 7bb0105):
 
 .. list-table::
    :header-rows: 1
