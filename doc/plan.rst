@@ -537,6 +537,19 @@ The tree is rooted at the ``clk_servo`` pin in a north channel and reaches the f
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew at the slow corner in both revisions. We aim for 2.2 ns
 and 0.3 ns.
 
+Repeatable layouts
+------------------
+
+A metal-only change starts from a released layout exactly, so every layout stage must give the same database from
+the same inputs, whatever folder the clone lies in and however make is called. ``scripts/compare_builds.sh`` writes
+the DEF of each stage database of two build folders and compares them stage by stage. In run r16 it found revision
+B's builds parting at detailed placement, on one flop's orientation: the tool's ``optimize_mirroring`` picks among
+cells of equal gain in the order of their memory addresses, and those shift with the size of the environment and
+the length of the working folder's path. The place, clock tree and route stages therefore call the flow's own
+``mirror_cells`` (``flow/mirror.tcl``), which takes cells in database order and mirrors one only on a strict gain.
+It gives the tool's wire length within 0.02%. The thread count stays fixed at 6 for every layout stage, since the
+placer and router repeat a result only at the same count.
+
 Timing models
 -------------
 
