@@ -225,3 +225,57 @@ nets and revision B. Findings that the plan already met are listed at the end of
      - none
      - none
      - run r13
+
+Fourth review: halt on fault as a metal-only change
+---------------------------------------------------
+
+Release 2.1's plan (``CTRL.HALT_ON_FAULT`` made on spare cells of release 2.0's routed layouts, every base layer
+kept) was worked through by a reviewer who had the requirements, the specification, the register file and front-end
+RTL and the plan, and its findings were checked against run records r14 and r15 and a clean rebuild of release 2.0.
+The function itself was worked through the RTL: the clear lands at the edge that sets the flag, no strobe can open a
+set between the fault and the clear, and the existing programs never write ``CTRL`` bit 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 9 33 22
+
+   * - Case and finding
+     - Severity
+     - Fix
+     - Covered by
+   * - The base was to be rebuilt from release 2.0's commit, but B's route stage gave -0.222 and -0.320 ns from one
+       input, and the repair rounds then change hundreds of cells. A rebuilt B differs from release 2.0's B in cells
+       and places, so ``base_layers`` would pass against the wrong start while the real masks change.
+     - serious
+     - The base of each revision is its released final DEF, kept in the repository with its digest and checked on
+       every read. B's released layout was not kept, so B is laid out again by a flow that repeats and signed off
+       as release 2.0.1, and B's release 2.1 is made against 2.0.1. The cure for the route difference goes into the
+       current flow only.
+     - run r16 (the cause, ``optimize_mirroring``, and two builds of the fixed flow with the same DEF at every
+       stage compared so far); the digest check and ``[frozen]`` in release 2.1's sign-off are not run yet
+   * - Incremental routing lets the detailed router move neighbours and clock wires, and with +0.009 ns of setup in
+       A one moved neighbour can fail sign-off with no remedy. The event nets run from the front end to the register
+       file, so "every new net under 150 um" was false.
+     - serious
+     - Every untouched net is held as special wiring while the changed nets are routed, and an own check compares
+       untouched nets' wiring with the base and is seen to fail once. A changed net that crosses the block is
+       reported with its length and slack, and a long one may take a spare buffer.
+     - the metal-only stage's wiring comparison and its self-test; ``[frozen]`` nets_rerouted and sign-off slack
+       are not run yet
+   * - Cutting spare inputs off a cluster's tie net reroutes that tie net, the kind of net on which the extractor
+       dropped a collinear segment and a pin in run r15.
+     - minor
+     - The metal-only stage writes partly annotated wires again with collinear segments merged, as the third repair
+       round does, and fails if one is left.
+     - the metal-only stage's count of partly annotated nets; sign-off's parasitics class is not run yet
+   * - The testbench was locked at release 1.1's content, so a new operation to place a write in an exact servo
+       cycle would fail the lock class.
+     - minor
+     - The testbench leaves the lock for this release; the eleven existing programs stay locked.
+     - lock class of the function run (plan, section Verification)
+   * - The machine-time budget left out the route investigation, a possible rebuild of B and two full passes of a
+       five-hour base.
+     - minor
+     - The base is the kept DEF, so a clean build of 2.1 starts after routing, and the route investigation runs the
+       stage alone from a saved input.
+     - run r16 (the place stage alone, twice from one saved input); release 2.1's recorded build time is not run yet
