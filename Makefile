@@ -41,4 +41,5 @@ xprop:
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/metal.mk
 include scripts/checks.mk

@@ -13,6 +13,10 @@ BACKEND_COMMON := $(OPENROAD_COMMON) $(FLOW_DIR)/figures.tcl $(FLOW_DIR)/repair.
 .PHONY: cts cts-b route route-b eco eco-b eco2 eco2-b eco3 eco3-b final final-b signoff release views views-b
 
 
+# The final layout: release 2.1's metal-only change on release 2.0's layout (flow/metal.mk), or with FINAL_FROM=eco3
+# release 2.0's own, from the full flow
+FINAL_FROM ?= metal
+
 # Per revision: clock tree and repair, routing, three repair rounds on the routed database, and the GDS
 define backend_stages
 cts$(2): place$(2)
@@ -46,9 +50,9 @@ eco3$(2): eco2$(2)
 	@STAGE_SETTINGS="$(OPENROAD_SETTINGS)" REPORTS_DIR=$(1)/reports INPUT=$(1)/6_eco2.odb OUTPUT=$(1)/6_final.odb \
 	$(STAGE) eco3 $(1)/6_final.odb $(1)/6_eco2.odb $(1)/6_eco2.def $(1)/6_eco2.v $(1)/6_eco2.spef \
 		$(1)/6_eco2_slow.spef $(1)/6_eco2_fast.spef $(1)/reports/eco2.txt $(FLOW_DIR)/eco_incremental.tcl \
-		$(BACKEND_COMMON) -- $(RUN_OPENROAD) $(FLOW_DIR)/eco_incremental.tcl
+		$(FLOW_DIR)/wires.tcl $(BACKEND_COMMON) -- $(RUN_OPENROAD) $(FLOW_DIR)/eco_incremental.tcl
 
-final$(2): eco3$(2)
+final$(2): $(FINAL_FROM)$(2)
 	@$(STAGE) gds $(1)/6_final.gds $(1)/6_final.def $(1)/6_final.odb $(FLOW_DIR)/gds.py $(GDS_VIEWS) \
 		$(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
 		-- $(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $(1)/6_final.def --top $(DESIGN_TOP) \

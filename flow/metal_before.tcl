@@ -1,0 +1,44 @@
+# Base of the metal-only change: release 2.0's final DEF, checked against its digest, and its extracted timing
+source [file join [file dirname [info script]] setup.tcl]
+
+set level [file dirname $::env(OUTPUT)]
+set revision [file tail $level]
+set base_def [file join $level 6_metal_base.def]
+
+# The bases file gives, for each revision, the compressed DEF and the SHA-256 of the DEF itself
+set base ""
+set handle [open $::env(METAL_BASES)]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+(\S+)\s+([0-9a-f]{64})$} $line -> name archive digest] && $name eq $revision} {
+        set base [list $archive $digest]
+    }
+}
+close $handle
+if {$base eq ""} {
+    error "$::env(METAL_BASES) names no base for $revision"
+}
+lassign $base archive digest
+if {[file extension $archive] eq ".gz"} {
+    exec gzip -dc $archive > $base_def
+} else {
+    file copy -force $archive $base_def
+}
+set found [lindex [exec sha256sum $base_def] 0]
+if {$found ne $digest} {
+    file delete $base_def
+    error "$archive gives a DEF with SHA-256 $found, $::env(METAL_BASES) expects $digest"
+}
+puts "metal_before: $archive, SHA-256 $found as expected"
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(STD_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_def $base_def
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] figures.tcl]
+set_propagated_clock [all_clocks]
+
+extracted_reports $::env(OUTPUT) metal_before {}

@@ -1,0 +1,207 @@
+# Metal-only change in a scratch session from the base DEF: spares joined, changed nets routed, every other net held
+read_lef $::env(TECH_LEF)
+read_lef $::env(STD_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+set level [file dirname $::env(OUTPUT)]
+set reports $::env(REPORTS_DIR)
+read_def [file join $level 6_metal_base.def]
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] wires.tcl]
+
+# Mapping
+set rows {}
+set handle [open $::env(METAL_MAP)]
+set number 0
+foreach line [split [read $handle] \n] {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> gate instance pin net]} {
+        error "$::env(METAL_MAP) line $number does not read: $line"
+    }
+    lappend rows [list $gate $instance $pin $net $number]
+}
+close $handle
+
+proc find_iterm {instance pin number} {
+    set inst [[ord::get_db_block] findInst $instance]
+    if {$inst eq "NULL"} {
+        error "$::env(METAL_MAP) line $number: no instance $instance"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "$::env(METAL_MAP) line $number: $instance has no pin $pin"
+    }
+    return $iterm
+}
+
+proc tie_net {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Nets named by a pin are read before any pin moves
+set targets [dict create]
+foreach row $rows {
+    lassign $row gate instance pin net number
+    if {[regexp {^@(.+)/([^/]+)$} $net -> other_instance other_pin]} {
+        set target [[find_iterm $other_instance $other_pin $number] getNet]
+        if {$target eq "NULL"} {
+            error "$::env(METAL_MAP) line $number: $other_instance/$other_pin is on no net"
+        }
+        dict set targets $net $target
+    }
+}
+
+# A spare's input leaves its tie net and a spare output must be open, except the flop's Q, which keeps its scan
+# buffer. Other cells' pins leave their old drivers.
+set changed [dict create]
+set spares [dict create]
+foreach row $rows {
+    lassign $row gate instance pin net number
+    set iterm [find_iterm $instance $pin $number]
+    set old [$iterm getNet]
+    if {[regexp {^spare_(c\d{3})_([a-z0-9_]+)$} $instance -> cluster kind]} {
+        dict set spares $instance [list $cluster $kind [[[$iterm getInst] getMaster] getName]]
+        if {[$iterm isInputSignal] && $pin ne "SCD" && ![tie_net $old]} {
+            error "$::env(METAL_MAP) line $number: $instance/$pin is not on a tie net"
+        }
+        if {[$iterm isOutputSignal] && $old ne "NULL"} {
+            error "$::env(METAL_MAP) line $number: $instance/$pin drives [$old getName] already"
+        }
+    }
+    if {[dict exists $targets $net]} {
+        set target [dict get $targets $net]
+    } else {
+        set target [$block findNet $net]
+        if {$target eq "NULL"} {
+            set target [odb::dbNet_create $block $net]
+            $target setSigType SIGNAL
+        }
+    }
+    if {$old ne "NULL"} {
+        dict set changed [$old getName] 1
+        $iterm disconnect
+    }
+    $iterm connect $target
+    dict set changed [$target getName] 1
+    puts [format "  %-20s %-36s %-3s %s -> %s" $gate $instance $pin [expr {$old eq "NULL" ? "open" : [$old getName]}] \
+        [$target getName]]
+}
+
+# Every changed net is routed again whole, the event nets across the block too
+set handle [open [file join $level 6_metal_nets.txt] w]
+foreach name [lsort [dict keys $changed]] {
+    set net [$block findNet $name]
+    puts $handle [format "%s %.1f %d" $name [wire_length $net] [llength [$net getITerms]]]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+close $handle
+set handle [open [file join $level 6_metal_spares.txt] w]
+dict for {instance figures} $spares {
+    puts $handle "$instance [join $figures]"
+}
+close $handle
+puts "metal_route: [dict size $spares] spares take the change, [dict size $changed] nets change"
+
+# Held nets
+# Each net that does not change becomes special, its shapes special wires, so that the router leaves it exactly
+# as it is. The path iterator leaves out the router's patches, which are read from the raw encoding instead
+# (rectangle, then three operands) and placed at the point before them.
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc hold_as_special {net} {
+    set wire [$net getWire]
+    $net setSpecial
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes 0
+    $::path_iterator begin $wire
+    while {[$::path_iterator getNextPath $::path]} {
+        while {[$::path_iterator getNextShape $::path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $::path_shape]
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+            } else {
+                set box [$shape getBox]
+                odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            }
+            incr shapes
+        }
+    }
+    set patches {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+        if {([$wire getOpcode $i] & 0x1f) == 14} {
+            lappend patches [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+                [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+        }
+    }
+    if {[llength $patches]} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set index 0
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                set layer [$decoder getLayer]
+            } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                lassign [$decoder getPoint] x y
+            } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+                set via [$decoder getTechVia]
+                set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+            } elseif {$op == $odb::dbWireDecoder_RECT} {
+                lassign [lindex $patches $index] dx1 dy1 dx2 dy2
+                odb::dbSBox_create $swire $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] \
+                    [expr {$y + $dy2}] NONE
+                incr index
+                incr shapes
+            } elseif {$op != $odb::dbWireDecoder_RULE} {
+                error "[$net getName]: wire element $op is not read by hold_as_special"
+            }
+        }
+        if {$index != [llength $patches]} {
+            error "[$net getName]: $index patches decoded, [llength $patches] in the raw encoding"
+        }
+    }
+    odb::dbWire_destroy $wire
+    return $shapes
+}
+
+set held 0
+set shapes 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    incr shapes [hold_as_special $net]
+    incr held
+}
+puts "metal_route: $held nets held as $shapes special shapes"
+
+# Routing of the changed nets
+source [file join [file dirname [info script]] layers.tcl]
+global_route -allow_congestion -congestion_report_file [file join $reports metal_congestion.rpt] -verbose
+detailed_route -output_drc [file join $reports metal_drc.rpt] -output_maze [file join $level metal_maze.log] \
+    -droute_end_iter 64 -verbose 1
+set violations 0
+if {[file exists [file join $reports metal_drc.rpt]]} {
+    set handle [open [file join $reports metal_drc.rpt]]
+    set violations [llength [regexp -all -inline -line {violation type} [read $handle]]]
+    close $handle
+}
+if {$violations} {
+    error "metal_route: $violations routing violations, see [file join $reports metal_drc.rpt]"
+}
+
+write_def $::env(OUTPUT)
