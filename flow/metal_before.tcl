@@ -36,6 +36,19 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 read_def $base_def
+
+# The spare check compares each final layout with the list that global placement wrote. A build that starts from
+# the base has no such list, so it is written from the base's own spares.
+set spare_list [file join $::env(REPORTS_DIR) spares_created.txt]
+if {![file exists $spare_list]} {
+    set handle [open $spare_list w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^spare_c\d{3}_} [$inst getName]] && ![regexp {_tie_\d+$} [$inst getName]]} {
+            puts $handle "[$inst getName] [[$inst getMaster] getName]"
+        }
+    }
+    close $handle
+}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] figures.tcl]

@@ -223,6 +223,21 @@ proc driving_port {net} {
     return ""
 }
 
+# Pins that the metal-only change joins to its logic, from its mapping file (SPARES_TAKEN): they must have left their
+# tie nets or be connected, and are held to that instead of the unused spare's rules
+set taken {}
+if {[info exists ::env(SPARES_TAKEN)] && $::env(SPARES_TAKEN) ne ""} {
+    set handle [open $::env(SPARES_TAKEN)]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s+(spare_\S+)\s+(\S+)\s+(\S+)$} $line -> gate instance pin net]} {
+            dict set taken $instance/$pin 1
+        }
+    }
+    close $handle
+    check "taken spares read" [expr {[dict size $taken] > 0}] "[dict size $taken] pins in $::env(SPARES_TAKEN)"
+}
+set still_tied {}
+
 set touchable {}
 set driving {}
 set untied {}
@@ -248,7 +263,12 @@ dict for {name inst} $spares {
         if {[driving_port [[$inst findITerm SCE] getNet]] ne "scan_en"} {
             lappend enable_faults $name
         }
-        if {![tie_net [[$inst findITerm D] getNet]]} {
+        set tied [tie_net [[$inst findITerm D] getNet]]
+        if {[dict exists $taken $name/D]} {
+            if {$tied || [[$inst findITerm D] getNet] eq "NULL"} {
+                lappend still_tied $name/D
+            }
+        } elseif {!$tied} {
             lappend untied $name/D
         }
         if {[[$inst findITerm SCD] getNet] eq "NULL"} {
@@ -260,12 +280,20 @@ dict for {name inst} $spares {
         lappend touchable $name
     }
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend driving "$name/[[$iterm getMTerm] getName]"
+        set pin "$name/[[$iterm getMTerm] getName]"
+        if {[dict exists $taken $pin]} {
+            if {[$iterm getNet] eq "NULL" || [tie_net [$iterm getNet]]} {
+                lappend still_tied $pin
+            }
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend driving $pin
         } elseif {[$iterm isInputSignal] && ![tie_net [$iterm getNet]]} {
-            lappend untied "$name/[[$iterm getMTerm] getName]"
+            lappend untied $pin
         }
     }
+}
+if {[dict size $taken]} {
+    check "taken pins joined" [expr {[llength $still_tied] == 0}] [examples $still_tied]
 }
 check "gates dont_touch" [expr {[llength $touchable] == 0}] [examples $touchable]
 check "gate outputs unconnected" [expr {[llength $driving] == 0}] [examples $driving]

@@ -110,14 +110,19 @@ spare-table:
 	done; \
 	exit $$failed
 
+# The spares that the metal-only change takes are held to its mapping file
+SPARES_TAKEN ?= $(METAL_MAP)
+
 check-spares:
 	@mkdir -p $(CHECK_LOGS); failed=0; \
-	SPARES_DB=$(CHECK_DB_A) SPARES_CREATED=$(CHECK_SPARES_A) SPARES_OTHER_DB=$(CHECK_DB_B) $(SPARES_CHECK) \
+	SPARES_DB=$(CHECK_DB_A) SPARES_CREATED=$(CHECK_SPARES_A) SPARES_OTHER_DB=$(CHECK_DB_B) SPARES_TAKEN=$(SPARES_TAKEN) \
+		$(SPARES_CHECK) \
 		> $(CHECK_LOGS)/spares_check_a.log 2>&1; \
 	grep -E '$(SPARES_LINES)' $(CHECK_LOGS)/spares_check_a.log; \
 	grep -q '^SPARES CHECK PASSED' $(CHECK_LOGS)/spares_check_a.log || failed=1; \
 	echo; \
-	SPARES_DB=$(CHECK_DB_B) SPARES_CREATED=$(CHECK_SPARES_B) SPARES_OTHER_DB=$(CHECK_DB_A) $(SPARES_CHECK) \
+	SPARES_DB=$(CHECK_DB_B) SPARES_CREATED=$(CHECK_SPARES_B) SPARES_OTHER_DB=$(CHECK_DB_A) SPARES_TAKEN=$(SPARES_TAKEN) \
+		$(SPARES_CHECK) \
 		> $(CHECK_LOGS)/spares_check_b.log 2>&1; \
 	grep -E '$(SPARES_LINES)' $(CHECK_LOGS)/spares_check_b.log; \
 	grep -q '^SPARES CHECK PASSED' $(CHECK_LOGS)/spares_check_b.log || failed=1; \
