@@ -628,6 +628,69 @@ the power grid and stay. A typical change runs as follows:
 Sign-off then judges the change with ``[frozen]`` against release 2.0's databases, keeping the base layers, placement,
 clock tree, pins and outline.
 
+Release 2.1 on spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds ``CTRL.HALT_ON_FAULT`` (interface, section Address map) as such a change. Its logic is one register
+and six gates, taken from the two clusters nearest the register file's CTRL logic, whose flops stand 34 um and 45
+um from the ``ctrl_enable`` flop in revision A after the clock tree. ``c124`` gives the register and its next-state
+multiplexer, and ``c103`` the other five gates. The file
+``eco/halt_on_fault.txt`` names every pin that the change connects, and the stage reads nothing else about the
+logic. Existing nets are named there by a pin of release 2.0's layout, so the same file serves both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Function
+     - Spare
+     - Logic
+   * - ``HALT_ON_FAULT``
+     - ``spare_c124_flop``
+     - the register, ``D`` from the multiplexer below; clock, reset, scan input, scan enable and scan buffer stay
+   * - next state
+     - ``spare_c124_mux2``
+     - ``write_ctrl ? access_wdata[1] : HALT_ON_FAULT``
+   * - fault term
+     - ``spare_c103_oai21``
+     - ``!((ev_overrun | ev_met_framing) & HALT_ON_FAULT)``
+   * - kept enable
+     - ``spare_c103_nand2``
+     - ``!(old ENABLE next state & fault term)``
+   * - ``ENABLE`` next state
+     - ``spare_c103_aoi21``
+     - ``!((HALT_ON_FAULT & ev_trj_framing) | kept enable)``, to the ``ctrl_enable`` flop's ``D``
+   * - CTRL read select
+     - ``spare_c103_nor2``
+     - ``!(address is not CTRL | not a read in EXECUTE)``, from ``u_regfile._1160_`` and ``u_regfile._748_``
+   * - read data bit 1
+     - ``spare_c103_mux2``
+     - ``select ? HALT_ON_FAULT : old bit 1``, to ``rsp_rdata[1]``'s ``D``
+
+The events are the nets that feed the ``FLAGS`` flops, so ``ENABLE`` clears at the edge at which the flag sets.
+Release 2.0 returns 0 in bit 1 of a CTRL read, so the read multiplexer gives exactly the old value or the register.
+
+``make metal`` (and ``metal-b``) makes the change in three stages, each hashed like the others:
+
+1. ``metal-before`` unpacks release 2.0's final DEF of the revision from the archive that ``eco/bases.txt`` names,
+   stops unless its SHA-256 is the one recorded there, and extracts it for the timing before the change.
+2. ``metal-route`` reads that DEF, moves the pins as the mapping file says, and takes the wires off every net that
+   changes. Every other net becomes special, with its shapes as special wires, so the router cannot move it. The
+   changed nets are then routed globally and in detail, whole, including the event nets that run from the front
+   end's repeaters to the register file.
+3. ``metal`` splices the changed nets' wiring and any new via into the base DEF, writes each changed net's wire
+   with its collinear runs merged (``merge_collinear_segments``, as in the third repair round), and compares the
+   result with the base. It then writes ``6_metal.*`` with the same views as the repair rounds, and the target
+   copies them onto ``6_final.*`` for the GDS, the views and sign-off.
+
+The comparison (``flow/metal_def.py compare``) fails on any difference in the outline, rows, tracks, cells and their
+places, pins, special nets, regions, or in the connections, segments, vias and patches of any net that the change
+does not list, and on any changed net that uses a layer above Metal5. ``make check-metal-self-test`` moves one
+segment of an untouched net in a copy of revision A's result and must see the comparison fail. The stage also fails
+on a routing violation, an antenna violation, a net that extraction leaves partly annotated, or negative slack
+through a changed net. A hold miss is mended by a cluster's delay cell in series and an antenna miss by a cluster's
+diode, each one more line in the mapping file.
+
 Verification
 ------------
 

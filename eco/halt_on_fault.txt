@@ -2,8 +2,7 @@
 # Each line connects one pin to a net: INSTANCE PIN NET, under the name of the gate that it builds. A net written
 # @INSTANCE/PIN is the one on that pin in release 2.0's layout, read before any change; any other name is a new net.
 # The pin leaves its old net, a spare input its tie net. Instance names are written as in the DEF.
-# Clusters c124 (the register and its next state) and c103 (the other gates) are the two nearest the CTRL logic,
-# 49 um and 28 um from it in revision A.
+# Clusters c124 (the register and its next state) and c103 (the other gates) are the two nearest the CTRL logic.
 
 # Register, reset to 0 by the servo reset; its clock, reset, scan input, scan enable and scan buffer stay
 halt_on_fault       spare_c124_flop                    D    halt_on_fault_next

@@ -10,7 +10,8 @@ metal_archive = $(shell awk '$$1 == "$(1)" { print $$2 }' $(METAL_BASES) 2>/dev/
 
 # Per revision: the base and its timing, the scratch routing session, and the spliced layout
 # The last step copies the change's layout onto 6_final.*, which the GDS, views and sign-off read. It then drops
-# the third repair round's stamp, because that stage writes the same files.
+# the third repair round's stamp, because that stage writes the same files. Synthesis of the changed RTL comes
+# along, since sign-off's equivalence compares the layout's netlist with it.
 define metal_stages
 metal-before$(2):
 	@STAGE_SETTINGS="$(OPENROAD_SETTINGS)" METAL_BASES=$(METAL_BASES) REPORTS_DIR=$(1)/reports \
@@ -24,7 +25,7 @@ metal-route$(2): metal-before$(2)
 		$(FLOW_DIR)/wires.tcl $(FLOW_DIR)/layers.tcl $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
 		-- $(RUN_OPENROAD) $(FLOW_DIR)/metal_route.tcl
 
-metal$(2): metal-route$(2)
+metal$(2): metal-route$(2) synth
 	@STAGE_SETTINGS="$(OPENROAD_SETTINGS)" PYTHON=$(PYTHON) REPORTS_DIR=$(1)/reports OUTPUT=$(1)/6_metal.odb \
 	$(STAGE) metal $(1)/6_metal.odb $(1)/6_metal_base.def $(1)/6_metal_routed.def $(1)/6_metal_nets.txt \
 		$(1)/6_metal_spares.txt $(FLOW_DIR)/metal.tcl $(FLOW_DIR)/metal_def.py $(FLOW_DIR)/wires.tcl \
