@@ -135,7 +135,11 @@ proc hold_as_special {net} {
             set shape [odb::dbWirePathShape_shape_get $::path_shape]
             if {[$shape isVia]} {
                 lassign [$shape getViaXY] x y
-                odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $swire $via $x $y NONE
             } else {
                 set box [$shape getBox]
                 odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
@@ -155,12 +159,13 @@ proc hold_as_special {net} {
         $decoder begin $wire
         set index 0
         while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE]} {
                 set layer [$decoder getLayer]
             } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
                 lassign [$decoder getPoint] x y
-            } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-                set via [$decoder getTechVia]
+            } elseif {$op in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+                set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
                 set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
             } elseif {$op == $odb::dbWireDecoder_RECT} {
                 lassign [lindex $patches $index] dx1 dy1 dx2 dy2
@@ -168,7 +173,7 @@ proc hold_as_special {net} {
                     [expr {$y + $dy2}] NONE
                 incr index
                 incr shapes
-            } elseif {$op != $odb::dbWireDecoder_RULE} {
+            } elseif {$op ni [list $odb::dbWireDecoder_RULE $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM]} {
                 error "[$net getName]: wire element $op is not read by hold_as_special"
             }
         }
