@@ -123,10 +123,36 @@ foreach entry [lsort -index 0 $changed] {
     puts $report [format "  %-36s %5d %10.1f %10.1f %10s %10s %10s" $name [llength [$net getITerms]] $base_length \
         $length {*}$slacks]
 }
-close $report
+
+# Slack and figures beside the base's
+set before [dict create]
+set handle [open [file join $reports metal_before.txt]]
+foreach line [split [read $handle] \n] {
+    if {[llength $line] == 2} {
+        dict set before {*}$line
+    }
+}
+close $handle
+set after [dict create]
+set handle [open [file join $reports metal.txt]]
+foreach line [split [read $handle] \n] {
+    if {[llength $line] == 2} {
+        dict set after {*}$line
+    }
+}
+close $handle
+puts $report ""
+puts $report "Base and change"
+dict for {name value} $after {
+    puts $report [format "  %-24s %12s %12s" $name [expr {[dict exists $before $name] ? [dict get $before $name] : "-"}] \
+        $value]
+}
 
 set left [open_nets]
 set shown [join [lrange $left 0 9] {, }][expr {[llength $left] > 10 ? " and more" : ""}]
+puts $report ""
+puts $report "Nets with open or missing parasitics after extraction: [llength $left] $shown"
+close $report
 puts "metal: setup [worst_slack -max], hold [worst_slack -min], $antennas antenna violations, [llength $left] nets\
     with open or missing parasitics ($shown)"
 set faults {}
