@@ -45,8 +45,8 @@ foreach net [$block getNets] {
 set changed {}
 set handle [open $nets_file]
 foreach line [split [read $handle] \n] {
-    if {[regexp {^(\S+) (\S+) (\S+)$} $line -> name length pins]} {
-        lappend changed [list $name $length $pins]
+    if {[regexp {^(\S+) (\S+) (\S+) (changed|released)$} $line -> name length pins reason]} {
+        lappend changed [list $name $length $pins $reason]
     }
 }
 close $handle
@@ -77,7 +77,17 @@ if {[catch {exec $::env(PYTHON) $helper compare $base_def $output.def $nets_file
 }
 puts $message
 
-set antennas [check_antennas -report_file [file join $reports metal_antennas.txt]]
+# Antennas of the routed nets alone; the base's own are sign-off's to judge
+set antennas 0
+set antenna_nets {}
+foreach entry $changed {
+    set name [lindex $entry 0]
+    set count [check_antennas -net $name]
+    if {$count} {
+        incr antennas $count
+        lappend antenna_nets $name
+    }
+}
 set handle [open [file join $level 6_metal_spares.txt]]
 set spare_lines [lmap line [split [string trim [read $handle]] \n] {regexp -inline -all {\S+} $line}]
 close $handle
@@ -97,12 +107,12 @@ foreach line [lsort $spare_lines] {
     puts $report [format "  %-20s %-8s %-10s %s" {*}$line]
 }
 puts $report ""
-puts $report "Changed nets, routed again whole"
-puts $report [format "  %-36s %5s %10s %10s %10s %10s %10s" net pins "base um" "new um" "setup ns" \
+puts $report "Nets routed again whole: changed, or released from over a spare's output"
+puts $report [format "  %-36s %-9s %5s %10s %10s %10s %10s %10s" net reason pins "base um" "new um" "setup ns" \
     "hold ns" "fast hold"]
 set open_slack {}
 foreach entry [lsort -index 0 $changed] {
-    lassign $entry name base_length pins
+    lassign $entry name base_length pins reason
     set net [$block findNet $name]
     set length [wire_length $net]
     set slacks {}
@@ -120,8 +130,8 @@ foreach entry [lsort -index 0 $changed] {
             lappend slacks -
         }
     }
-    puts $report [format "  %-36s %5d %10.1f %10.1f %10s %10s %10s" $name [llength [$net getITerms]] $base_length \
-        $length {*}$slacks]
+    puts $report [format "  %-36s %-9s %5d %10.1f %10.1f %10s %10s %10s" $name $reason [llength [$net getITerms]] \
+        $base_length $length {*}$slacks]
 }
 
 # Slack and figures beside the base's
@@ -160,7 +170,7 @@ if {[llength $left]} {
     lappend faults "[llength $left] nets with open or missing parasitics: $shown"
 }
 if {$antennas} {
-    lappend faults "$antennas antenna violations; a cluster's diode on the net mends one"
+    lappend faults "antenna violations on [join $antenna_nets {, }]; a cluster's diode on the net mends one"
 }
 if {[llength $open_slack]} {
     lappend faults "negative slack through changed nets: [join $open_slack {, }]; a cluster's delay cell in series\

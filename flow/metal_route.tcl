@@ -65,6 +65,7 @@ foreach row $rows {
 # buffer. Other cells' pins leave their old drivers.
 set changed [dict create]
 set spares [dict create]
+set opened {}
 foreach row $rows {
     lassign $row gate instance pin net number
     set iterm [find_iterm $instance $pin $number]
@@ -90,6 +91,8 @@ foreach row $rows {
     if {$old ne "NULL"} {
         dict set changed [$old getName] 1
         $iterm disconnect
+    } elseif {[$iterm isOutputSignal]} {
+        lappend opened [$iterm getBBox]
     }
     $iterm connect $target
     dict set changed [$target getName] 1
@@ -97,22 +100,15 @@ foreach row $rows {
         [$target getName]]
 }
 
-# Every changed net is routed again whole, the event nets across the block too
-set handle [open [file join $level 6_metal_nets.txt] w]
-foreach name [lsort [dict keys $changed]] {
+# Changed nets lose their wires; their lengths are kept for the report
+set base_lengths [dict create]
+foreach name [dict keys $changed] {
     set net [$block findNet $name]
-    puts $handle [format "%s %.1f %d" $name [wire_length $net] [llength [$net getITerms]]]
+    dict set base_lengths $name [wire_length $net]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-close $handle
-set handle [open [file join $level 6_metal_spares.txt] w]
-dict for {instance figures} $spares {
-    puts $handle "$instance [join $figures]"
-}
-close $handle
-puts "metal_route: [dict size $spares] spares take the change, [dict size $changed] nets change"
 
 # Held nets
 # Each net that does not change becomes special, its shapes special wires, so that the router leaves it exactly
@@ -129,6 +125,7 @@ proc hold_as_special {net} {
     }
     set swire [odb::dbSWire_create $net ROUTED]
     set shapes 0
+    set over 0
     $::path_iterator begin $wire
     while {[$::path_iterator getNextPath $::path]} {
         while {[$::path_iterator getNextShape $::path_shape]} {
@@ -140,9 +137,20 @@ proc hold_as_special {net} {
                     set via [$shape getVia]
                 }
                 odb::dbSBox_create $swire $via $x $y NONE
+                set layer [[$via getBottomLayer] getName]
             } else {
                 set box [$shape getBox]
                 odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {!$over && $layer in {Metal1 Metal2}} {
+                set box [$shape getBox]
+                foreach pin $::opened {
+                    lassign $pin x1 y1 x2 y2
+                    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+                        set over 1
+                    }
+                }
             }
             incr shapes
         }
@@ -181,18 +189,60 @@ proc hold_as_special {net} {
             error "[$net getName]: $index patches decoded, [llength $patches] in the raw encoding"
         }
     }
+    if {$over} {
+        dict set ::released_lengths [$net getName] [wire_length $net]
+        odb::dbSWire_destroy $swire
+        $net clearSpecial
+        odb::dbWire_destroy $wire
+        return -1
+    }
     odb::dbWire_destroy $wire
     return $shapes
 }
 
+# A spare's output was open, so the router ran other nets' Metal1 and Metal2 across it, and a held wire over the
+# whole pin leaves the router no access to it (two shorts on revision A's stand-in). A net with a shape on Metal1
+# or Metal2, or a via from them, within spacing of such a pin is therefore routed again with the changed ones.
+set spacing [[[ord::get_db_tech] findLayer Metal2] getSpacing]
+set opened [lmap box $opened {
+    list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] [expr {[$box xMax] + $spacing}] \
+        [expr {[$box yMax] + $spacing}]
+}]
 set held 0
 set shapes 0
+set released {}
+set released_lengths [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-    incr shapes [hold_as_special $net]
+    set count [hold_as_special $net]
+    if {$count < 0} {
+        lappend released [$net getName]
+        continue
+    }
+    incr shapes $count
     incr held
 }
+foreach name $released {
+    dict set changed $name 1
+    dict set base_lengths $name [dict get $released_lengths $name]
+}
 puts "metal_route: $held nets held as $shapes special shapes"
+
+# Every changed net is routed again whole, the event nets across the block too
+set handle [open [file join $level 6_metal_nets.txt] w]
+foreach name [lsort [dict keys $changed]] {
+    set net [$block findNet $name]
+    puts $handle [format "%s %.1f %d %s" $name [dict get $base_lengths $name] [llength [$net getITerms]] \
+        [expr {$name in $released ? "released" : "changed"}]]
+}
+close $handle
+set handle [open [file join $level 6_metal_spares.txt] w]
+dict for {instance figures} $spares {
+    puts $handle "$instance [join $figures]"
+}
+close $handle
+puts "metal_route: [dict size $spares] spares take the change, [expr {[dict size $changed] - [llength $released]}]\
+    nets change, [llength $released] more leave the spares' outputs ([join $released {, }])"
 
 # Routing of the changed nets
 source [file join [file dirname [info script]] layers.tcl]
