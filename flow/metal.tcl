@@ -51,8 +51,26 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-# The spare tie nets whose pins change are the nets that the extractor most often splits, so every changed net's
-# wire is written with its collinear runs merged before anything is extracted. The metal stays exactly the same.
+# Wires that the extractor splits
+# The spare tie nets whose pins change are the nets that it most often splits, so every changed net's wire is
+# written with its collinear runs merged before anything is extracted; the metal stays exactly the same. Any other
+# net that extraction below still finds partly annotated is written so too, in a second session from the spliced
+# DEF, since extraction drops the router's patches from the database that it reads.
+set round [expr {[info exists ::env(METAL_ROUND)] ? $::env(METAL_ROUND) : 1}]
+set rewrite_file [file join $level 6_metal_rewrite.txt]
+if {$round == 1} {
+    file delete $rewrite_file
+}
+set rewritten {}
+if {[file exists $rewrite_file]} {
+    set handle [open $rewrite_file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)$} $line -> name]} {
+            lappend rewritten $name
+        }
+    }
+    close $handle
+}
 set merged 0
 set routed 0
 foreach entry $changed {
@@ -62,6 +80,13 @@ foreach entry $changed {
         incr routed
     }
 }
+foreach name $rewritten {
+    incr merged [merge_collinear_segments [$block findNet $name]]
+}
+set checked_file [file join $level 6_metal_checked.txt]
+set handle [open $checked_file w]
+puts -nonewline $handle [join [concat [lmap entry $changed {lindex $entry 0}] $rewritten] \n]
+close $handle
 
 # Layout, written before extraction, which drops the router's patches
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -71,7 +96,7 @@ write_verilog -remove_cells $fill_cells $output.v
 
 # Own wiring check against the base
 set wiring_report [file join $reports metal_wiring.txt]
-if {[catch {exec $::env(PYTHON) $helper compare $base_def $output.def $nets_file --lef $::env(TECH_LEF) \
+if {[catch {exec $::env(PYTHON) $helper compare $base_def $output.def $checked_file --lef $::env(TECH_LEF) \
     --report $wiring_report} message]} {
     error "metal: the wiring check failed:\n$message"
 }
@@ -96,6 +121,7 @@ extracted_reports $output.spef metal [list \
     changed_nets [llength $changed] \
     routed_nets $routed \
     merged_segments $merged \
+    rewritten_nets [llength $rewritten] \
     drc_violations [count_lines [file join $reports metal_drc.rpt] {violation type}] \
     antenna_violations $antennas]
 
@@ -107,7 +133,7 @@ foreach line [lsort $spare_lines] {
     puts $report [format "  %-20s %-8s %-10s %s" {*}$line]
 }
 puts $report ""
-puts $report "Nets routed again whole: changed, or released from over a spare's output"
+puts $report "Nets routed again whole: changed, or held nets released over a spare's output or for the router"
 puts $report [format "  %-36s %-9s %5s %10s %10s %10s %10s %10s" net reason pins "base um" "new um" "setup ns" \
     "hold ns" "fast hold"]
 set open_slack {}
@@ -161,8 +187,18 @@ dict for {name value} $after {
 set left [open_nets]
 set shown [join [lrange $left 0 9] {, }][expr {[llength $left] > 10 ? " and more" : ""}]
 puts $report ""
+puts $report "Other nets whose wires are written again for the extractor: [llength $rewritten] [join $rewritten {, }]"
 puts $report "Nets with open or missing parasitics after extraction: [llength $left] $shown"
 close $report
+if {[llength $left] && $round == 1} {
+    puts "metal: [llength $left] nets with open or missing parasitics ($shown), written again in a second session"
+    set handle [open $rewrite_file w]
+    puts $handle [join $left \n]
+    close $handle
+    set ::env(METAL_ROUND) 2
+    exec openroad -no_init -exit -threads [thread_count] [info script] >@ stdout 2>@ stderr
+    exit 0
+}
 puts "metal: setup [worst_slack -max], hold [worst_slack -min], $antennas antenna violations, [llength $left] nets\
     with open or missing parasitics ($shown)"
 set faults {}

@@ -100,6 +100,24 @@ foreach row $rows {
         [$target getName]]
 }
 
+# Held nets that an earlier round found in the router's way
+set round [expr {[info exists ::env(METAL_ROUND)] ? $::env(METAL_ROUND) : 1}]
+set release_file [file join $level 6_metal_release.txt]
+if {$round == 1} {
+    file delete $release_file
+}
+set released {}
+if {[file exists $release_file]} {
+    set handle [open $release_file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)$} $line -> name] && ![dict exists $changed $name]} {
+            lappend released $name
+            dict set changed $name 1
+        }
+    }
+    close $handle
+}
+
 # Changed nets lose their wires; their lengths are kept for the report
 set base_lengths [dict create]
 foreach name [dict keys $changed] {
@@ -120,6 +138,7 @@ set path_shape [odb::dbWirePathShape]
 proc hold_as_special {net} {
     set wire [$net getWire]
     $net setSpecial
+    dict set ::held_lengths [$net getName] [wire_length $net]
     if {$wire eq "NULL"} {
         return 0
     }
@@ -190,7 +209,6 @@ proc hold_as_special {net} {
         }
     }
     if {$over} {
-        dict set ::released_lengths [$net getName] [wire_length $net]
         odb::dbSWire_destroy $swire
         $net clearSpecial
         odb::dbWire_destroy $wire
@@ -210,23 +228,58 @@ set opened [lmap box $opened {
 }]
 set held 0
 set shapes 0
-set released {}
-set released_lengths [dict create]
+set held_lengths [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
     set count [hold_as_special $net]
     if {$count < 0} {
         lappend released [$net getName]
+        dict set changed [$net getName] 1
+        dict set base_lengths [$net getName] [dict get $held_lengths [$net getName]]
         continue
     }
     incr shapes $count
     incr held
 }
-foreach name $released {
-    dict set changed $name 1
-    dict set base_lengths $name [dict get $released_lengths $name]
-}
 puts "metal_route: $held nets held as $shapes special shapes"
+
+# Routing of the changed nets
+# The router cannot move a held net, so a held wire that leaves a changed net no legal way to a pin stays a
+# violation (two spacing violations on revision B's stand-in). The held nets that the violations name are then
+# released too, and the session starts again from the base in a new process, because the routers do not take a
+# net back that was special when they first read the design. Each round ends after 20 iterations, since the
+# violations that a held wire causes do not clear with more.
+source [file join [file dirname [info script]] layers.tcl]
+set drc_report [file join $reports metal_drc.rpt]
+global_route -allow_congestion -congestion_report_file [file join $reports metal_congestion.rpt] -verbose
+detailed_route -output_drc $drc_report -output_maze [file join $level metal_maze.log] -droute_end_iter 20 -verbose 1
+set text ""
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set text [read $handle]
+    close $handle
+}
+set violations [llength [regexp -all -inline -line {^violation type} $text]]
+if {$violations} {
+    set blocking {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net isSpecial] && ![dict exists $changed $name] && $name ni $blocking} {
+            lappend blocking $name
+        }
+    }
+    if {$round == 3 || [llength $blocking] == 0} {
+        error "metal_route: $violations routing violations in round $round, see $drc_report"
+    }
+    puts "metal_route: round $round left $violations violations, [llength $blocking] held nets to release\
+        ([join $blocking {, }])"
+    set handle [open $release_file a]
+    puts $handle [join $blocking \n]
+    close $handle
+    set ::env(METAL_ROUND) [expr {$round + 1}]
+    exec openroad -no_init -exit -threads [thread_count] [info script] >@ stdout 2>@ stderr
+    exit 0
+}
 
 # Every changed net is routed again whole, the event nets across the block too
 set handle [open [file join $level 6_metal_nets.txt] w]
@@ -242,21 +295,6 @@ dict for {instance figures} $spares {
 }
 close $handle
 puts "metal_route: [dict size $spares] spares take the change, [expr {[dict size $changed] - [llength $released]}]\
-    nets change, [llength $released] more leave the spares' outputs ([join $released {, }])"
-
-# Routing of the changed nets
-source [file join [file dirname [info script]] layers.tcl]
-global_route -allow_congestion -congestion_report_file [file join $reports metal_congestion.rpt] -verbose
-detailed_route -output_drc [file join $reports metal_drc.rpt] -output_maze [file join $level metal_maze.log] \
-    -droute_end_iter 64 -verbose 1
-set violations 0
-if {[file exists [file join $reports metal_drc.rpt]]} {
-    set handle [open [file join $reports metal_drc.rpt]]
-    set violations [llength [regexp -all -inline -line {violation type} [read $handle]]]
-    close $handle
-}
-if {$violations} {
-    error "metal_route: $violations routing violations, see [file join $reports metal_drc.rpt]"
-}
+    nets change, [llength $released] held nets are released ([join $released {, }])"
 
 write_def $::env(OUTPUT)
