@@ -677,10 +677,13 @@ Release 2.0 returns 0 in bit 1 of a CTRL read, so the read multiplexer gives exa
 2. ``metal-route`` reads that DEF, moves the pins as the mapping file says, and takes the wires off every net that
    changes. Every other net becomes special, with its shapes as special wires, so the router cannot move it. The
    changed nets are then routed globally and in detail, whole, including the event nets that run from the front
-   end's repeaters to the register file.
+   end to the register file. A taken spare's output was open in the base, so other nets may run across it; a net
+   with Metal1 or Metal2 over such a pin is routed again with the changed ones, and so is a held net that a
+   routing violation names, in a new session from the base. Both are listed as released nets.
 3. ``metal`` splices the changed nets' wiring and any new via into the base DEF, writes each changed net's wire
    with its collinear runs merged (``merge_collinear_segments``, as in the third repair round), and compares the
-   result with the base. It then writes ``6_metal.*`` with the same views as the repair rounds, and the target
+   result with the base. A net that extraction still finds partly annotated is written so too, in a second session
+   from the spliced DEF. It then writes ``6_metal.*`` with the same views as the repair rounds, and the target
    copies them onto ``6_final.*`` for the GDS, the views and sign-off.
 
 The comparison (``flow/metal_def.py compare``) fails on any difference in the outline, rows, tracks, cells and their
