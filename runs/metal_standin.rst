@@ -70,7 +70,7 @@ Results
      - passed
    * - Stage time (before, route, spliced layout)
      - 92 s, 188 s, 302 s
-     - about 90 s, 360 s (two sessions), 575 s (two sessions)
+     - about 80 s, 360 s (two sessions), 575 s (two sessions)
 
 The setup misses are the base's own: both stand-ins are taken before the repair rounds, and the worst path in A
 (lane 5's ``product_target_copy_q[11]`` to ``lane_product_q[2]``) is the same before and after the change. The
@@ -96,9 +96,13 @@ as the EXECUTE state. The ENABLE, HALT_ON_FAULT and read-data cones matched in e
 read multiplexer's inputs swapped failed in 32,886 of them. Sign-off's equivalence against the resynthesized RTL
 was not run.
 
+Downstream of A's result, ``make final`` (GDS, 16 s) and ``make views`` (both corners, 72 s) ran unchanged, and the
+scan shift simulation (``scripts/check_scan.sh``) passed on every chain (9 chains, 8,519 flops, 1,307 shift
+cycles).
+
 Not run or not checked
 ----------------------
 
 The stage has not run on release 2.0's final DEFs, so ``eco/bases.txt`` has no digests yet, and the released and
-rewritten nets on those bases will differ from the ones above. GDS, views and sign-off were not run on the result.
+rewritten nets on those bases will differ from the ones above. Sign-off, and GDS and views of B, were not run.
 B's cluster distances were not measured; the clusters are the same by name and placed for B's own cells.
