@@ -689,7 +689,9 @@ Release 2.0 returns 0 in bit 1 of a CTRL read, so the read multiplexer gives exa
 The comparison (``flow/metal_def.py compare``) fails on any difference in the outline, rows, tracks, cells and their
 places, pins, special nets, regions, or in the connections, segments, vias and patches of any net that the change
 does not list, and on any changed net that uses a layer above Metal5. ``make check-metal-self-test`` moves one
-segment of an untouched net in a copy of revision A's result and must see the comparison fail. The stage also fails
+segment of an untouched net in a copy of revision A's result and must see the comparison fail. ``make
+check-metal-cones`` evaluates the next state of the three changed registers in each revision's netlist over every
+value of their inputs against the RTL's equations, and its self-test swaps the read multiplexer's inputs. The stage also fails
 on a routing violation, an antenna violation, a net that extraction leaves partly annotated, or negative slack
 through a changed net. A hold miss is mended by a cluster's delay cell in series and an antenna miss by a cluster's
 diode, each one more line in the mapping file.

@@ -6,7 +6,8 @@ METAL_BASES ?= eco/bases.txt
 METAL_MAP ?= eco/halt_on_fault.txt
 metal_archive = $(shell awk '$$1 == "$(1)" { print $$2 }' $(METAL_BASES) 2>/dev/null)
 
-.PHONY: metal-before metal-before-b metal-route metal-route-b metal metal-b check-metal-self-test
+.PHONY: metal-before metal-before-b metal-route metal-route-b metal metal-b check-metal-self-test check-metal-cones \
+	check-metal-cones-self-test
 
 # Per revision: the base and its timing, the scratch routing session, and the spliced layout
 # The last step copies the change's layout onto 6_final.*, which the GDS, views and sign-off read. It then drops
@@ -51,6 +52,29 @@ check-metal-self-test:
 		echo "METAL SELF-TEST PASSED: the moved wire failed the wiring check"; \
 	else \
 		echo "METAL SELF-TEST FAILED: the wiring check passed a moved wire"; exit 1; \
+	fi
+
+# Next state of the changed registers in both revisions' netlists against the RTL's equations, each cone enumerated
+# over all its free inputs
+check-metal-cones:
+	@failed=0; for level in $(LEVEL_A) $(LEVEL_B); do \
+		echo "$$level"; \
+		$(PYTHON) scripts/check_metal_cones.py $$level/6_metal_base.v $$level/6_metal.v || failed=1; \
+	done; exit $$failed
+
+# The cone check on a copy of revision A's netlist with the read multiplexer's inputs swapped, which it must fail
+check-metal-cones-self-test:
+	@work=$(LEVEL_A)/metal_self_test; mkdir -p $$work; \
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		cell = re.search(r"sg13g2_mux2_1 spare_c103_mux2 \((.*?)\);", text, re.S); \
+		body = re.sub(r"\.A([01])\(", lambda pin: ".A%d(" % (1 - int(pin.group(1))), cell.group(1)); \
+		open(sys.argv[2], "w").write(text.replace(cell.group(1), body))' $(LEVEL_A)/6_metal.v $$work/swapped.v; \
+	$(PYTHON) scripts/check_metal_cones.py $(LEVEL_A)/6_metal_base.v $$work/swapped.v > $$work/cones.log; \
+	status=$$?; cat $$work/cones.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL read data bit 1" $$work/cones.log; then \
+		echo "CONES SELF-TEST PASSED: the swapped multiplexer failed the check"; \
+	else \
+		echo "CONES SELF-TEST FAILED: the check passed a swapped multiplexer"; exit 1; \
 	fi
 
 .DEFAULT_GOAL := $(metal_saved_goal)

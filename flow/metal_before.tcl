@@ -54,4 +54,8 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] figures.tcl]
 set_propagated_clock [all_clocks]
 
+# Netlist of the base, for the check of the changed registers' next state
+write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} \
+    [file join $level 6_metal_base.v]
+
 extracted_reports $::env(OUTPUT) metal_before {}

@@ -89,12 +89,14 @@ and the wiring check failed on it (``FAIL untouched nets' wiring ... differ: _00
 the mapping file, passed on A's result and failed on the base (``FAIL taken pins joined``), whose taken pins are
 still on their tie nets.
 
-The logic was checked by a simulation of the changed registers' next-state cones, not by a proof. Every flop
-output in the cones (44) took 65,536 random values, with the CTRL address forced in half of them, and each cone of
-A's netlist was compared with the RTL's next state written over the same flop outputs, taking ``u_regfile.state[1]``
-as the EXECUTE state. The ENABLE, HALT_ON_FAULT and read-data cones matched in every vector, and a copy with the
-read multiplexer's inputs swapped failed in 32,886 of them. Sign-off's equivalence against the resynthesized RTL
-was not run.
+The logic was checked on the netlists, not by sign-off's equivalence. ``make check-metal-cones`` cuts the next-state
+cones of ``ctrl_enable``, the new register and ``rsp_rdata[1]`` at flop outputs and evaluates each over every value
+of its free inputs (up to 21, 2,097,152 vectors) against the RTL's equations written over the same flops, with
+``u_regfile.state[1]`` taken as the EXECUTE state. It passed in both revisions. It also shows that release 2.0's
+ENABLE cone is ``write_ctrl ? wdata[0] : ENABLE`` and that its read data bit 1 is 0 on a CTRL read, which the
+new gates rely on. ``make check-metal-cones-self-test`` swaps the read multiplexer's inputs in a copy of A's
+netlist, and the check failed in 131,072 of 262,144 vectors. The FSM's encoding, and the rest of the design, are
+left to sign-off's equivalence against the resynthesized RTL, which was not run.
 
 Downstream of A's result, ``make final`` (GDS, 16 s) and ``make views`` (both corners, 72 s) ran unchanged, and the
 scan shift simulation (``scripts/check_scan.sh``) passed on every chain (9 chains, 8,519 flops, 1,307 shift
