@@ -61,16 +61,7 @@ set rewrite_file [file join $level 6_metal_rewrite.txt]
 if {$round == 1} {
     file delete $rewrite_file
 }
-set rewritten {}
-if {[file exists $rewrite_file]} {
-    set handle [open $rewrite_file]
-    foreach line [split [read $handle] \n] {
-        if {[regexp {^(\S+)$} $line -> name]} {
-            lappend rewritten $name
-        }
-    }
-    close $handle
-}
+set rewritten [read_names $rewrite_file]
 set merged 0
 set routed 0
 foreach entry $changed {
@@ -161,22 +152,19 @@ foreach entry [lsort -index 0 $changed] {
 }
 
 # Slack and figures beside the base's
-set before [dict create]
-set handle [open [file join $reports metal_before.txt]]
-foreach line [split [read $handle] \n] {
-    if {[llength $line] == 2} {
-        dict set before {*}$line
+proc read_figures {path} {
+    set figures [dict create]
+    set handle [open $path]
+    foreach line [split [read $handle] \n] {
+        if {[llength $line] == 2} {
+            dict set figures {*}$line
+        }
     }
+    close $handle
+    return $figures
 }
-close $handle
-set after [dict create]
-set handle [open [file join $reports metal.txt]]
-foreach line [split [read $handle] \n] {
-    if {[llength $line] == 2} {
-        dict set after {*}$line
-    }
-}
-close $handle
+set before [read_figures [file join $reports metal_before.txt]]
+set after [read_figures [file join $reports metal.txt]]
 puts $report ""
 puts $report "Base and change"
 dict for {name value} $after {

@@ -107,15 +107,11 @@ if {$round == 1} {
     file delete $release_file
 }
 set released {}
-if {[file exists $release_file]} {
-    set handle [open $release_file]
-    foreach line [split [read $handle] \n] {
-        if {[regexp {^(\S+)$} $line -> name] && ![dict exists $changed $name]} {
-            lappend released $name
-            dict set changed $name 1
-        }
+foreach name [read_names $release_file] {
+    if {![dict exists $changed $name]} {
+        lappend released $name
+        dict set changed $name 1
     }
-    close $handle
 }
 
 # Changed nets lose their wires; their lengths are kept for the report

@@ -174,3 +174,19 @@ proc wire_length {net} {
     }
     return [expr {$length / double([[$net getBlock] getDbUnitsPerMicron])}]
 }
+
+# Net names of a file, one a line, read without list parsing since they hold backslashes; none when it is missing
+proc read_names {path} {
+    set names {}
+    if {![file exists $path]} {
+        return $names
+    }
+    set handle [open $path]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)$} $line -> name]} {
+            lappend names $name
+        }
+    }
+    close $handle
+    return $names
+}
