@@ -632,11 +632,11 @@ Release 2.1 on spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.1 adds ``CTRL.HALT_ON_FAULT`` (interface, section Address map) as such a change. Its logic is one register
-and six gates, taken from the two clusters nearest the register file's CTRL logic, whose flops stand 34 um and 45
-um from the ``ctrl_enable`` flop in revision A after the clock tree. ``c124`` gives the register and its next-state
-multiplexer, and ``c103`` the other five gates. The file
-``eco/halt_on_fault.txt`` names every pin that the change connects, and the stage reads nothing else about the
-logic. Existing nets are named there by a pin of release 2.0's layout, so the same file serves both revisions.
+and six gates, taken from the two clusters nearest the register file's CTRL logic, whose flops stand 34 um and 45 um
+from the ``ctrl_enable`` flop in revision A after the clock tree. ``c124`` gives the register and its next-state
+multiplexer, and ``c103`` the other five gates. The file ``eco/halt_on_fault.txt`` names every pin that the change
+connects, and the stage reads nothing else about the logic. Existing nets are named there by a pin of release 2.0's
+layout, so the same file serves both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -687,14 +687,14 @@ Release 2.0 returns 0 in bit 1 of a CTRL read, so the read multiplexer gives exa
    copies them onto ``6_final.*`` for the GDS, the views and sign-off.
 
 The comparison (``flow/metal_def.py compare``) fails on any difference in the outline, rows, tracks, cells and their
-places, pins, special nets, regions, or in the connections, segments, vias and patches of any net that the change
-does not list, and on any changed net that uses a layer above Metal5. ``make check-metal-self-test`` moves one
-segment of an untouched net in a copy of revision A's result and must see the comparison fail. ``make
-check-metal-cones`` evaluates the next state of the three changed registers in each revision's netlist over every
-value of their inputs against the RTL's equations, and its self-test swaps the read multiplexer's inputs. The stage also fails
-on a routing violation, an antenna violation, a net that extraction leaves partly annotated, or negative slack
-through a changed net. A hold miss is mended by a cluster's delay cell in series and an antenna miss by a cluster's
-diode, each one more line in the mapping file.
+places, pins, special nets, regions, or in the connections, segments, vias and patches of any net that the change does
+not list, and on any changed net that uses a layer above Metal5. ``make check-metal-self-test`` moves one segment of
+an untouched net in a copy of revision A's result and must see the comparison fail. ``make check-metal-cones``
+evaluates the next state of the three changed registers in each revision's netlist over every value of their inputs
+against the RTL's equations, and its self-test swaps the read multiplexer's inputs. The stage also fails on a routing
+violation, an antenna violation, a net that extraction leaves partly annotated, or negative slack through a changed
+net. A hold miss is mended by a cluster's delay cell in series and an antenna miss by a cluster's diode, each one more
+line in the mapping file.
 
 Verification
 ------------
