@@ -70,7 +70,7 @@ Results
      - passed
    * - Stage time (before, route, spliced layout)
      - 92 s, 188 s, 302 s
-     - about 80 s, 360 s (two sessions), 575 s (two sessions)
+     - about 80 s, 383 s (two sessions), 583 s (two sessions)
 
 The setup misses are the base's own: both stand-ins are taken before the repair rounds, and the worst path in A
 (lane 5's ``product_target_copy_q[11]`` to ``lane_product_q[2]``) is the same before and after the change. The
@@ -80,6 +80,9 @@ Two runs of revision A from the same base gave the same layout, byte for byte::
 
     b7faa27d2375fafef8719ebb202454608e177fc0aa51a14fd7af40ecbce48400  build/cabimas_a/6_metal.def
     740277e4a63faa93a9033f41e3bb85345ec6b2a4f22013da14e74250fefcd557  build/cabimas_a/6_metal_routed.def
+
+A third run with the committed scripts gave the same digests. B's layout from the committed scripts has the digest
+88cea7766001094d31cba70985b50d3c124d9fa877df8bfadea39d53dd5cf5be; B was run once with them.
 
 Checks seen to fail
 -------------------
