@@ -59,7 +59,7 @@ step xprop_rtl scripts/check_xprop.sh
 # count.
 step flow_gplace make -j2 flow-ci
 step floorplan_targets make check-floorplan-ci
-step spares_gplace make check-spares CHECK_DB_A=build/cabimas_a/4_gplace.odb CHECK_DB_B=build/cabimas_b/4_gplace.odb
+step spares_gplace make check-spares CHECK_DB_A=build/cabimas_a/4_gplace.odb CHECK_DB_B=build/cabimas_b/4_gplace.odb SPARES_TAKEN=
 signoff_step early_a signoff/cabimas_a.toml --early build/cabimas_a/4_gplace.odb --out build/signoff/ci_early_a \
     -j "$threads"
 signoff_step early_b signoff/cabimas_b.toml --early build/cabimas_b/4_gplace.odb --out build/signoff/ci_early_b \
