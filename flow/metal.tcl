@@ -7,9 +7,9 @@ set output [file rootname $::env(OUTPUT)]
 set base_def [file join $level 6_metal_base.def]
 set nets_file [file join $level 6_metal_nets.txt]
 set spliced_def [file join $level 6_metal_spliced.def]
-set helper [file join [file dirname [info script]] metal_def.py]
+set def_script [file join [file dirname [info script]] metal_def.py]
 
-exec $::env(PYTHON) $helper splice $base_def [file join $level 6_metal_routed.def] $nets_file $spliced_def
+exec $::env(PYTHON) $def_script splice $base_def [file join $level 6_metal_routed.def] $nets_file $spliced_def
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(STD_LEF)
@@ -87,7 +87,7 @@ write_verilog -remove_cells $fill_cells $output.v
 
 # Own wiring check against the base
 set wiring_report [file join $reports metal_wiring.txt]
-if {[catch {exec $::env(PYTHON) $helper compare $base_def $output.def $checked_file --lef $::env(TECH_LEF) \
+if {[catch {exec $::env(PYTHON) $def_script compare $base_def $output.def $checked_file --lef $::env(TECH_LEF) \
     --report $wiring_report} message]} {
     error "metal: the wiring check failed:\n$message"
 }
