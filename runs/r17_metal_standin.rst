@@ -1,5 +1,5 @@
-Metal-only change of release 2.1 on routed stand-ins of release 2.0
-===================================================================
+Run r17: metal-only change of release 2.1 on routed stand-ins of release 2.0
+============================================================================
 
 Release 2.0's final DEFs were not yet built when the stage was written, so it was run on stand-ins: the detailed
 routing checkpoint (``5_route.odb``, before the antenna rounds and the three repair rounds) of a clean build of
