@@ -8,29 +8,40 @@ eight SRAMs, delivered in two outline revisions: A, and B with the north 12% of 
 
 ![Revision A's placement in run r11, cells coloured by unit: the front end on the west, the lanes in bands beside their coefficient banks along the north and south edges, the sequencer, gain scheduler, state control and register file in the middle, decoupling and output queue on the east](runs/units_a.png)
 
-**Status: release 2.0 is signed off in revision A, and its revision B cannot be rebuilt.** Release 2.0 is a new
-place and route of release 1.1's logic, unchanged, with 3,311 spare cells in 253 clusters for later fixes in metal
-only and shared tie cells (2,878 in A and 2,875 in B, against release 1.1's 8,119), in release 1.1's outline with its
-pins exactly. Its record (`runs/signoff.csv`) and views are commit 2bfbebf, made by `make release` in run r15's build
-folder, which held run r14's layouts (clean clone of commit e8fdc54, record `runs/r14_release.rst`) with r15's third
-repair round (commit 90cf07c, record `runs/r15_release.rst`). That gave SIGNOFF PASS with `--release` in both
-revisions, 31 checks passed in each. A build of the same flow from an empty `build/` (commit 5d4abe5, whose flow and
-sources are 2bfbebf's, `make -j2 signoff`, 3 h 21 min) gives a different B:
+**Status: release 2.0 is signed off in revision A only; revision B is being laid out again as release 2.0.1, and
+release 2.1 (halt on fault, in metal only) is in progress.** Release 2.0 is a new place and route of release 1.1's
+logic, unchanged, with 3,311 spare cells in 253 clusters for later fixes in metal only and shared tie cells (2,878
+in A and 2,875 in B, against release 1.1's 8,119), in release 1.1's outline with its pins exactly. Its record
+(`runs/signoff.csv`) and views are commit 2bfbebf, made by `make release` in run r15's build folder (run r14's
+layouts, record `runs/r14_release.rst`, with r15's third repair round, record `runs/r15_release.rst`), which gave
+SIGNOFF PASS with `--release` in both revisions. From an empty `build/`, release 2.0's flow gives the released A
+but another B:
 
-- Revision A repeats run r15 exactly: SIGNOFF PASS, 31 passed, setup +0.009139 ns, hold +0.050542 ns, 77.3737 mW,
-  4,455,961 um of wire, 78,752 placed cells.
-- Revision B's placement and tree figures equal r14's, but routing gives -0.222 ns (r14: -0.320 ns), the first
-  repair round -0.019 ns and the second +0.083 ns. Sign-off fails only `rebuilt`, since the committed views of B
-  differ from the rebuilt ones (305 entries of the slow Liberty, and the LEF). Every other class passes, the record
-  class too (setup +0.082585 ns, hold +0.047803 ns, 78.35 mW, 78,786 placed cells, insertion 2.378 ns, skew 0.478
-  ns), as does every own check.
+- Revision A repeats exactly. Run r16's clean build of commit 5d4abe5 (release 2.0's flow and sources) gave SIGNOFF
+  PASS with 31 checks passed and all 16 figures of `runs/signoff.csv` equal at the record's precision (setup
+  +0.009139 ns, hold +0.050542 ns, 77.3737 mW, 4,455,961 um of wire). Its final DEF is kept as A's base for
+  metal-only changes (`eco/bases.txt`, SHA-256 25045da8...f8320).
+- Revision B does not repeat. Run r16 traced it to the detailed placement stage: `optimize_mirroring` chose among
+  cells of equal gain by memory address, which moves with the environment's size and the clone's path, so one
+  flop's orientation differed and everything after it too (routing gave -0.320, -0.222 and -0.259 ns in three
+  builds). A clean build of 5d4abe5 therefore fails sign-off's `rebuilt` in B (its views differ from the committed
+  ones) while every other class passes. The released B, r15's, was kept only in r15's build folder, which no longer
+  exists; its views, record and run record are committed, its DEF and GDS are not.
 
-So `make signoff` and `make release` of release 2.0 fail from a clean checkout, in revision B only. The released
-layout of B, r15's, was kept only in r15's build folder, which no longer exists; its views, record and run record
-are committed, its DEF and GDS are not. Revision B is therefore laid out again by a flow whose routing repeats, and
-signed off as release 2.0.1 of B, which becomes B's base for metal-only changes. Revision A repeats from 2bfbebf,
-so its rebuilt final DEF, once its sign-off figures equal the record exactly, is A's base. `signoff/pending` is
-empty.
+The flow now mirrors cells itself (`flow/mirror.tcl`, commit 768703d), and two builds of it from one saved global
+placement, in clones of different path lengths and environments, gave the same DEF at every stage compared (run
+r16). Revision B of release 2.0's logic is laid out again by that flow as release 2.0.1, which becomes B's base;
+that build and its sign-off had not finished when this was written. `signoff/pending` is empty.
+
+Release 2.1 adds `CTRL.HALT_ON_FAULT` (interface, section Halt on fault): while it is set, an overrun or framing
+error also clears `CTRL.ENABLE` at the edge that sets its flag. The RTL (register file only), the specification,
+the model and a new program `halt` are in, and the function classes pass (plan, section Verification: 11 runs, 97.8%
+of lines and 96.0% of branches, 28 of 30 and 19 of 20 mutants, the three survivors of release 2.0 argued
+equivalent). `halt` fails on release 2.0's RTL. The change is mapped onto seven spares of clusters c124 and c103
+(`eco/halt_on_fault.txt`) and made by the metal-only stages (`make metal`, `make metal-b`), which hold every
+untouched net as it was while the changed nets are routed. Those stages have run on routed stand-ins of both
+revisions (run r17) and are being run on A's kept base; B waits for release 2.0.1. Until both bases are in, `make
+signoff` and `make release` of this commit do not sign off.
 
 Release 1.1 (commit 9952447, record `runs/r12_release.rst`) saturates every actuator command to the amplifier
 link's symmetric range (-524,287 to +524,287, with 0x80000 reserved), patched into release 1.0's routed layouts of
@@ -89,20 +100,20 @@ A's routed utilization, release 1.0.
 
 Open:
 
-- Revision B's routing does not repeat between builds of the same stage inputs at the same thread count (-0.320 ns
-  after routing in run r14, -0.222 ns in an earlier build of 49f0f5d and in a clean build of 5d4abe5), while revision
-  A's does. The released B (r15's) cannot be rebuilt and its DEF was not kept, so `make signoff` of release 2.0
-  fails `rebuilt` in B from a clean checkout. The cause is being traced stage by stage in two builds from empty
-  folders.
-- The mutant class counts the same draw differently between runs and revisions: lane 3's `g_slice[2].y_q` bit 2
-  stuck at 1 (`rtl/srv_lane.sv:674`) survived in B's release run and was set aside by the tool's rule in A's. The
-  testbench is locked at release 1.1's content, so no test was added for it; it stays a listed weakness beside the
-  two survivors of release 1.1.
+- Revision B has no base for the metal-only change yet: release 2.0.1 of B is being laid out by the fixed flow and
+  has not been signed off. The two builds of the fixed flow have been compared through the route stage of B and
+  the clock tree stage of A (run r16); the rest of both builds, and a second build of A from an empty folder, are
+  still to be compared.
+- Release 2.1 is not signed off. Its `[frozen]` configuration, the metal-only stage on both real bases, the
+  equivalence and gate simulation of the changed netlists, and the power table by group for releases 1.1, 2.0 and
+  2.1 are still to be done. Release 1.1 has to be rebuilt for its power by group, since its build folder is gone.
+- Three mutants of release 2.0's sign-off survive and are argued equivalent, not killed (plan, section
+  Verification); the tool counts lane 3's `g_slice[2].y_q` bit 2 stuck at 1 differently between runs.
 - Setup margin is small: +0.009 ns in A and +0.023 ns in B at sign-off.
 - The spares take 3.6% of the standard-cell area, above the 1 to 2% aimed at, because of the 75 um reach in thin
   zones, the margin that legalization needs and the empty zones (plan, section Spare cells). Power is about 8% above
   release 1.1's.
-- No metal-only change has been tried on a release-2.0 database.
+- The metal-only change has run on stand-ins (run r17), not yet on a released layout.
 - The kit's extra DRC rules were not run (over 10,000 cells, as the release bar allows).
 - The power figure rests on the SRAMs' typical Liberty model and is an estimate.
 
@@ -159,7 +170,10 @@ kit in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`.
 |---|---|
 | `make ci` | The test command. Model self-test, program check, sign-off of function (bench, coverage, mutants), three-lane run, four-state check, flow through global placement of both revisions, floorplan targets, spare check on both global placements, early sign-off of both levels. `.ci/run` installs what it needs and calls it. |
 | `make place place-b` | Flow of the current RTL, revision A or B, through detailed placement |
-| `make final final-b` | The release layout of revision A or B: clock tree, routing, three rounds of repair on the routed database (the third routes only the nets that it changes), and GDS |
+| `make final final-b` | The final layout of revision A or B. By default (`FINAL_FROM=metal`) the metal-only change on the kept base; with `FINAL_FROM=eco3` the full flow: clock tree, routing, three rounds of repair on the routed database (the third routes only the nets that it changes). Then GDS |
+| `make metal metal-b` | The metal-only change of release 2.1 on the base named in `eco/bases.txt` (digest checked), by the mapping `eco/halt_on_fault.txt`: spares joined, changed nets routed with every other net held, spliced into the base and compared with it |
+| `make check-metal-self-test`, `make check-metal-cones` | The wiring comparison on a copy with one untouched wire moved, which it must fail; the changed registers' next state against the RTL's equations |
+| `scripts/compare_builds.sh BUILD_1 BUILD_2` | The DEF of every stage database of two build folders, compared stage by stage |
 | `make spare-table`, `make check-spares` | The table of every spare cell of both final databases (the input of a metal-only change), and the check of the spares and their reach |
 | `make views views-b` | Hand-off views of revision A or B from its final database (LEF, Liberty at both corners, netlist, GDS, SPEF, SDC) in `build/cabimas_a/views/` or `build/cabimas_b/views/` |
 | `make signoff` | Both revisions from a clean checkout to GDS and views, `signoff run` of both side by side (`SIGNOFF_FLAGS=--record` records), and every own layout check; fails unless both give SIGNOFF PASS and every check passes |
