@@ -280,3 +280,33 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router)
      - 1,268,015
+   * - r16 A
+     - 5d4abe5 (release 2.0's flow); record ``r16_repeat.rst``
+     - Clean build to views and sign-off: SIGNOFF PASS, every recorded figure of release 2.0 equal; final DEF kept as
+       A's base
+     - +0.009 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,274,560
+   * - r16 B
+     - 5d4abe5, then 768703d (own mirroring)
+     - Release 2.0's flow parts between builds at ``optimize_mirroring``; two builds of the fixed flow give the same
+       DEF at every stage compared, through the first repair round
+     - -0.063 (first repair round, flow)
+     - -0.237
+     - +0.041 (flow)
+     - 0
+     - 0 (router)
+     - -
+   * - r17
+     - 120212c to 1b0488a; release 2.1's metal-only stages
+     - Stand-ins of both revisions (the routed checkpoint before repair): seven spares joined, 20 changed nets
+       routed with every other net held, wiring check passed, routing clean (record ``r17_metal_standin.rst``)
+     - unchanged from the stand-in
+     - -
+     - unchanged
+     - 0
+     - 0 (router)
+     - unchanged
