@@ -299,7 +299,7 @@ One row for each run that decided something. Slack figures are at the slow corne
      - +0.041 (flow)
      - 0
      - 0 (router)
-     - -
+     - 1,266,377
    * - r17
      - 120212c to 1b0488a; release 2.1's metal-only stages
      - Stand-ins of both revisions (the routed checkpoint before repair): seven spares joined, 20 changed nets
