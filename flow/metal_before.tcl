@@ -37,6 +37,10 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $base_def
 
+# Sign-off's frozen check reads the base as a database, since the platform's LEF that it reads a DEF with lacks the
+# kit's TopVia1 array rule of the power grid
+write_db [file join $level 6_metal_base.odb]
+
 # The spare check compares each final layout with the list that global placement wrote. A build that starts from
 # the base has no such list, so it is written from the base's own spares.
 set spare_list [file join $::env(REPORTS_DIR) spares_created.txt]
