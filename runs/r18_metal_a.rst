@@ -25,8 +25,8 @@ special wiring. Its report (``reports/metal_change.txt``):
 
 The three event nets (``net12694`` to ``net12696``, from repeaters that repair put at about x = 960 um) cross from
 there to the register file and were routed again whole, 664 to 670 um, with 4.9 ns of setup slack or more. Of the
-23 nets routed, 16 gained or lost pins, four are the tie nets of the taken spares, and three were released because
-held wires lay over a taken spare's output. The wiring check compared the other 75,115 nets (506,014 segments and
+23 nets routed, 20 are changed nets (four of them the tie nets of the taken spares) and three were released
+because held wires lay over a taken spare's output. The wiring check compared the other 75,115 nets (506,014 segments and
 559,302 vias) with the base and found them equal. The router left no violation, no routed net has an antenna miss,
 and extraction annotated every net.
 
