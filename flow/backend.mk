@@ -65,16 +65,19 @@ $(eval $(call backend_stages,$(LEVEL_B),-b))
 # one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
+# A release of one revision runs sign-off on that level alone; the own checks still read both layouts, since B's
+# pins are judged against A's
+SIGNOFF_LEVELS ?= cabimas_a cabimas_b
 
 define signoff_and_checks
 	@failed=; $(MAKE) --no-print-directory sources || failed=" sources"; \
 	mkdir -p $(BUILD_DIR)/signoff; \
-	$(SIGNOFF) run signoff/cabimas_a.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(1) --out $(BUILD_DIR)/signoff/cabimas_a \
-		> $(BUILD_DIR)/signoff/cabimas_a.log 2>&1 & level_a=$$!; \
-	$(SIGNOFF) run signoff/cabimas_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(1) --out $(BUILD_DIR)/signoff/cabimas_b \
-		> $(BUILD_DIR)/signoff/cabimas_b.log 2>&1 & level_b=$$!; \
-	wait $$level_a || failed="$$failed signoff-a"; wait $$level_b || failed="$$failed signoff-b"; \
-	for level in cabimas_a cabimas_b; do \
+	jobs=; for level in $(SIGNOFF_LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(1) --out $(BUILD_DIR)/signoff/$$level \
+			> $(BUILD_DIR)/signoff/$$level.log 2>&1 & jobs="$$jobs $$level:$$!"; \
+	done; \
+	for job in $$jobs; do wait $${job#*:} || failed="$$failed signoff-$${job%%:*}"; done; \
+	for level in $(SIGNOFF_LEVELS); do \
 		verdict=$$(tail -n 1 $(BUILD_DIR)/signoff/$$level.log); echo "$$level: $$verdict"; \
 		case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed $$level-not-signed-off";; esac; \
 	done; \
@@ -88,7 +91,7 @@ define signoff_and_checks
 	scripts/check_xprop.sh $(LEVEL_B)/6_final.v || failed="$$failed xprop-b"; \
 	$(2) \
 	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; \
-	echo "$@: both revisions and every own check passed"
+	echo "$@: $(SIGNOFF_LEVELS) signed off and every own check passed"
 endef
 
 signoff: views views-b
