@@ -18,16 +18,16 @@ cabimas_a,wire_length_um,4.45596e+06
 cabimas_b,bench_cycles,28335
 cabimas_b,bench_loop_latency_cycles,53
 cabimas_b,bench_sample_interval_cycles,128
-cabimas_b,cell_area_um2,1.26802e+06
+cabimas_b,cell_area_um2,1.26758e+06
 cabimas_b,core_area_um2,3.14192e+06
 cabimas_b,die_area_um2,3.21116e+06
 cabimas_b,excepted_endpoints,332
 cabimas_b,exceptions,12
-cabimas_b,hold_slack_ns,0.048812
+cabimas_b,hold_slack_ns,0.040254
 cabimas_b,max_delays_ns,7
 cabimas_b,period_ns,7.1428
-cabimas_b,power_mw,78.2185
-cabimas_b,setup_slack_ns,0.023418
+cabimas_b,power_mw,78.0665
+cabimas_b,setup_slack_ns,0.018267
 cabimas_b,synth_cells,71506
 cabimas_b,timed_endpoints,38183
-cabimas_b,wire_length_um,4.21202e+06
+cabimas_b,wire_length_um,4.21444e+06
