@@ -92,13 +92,16 @@ clean builds had given alike. The comparison of the two build folders:
     cabimas_b 5_route: same DEF 2236ba31779e0d2b
     cabimas_b 6_route: same DEF 0f410170c504c27a
     cabimas_b 6_eco: same DEF 772fe1f559bb4fcb
+    cabimas_b 6_eco2: same DEF c5f2ec66ba5bbc5a
+    cabimas_b 6_final: same DEF c5f2ec66ba5bbc5a
 
-Every stage compared so far gave the same DEF, in B through the first repair round on the routed database and in A
-through global routing (``5_grt`` is written inside the route stage, before detailed routing). A's routing was held
-back to give B's stages the cores, so A's later stages, and B's second and third repair rounds, GDS and views, had
-not been compared when this record was written. The script's own failure on a real difference is the first
-comparison above (B's ``4_place`` of release 2.0's flow). The extracted SPEF files of the two builds differ only in
-their date line.
+Every stage of B gave the same DEF in both builds, through the final database (the third repair round found
+nothing to repair and copied the second), and the final netlist, LEF and both Liberty views were equal byte for
+byte. The GDS files differ, which we have not looked into; GDS records its write time in its library header. In A
+the stages through global routing (``5_grt`` is written inside the route stage, before detailed routing) were
+equal. A's routing was then held back to give B's stages the cores, so A's later stages were not compared. The
+script's own failure on a real difference is the first comparison above (B's ``4_place`` of release 2.0's flow).
+The extracted SPEF files of the two builds differ only in their date line.
 
 Revision B of the fixed flow, against the first clean build of release 2.0's flow (flow reports, slow corner setup
 and fast corner hold, ns):
@@ -118,6 +121,9 @@ and fast corner hold, ns):
    * - First repair round
      - -
      - -0.063 / +0.041
+   * - Second repair round (final; the third copied it)
+     - -
+     - +0.018 / +0.040
 
 Revision A of release 2.0's flow
 --------------------------------
@@ -131,10 +137,45 @@ all. This build's ``6_final.def`` is therefore release 2.0's A, and it is kept a
 -n -9`` (``eco/release_2.0/cabimas_a_6_final.def.gz``, SHA-256 of the DEF 25045da8d22d9cb96460a28a8106b4228309655887e77cc422a9b74e474f8320,
 named in ``eco/bases.txt``).
 
+Release 2.0.1 of revision B
+---------------------------
+
+The first build's B is release 2.0.1 of revision B: release 2.0's logic laid out by the fixed flow. Its views went
+into ``views/cabimas_b/`` and ``signoff run signoff/cabimas_b.toml --record`` gave SIGNOFF PASS, 30 checks passed
+(commit bd77bb1 holds the views and the record). Sign-off's figures against release 2.0's B (run r15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (r15)
+     - Release 2.0.1
+   * - Setup (ns)
+     - +0.023418
+     - +0.018267
+   * - Hold (ns)
+     - +0.048812
+     - +0.040254
+   * - Power (mW)
+     - 78.2185
+     - 78.0665
+   * - Cell area (um2)
+     - 1,268,020
+     - 1,267,580
+   * - Wire (um)
+     - 4,212,020
+     - 4,214,440
+
+The own checks ran on it beside A's kept base: scan shift (9 chains, 8,519 flops), clock tree, pins against A and
+against release 1.1's abstract of B (211 pins), utilization, spares and the four-state check passed. Its final DEF
+is kept as B's base (``eco/release_2.0.1/cabimas_b_6_final.def.gz``, SHA-256 of the DEF
+c5f2ec66ba5bbc5aab21e7af534e7fe726aac19ad511c6756bd28bafedbbcf4e). The run with ``--release`` had not ended when
+this record was written.
+
 Not run
 -------
 
-Revision B of the fixed flow has not reached sign-off, so release 2.0.1 is neither recorded nor signed off. No
-build of the fixed flow started from an empty folder: both took the first clean build's stage files up to global
-placement, which the two clean builds of release 2.0's flow had given alike. The second clean build of release
-2.0's flow and the first build's B were stopped once the parting stage was found.
+No build of the fixed flow started from an empty folder: both took the first clean build's stage files up to
+global placement, which the two clean builds of release 2.0's flow had given alike. A second build of A by the fixed
+flow was not finished. The second clean build of release 2.0's flow and the first build's B were stopped once the
+parting stage was found.
