@@ -8,14 +8,14 @@ eight SRAMs, delivered in two outline revisions: A, and B with the north 12% of 
 
 ![Revision A's placement in run r11, cells coloured by unit: the front end on the west, the lanes in bands beside their coefficient banks along the north and south edges, the sequencer, gain scheduler, state control and register file in the middle, decoupling and output queue on the east](runs/units_a.png)
 
-**Status: release 2.0 is signed off in revision A only; revision B is being laid out again as release 2.0.1, and
-release 2.1 (halt on fault, in metal only) is in progress.** Release 2.0 is a new place and route of release 1.1's
-logic, unchanged, with 3,311 spare cells in 253 clusters for later fixes in metal only and shared tie cells (2,878
-in A and 2,875 in B, against release 1.1's 8,119), in release 1.1's outline with its pins exactly. Its record
-(`runs/signoff.csv`) and views are commit 2bfbebf, made by `make release` in run r15's build folder (run r14's
-layouts, record `runs/r14_release.rst`, with r15's third repair round, record `runs/r15_release.rst`), which gave
-SIGNOFF PASS with `--release` in both revisions. From an empty `build/`, release 2.0's flow gives the released A
-but another B:
+**Status: release 2.0 is signed off in revision A, release 2.0.1 of revision B is recorded (SIGNOFF PASS with
+`--record`, its `--release` run not yet recorded), and release 2.1 (halt on fault, in metal only) is in progress.**
+Release 2.0 is a new place and route of release 1.1's logic, unchanged, with 3,311 spare cells in 253 clusters for
+later fixes in metal only and shared tie cells (2,878 in A and 2,875 in B, against release 1.1's 8,119), in release
+1.1's outline with its pins exactly. Its record and views were commit 2bfbebf, made by `make release` in run r15's
+build folder (run r14's layouts, record `runs/r14_release.rst`, with r15's third repair round, record
+`runs/r15_release.rst`), which gave SIGNOFF PASS with `--release` in both revisions. From an empty `build/`,
+release 2.0's flow gives the released A but another B:
 
 - Revision A repeats exactly. Run r16's clean build of commit 5d4abe5 (release 2.0's flow and sources) gave SIGNOFF
   PASS with 31 checks passed and all 16 figures of `runs/signoff.csv` equal at the record's precision (setup
@@ -24,23 +24,29 @@ but another B:
 - Revision B does not repeat. Run r16 traced it to the detailed placement stage: `optimize_mirroring` chose among
   cells of equal gain by memory address, which moves with the environment's size and the clone's path, so one
   flop's orientation differed and everything after it too (routing gave -0.320, -0.222 and -0.259 ns in three
-  builds). A clean build of 5d4abe5 therefore fails sign-off's `rebuilt` in B (its views differ from the committed
-  ones) while every other class passes. The released B, r15's, was kept only in r15's build folder, which no longer
+  builds). A clean build of 5d4abe5 therefore ends on another B than the released one, whose views
+  then differ from the committed ones, so sign-off's `rebuilt` fails in B. The released B, r15's, was kept only in r15's build folder, which no longer
   exists; its views, record and run record are committed, its DEF and GDS are not.
 
-The flow now mirrors cells itself (`flow/mirror.tcl`, commit 768703d), and two builds of it from one saved global
-placement, in clones of different path lengths and environments, gave the same DEF at every stage compared (run
-r16). Revision B of release 2.0's logic is laid out again by that flow as release 2.0.1, which becomes B's base;
-that build and its sign-off had not finished when this was written. `signoff/pending` is empty.
+The flow now mirrors cells itself (`flow/mirror.tcl`, commit 768703d). Two builds of it from one saved global
+placement, in clones of different path lengths and environments, gave the same DEF at every stage of B through the
+final database (run r16). That B, release 2.0's logic laid out again, is release 2.0.1 of revision B (commit
+bd77bb1, merged into main): sign-off with `--record` gave SIGNOFF PASS, 30 passed, setup +0.018267 ns, hold
++0.040254 ns, 78.07 mW, and every own check passed beside A's base. Its final DEF is B's base (`eco/bases.txt`,
+SHA-256 c5f2ec66...bcf4e). `signoff/pending` is empty.
 
 Release 2.1 adds `CTRL.HALT_ON_FAULT` (interface, section Halt on fault): while it is set, an overrun or framing
 error also clears `CTRL.ENABLE` at the edge that sets its flag. The RTL (register file only), the specification,
 the model and a new program `halt` are in, and the function classes pass (plan, section Verification: 11 runs, 97.8%
 of lines and 96.0% of branches, 28 of 30 and 19 of 20 mutants, the three survivors of release 2.0 argued
 equivalent). `halt` fails on release 2.0's RTL. The change is mapped onto seven spares of clusters c124 and c103
-(`eco/halt_on_fault.txt`) and made by the metal-only stages (`make metal`, `make metal-b`), which hold every
-untouched net as it was while the changed nets are routed. Those stages have run on routed stand-ins of both
-revisions (run r17) and are being run on A's kept base; B waits for release 2.0.1. Until both bases are in, `make
+(`eco/halt_on_fault.txt`) and made by the metal-only stages (`make metal`, `make metal-b`), which check the base's
+digest, join the spares and route only the changed nets while every other net is held as it was. On A's base (run
+r18) they routed 23 nets, left the other 75,115 nets' wiring equal to the base, and kept setup at +0.009 ns and
+hold at +0.051 ns. Sign-off's `[frozen]` check passed there with 0 cells added, removed, resized or moved. A full
+sign-off of that layout passed 30 classes, equivalence, gate simulation with `halt`, DRC and LVS among them. It
+failed `rebuilt`, because release 2.1's views are not committed yet, and `frozen`, whose configuration was
+corrected afterwards. Revision B's change, the record and the release runs of 2.1 are still to come, so `make
 signoff` and `make release` of this commit do not sign off.
 
 Release 1.1 (commit 9952447, record `runs/r12_release.rst`) saturates every actuator command to the amplifier
@@ -51,7 +57,8 @@ both revisions; it stays buildable from its commit, as does release 1.0 (commit 
 
 Figures of release 2.0: run r15's `make release` of commit 2bfbebf on the layouts of runs r14 and r15, recorded in
 `runs/r15_release.rst` and `runs/signoff.csv`, unless the last column names another run. Placement figures are
-r14's (`runs/r14_release.rst`), which r15 did not change. The flow's thread count is 6 for every layout stage
+r14's (`runs/r14_release.rst`), which r15 did not change. The rows give release 2.0's B (r15); release 2.0.1's B (run r16,
+`runs/signoff.csv`) has setup +0.018 ns, hold +0.040 ns and 78.07 mW, and passes the same limits. The flow's thread count is 6 for every layout stage
 (`THREADS`), in recorded runs, `make signoff`, `make release` and CI's placement steps alike.
 
 | Target | Limit | Result | Run |
@@ -100,20 +107,20 @@ A's routed utilization, release 1.0.
 
 Open:
 
-- Revision B has no base for the metal-only change yet: release 2.0.1 of B is being laid out by the fixed flow and
-  has not been signed off. The two builds of the fixed flow have been compared through the route stage of B and
-  the clock tree stage of A (run r16); the rest of both builds, and a second build of A from an empty folder, are
-  still to be compared.
-- Release 2.1 is not signed off. Its `[frozen]` configuration, the metal-only stage on both real bases, the
-  equivalence and gate simulation of the changed netlists, and the power table by group for releases 1.1, 2.0 and
-  2.1 are still to be done. Release 1.1 has to be rebuilt for its power by group, since its build folder is gone.
+- Release 2.0.1's `--release` run of B had not ended when this was written, and a second build of A by the fixed
+  flow was compared only through global routing (run r16). Neither build of the fixed flow started from an empty
+  folder: both started from the stage files up to global placement that two clean builds had given alike.
+- Release 2.1 is not signed off: B's change, the committed views and record, the release runs of both revisions
+  from a clean checkout, and the run record with its before-and-after table and picture are still to be done, as is
+  the power table by group for releases 1.1, 2.0 and 2.1. Release 1.1 has to be rebuilt for its power by group,
+  since its build folder is gone. Release 2.0's A gave 37.98 mW to the clock network of its 77.37 mW (run r16).
 - Three mutants of release 2.0's sign-off survive and are argued equivalent, not killed (plan, section
   Verification); the tool counts lane 3's `g_slice[2].y_q` bit 2 stuck at 1 differently between runs.
 - Setup margin is small: +0.009 ns in A and +0.023 ns in B at sign-off.
 - The spares take 3.6% of the standard-cell area, above the 1 to 2% aimed at, because of the 75 um reach in thin
   zones, the margin that legalization needs and the empty zones (plan, section Spare cells). Power is about 8% above
   release 1.1's.
-- The metal-only change has run on stand-ins (run r17), not yet on a released layout.
+- The metal-only change has run on stand-ins of both revisions (run r17) and on A's base (run r18), not yet on B's.
 - The kit's extra DRC rules were not run (over 10,000 cells, as the release bar allows).
 - The power figure rests on the SRAMs' typical Liberty model and is an estimate.
 
@@ -141,6 +148,7 @@ A only; its revision B's routing does not repeat, so a clean build ends on anoth
 | 1.0 | 99df4d2 | `git checkout 99df4d2 && make release` | `runs/r11_release.rst` |
 | 1.1 | 9952447 | `git checkout 9952447 && make release` (builds release 1.0 from its commit with `git archive`, so the clone needs the history) | `runs/r12_release.rst` |
 | 2.0 | 2bfbebf | `git checkout 2bfbebf && make release`: revision A repeats the record; revision B's released layout (r15's) is not kept and a new build of B differs from it | `runs/r14_release.rst`, `runs/r15_release.rst` |
+| 2.0.1 (B only) | bd77bb1 | `git checkout bd77bb1 && make views views-b && make signoff SIGNOFF_LEVELS=cabimas_b`: revision A of this commit is a companion for the own checks, not a release | `runs/r16_repeat.rst` |
 
 ## Repository
 
