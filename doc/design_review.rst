@@ -251,8 +251,9 @@ set between the fault and the clear, and the existing programs never write ``CTR
        every read. B's released layout was not kept, so B is laid out again by a flow that repeats and signed off
        as release 2.0.1, and B's release 2.1 is made against 2.0.1. The cure for the route difference goes into the
        current flow only.
-     - run r16 (the cause, ``optimize_mirroring``, and two builds of the fixed flow with the same DEF at every
-       stage compared so far); the digest check and ``[frozen]`` in release 2.1's sign-off are not run yet
+     - run r16 (the cause, ``optimize_mirroring``; two builds of the fixed flow with the same DEF at every stage of
+       B; release 2.0.1 of B recorded and kept as B's base); run r18 (A's base digest checked, ``[frozen]`` with
+       ``base_layers`` passed on A); B's change is not run yet
    * - Incremental routing lets the detailed router move neighbours and clock wires, and with +0.009 ns of setup in
        A one moved neighbour can fail sign-off with no remedy. The event nets run from the front end to the register
        file, so "every new net under 150 um" was false.
@@ -260,14 +261,16 @@ set between the fault and the clear, and the existing programs never write ``CTR
      - Every untouched net is held as special wiring while the changed nets are routed, and an own check compares
        untouched nets' wiring with the base and is seen to fail once. A changed net that crosses the block is
        reported with its length and slack, and a long one may take a spare buffer.
-     - the metal-only stage's wiring comparison and its self-test; ``[frozen]`` nets_rerouted and sign-off slack
-       are not run yet
+     - run r17 (the wiring comparison and its self-test on stand-ins); run r18 (75,115 untouched nets equal to A's
+       base, event nets 664 to 670 um with 4.9 ns of slack or more, ``[frozen]`` 22 nets rerouted, sign-off slack
+       +0.00914 ns); B is not run yet
    * - Cutting spare inputs off a cluster's tie net reroutes that tie net, the kind of net on which the extractor
        dropped a collinear segment and a pin in run r15.
      - minor
      - The metal-only stage writes partly annotated wires again with collinear segments merged, as the third repair
        round does, and fails if one is left.
-     - the metal-only stage's count of partly annotated nets; sign-off's parasitics class is not run yet
+     - run r17 (B's stand-in, ``spare_c059_tie_0_net`` written again); run r18 (no net partly annotated, sign-off's
+       parasitics class passed on A)
    * - The testbench was locked at release 1.1's content, so a new operation to place a write in an exact servo
        cycle would fail the lock class.
      - minor
