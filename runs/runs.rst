@@ -291,15 +291,15 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0 (router)
      - 1,274,560
    * - r16 B
-     - 5d4abe5, then 768703d (own mirroring)
+     - 5d4abe5, then 768703d (own mirroring), bd77bb1; release 2.0.1 of B
      - Release 2.0's flow parts between builds at ``optimize_mirroring``; two builds of the fixed flow give the same
-       DEF at every stage compared, through the first repair round
-     - -0.063 (first repair round, flow)
-     - -0.237
-     - +0.041 (flow)
+       DEF at every stage; record sign-off: SIGNOFF PASS with ``--record``; final DEF kept as B's base
+     - +0.018 (sign-off)
+     - 0
+     - +0.040 (sign-off)
      - 0
      - 0 (router)
-     - 1,266,377
+     - 1,267,580
    * - r17
      - 120212c to 1b0488a; release 2.1's metal-only stages
      - Stand-ins of both revisions (the routed checkpoint before repair): seven spares joined, 20 changed nets
@@ -310,3 +310,13 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router)
      - unchanged
+   * - r18 A
+     - 65f5d12; release 2.1 on A's base
+     - Metal-only change: seven spares, 23 nets routed with every other net held; ``[frozen]`` 0 cells changed;
+       sign-off 30 classes passed, ``rebuilt`` open until the views are committed (record ``r18_metal_a.rst``)
+     - +0.009 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,274,560
