@@ -4,35 +4,16 @@
 # by a few bytes, and revision B's routing parted from there. Here every cell is taken in database order and mirrored
 # when that shortens the half-perimeter of its nets strictly, so equal cases keep their orientation.
 proc mirror_net_span {net} {
-    set x0 {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        if {$x0 eq {}} {
-            set x0 $x
-            set x1 $x
-        } elseif {$x < $x0} {
-            set x0 $x
-        } elseif {$x > $x1} {
-            set x1 $x
-        }
+    set xs {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
     }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        if {$x0 eq {}} {
-            set x0 $x
-            set x1 $x
-        } elseif {$x < $x0} {
-            set x0 $x
-        } elseif {$x > $x1} {
-            set x1 $x
-        }
-    }
-    if {$x0 eq {}} {
+    if {[llength $xs] == 0} {
         return 0
     }
-    return [expr {$x1 - $x0}]
+    set xs [lsort -integer $xs]
+    return [expr {[lindex $xs end] - [lindex $xs 0]}]
 }
 
 # Mirroring moves pins in x only, so only the x span of a net can change. Nets above max_pins are left out, since
