@@ -169,8 +169,10 @@ into ``views/cabimas_b/`` and ``signoff run signoff/cabimas_b.toml --record`` ga
 The own checks ran on it beside A's kept base: scan shift (9 chains, 8,519 flops), clock tree, pins against A and
 against release 1.1's abstract of B (211 pins), utilization, spares and the four-state check passed. Its final DEF
 is kept as B's base (``eco/release_2.0.1/cabimas_b_6_final.def.gz``, SHA-256 of the DEF
-c5f2ec66ba5bbc5aab21e7af534e7fe726aac19ad511c6756bd28bafedbbcf4e). The run with ``--release`` had not ended when
-this record was written.
+c5f2ec66ba5bbc5aab21e7af534e7fe726aac19ad511c6756bd28bafedbbcf4e). Then ``signoff run signoff/cabimas_b.toml --release`` of commit
+bd77bb1, in the same build folder, gave SIGNOFF PASS with 31 checks passed::
+
+    SIGNOFF PASS cabimas_b: 31 passed; not applicable: frozen, levels, faults
 
 Not run
 -------

@@ -68,6 +68,8 @@ Among the classes that passed are equiv (against the resynthesized release 2.1 R
 Not run
 -------
 
-Revision B's change (its base, release 2.0.1, was not signed off when this ran), a full sign-off with the corrected
+Revision B's change: on B's base the stage routed its nets and then stopped on one antenna miss on the rerouted
+event net ``ev_overrun`` (``metal: antenna violations on ev_overrun; a cluster's diode on the net mends one``), so
+the mapping needs a diode for it. Also not run: a full sign-off with the corrected
 ``[frozen]``, ``--release``, the own layout checks on the changed layout, the spare check with the taken spares, a
 second run of the stage on the real base, and the power table by group.

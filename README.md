@@ -8,8 +8,8 @@ eight SRAMs, delivered in two outline revisions: A, and B with the north 12% of 
 
 ![Revision A's placement in run r11, cells coloured by unit: the front end on the west, the lanes in bands beside their coefficient banks along the north and south edges, the sequencer, gain scheduler, state control and register file in the middle, decoupling and output queue on the east](runs/units_a.png)
 
-**Status: release 2.0 is signed off in revision A, release 2.0.1 of revision B is recorded (SIGNOFF PASS with
-`--record`, its `--release` run not yet recorded), and release 2.1 (halt on fault, in metal only) is in progress.**
+**Status: release 2.0 is signed off in revision A, release 2.0.1 of revision B is signed off (SIGNOFF PASS with
+`--release`), and release 2.1 (halt on fault, in metal only) is in progress.**
 Release 2.0 is a new place and route of release 1.1's logic, unchanged, with 3,311 spare cells in 253 clusters for
 later fixes in metal only and shared tie cells (2,878 in A and 2,875 in B, against release 1.1's 8,119), in release
 1.1's outline with its pins exactly. Its record and views were commit 2bfbebf, made by `make release` in run r15's
@@ -32,7 +32,8 @@ The flow now mirrors cells itself (`flow/mirror.tcl`, commit 768703d). Two build
 placement, in clones of different path lengths and environments, gave the same DEF at every stage of B through the
 final database (run r16). That B, release 2.0's logic laid out again, is release 2.0.1 of revision B (commit
 bd77bb1, merged into main): sign-off with `--record` gave SIGNOFF PASS, 30 passed, setup +0.018267 ns, hold
-+0.040254 ns, 78.07 mW, and every own check passed beside A's base. Its final DEF is B's base (`eco/bases.txt`,
++0.040254 ns, 78.07 mW, then `signoff run signoff/cabimas_b.toml --release` of bd77bb1 in the same build folder gave
+SIGNOFF PASS, 31 passed, and every own check passed beside A's base. Its final DEF is B's base (`eco/bases.txt`,
 SHA-256 c5f2ec66...bcf4e). `signoff/pending` is empty.
 
 Release 2.1 adds `CTRL.HALT_ON_FAULT` (interface, section Halt on fault): while it is set, an overrun or framing
@@ -46,8 +47,9 @@ r18) they routed 23 nets, left the other 75,115 nets' wiring equal to the base, 
 hold at +0.051 ns. Sign-off's `[frozen]` check passed there with 0 cells added, removed, resized or moved. A full
 sign-off of that layout passed 30 classes, equivalence, gate simulation with `halt`, DRC and LVS among them. It
 failed `rebuilt`, because release 2.1's views are not committed yet, and `frozen`, whose configuration was
-corrected afterwards. Revision B's change, the record and the release runs of 2.1 are still to come, so `make
-signoff` and `make release` of this commit do not sign off.
+corrected afterwards. On B's base the stage stopped, as it must, on one antenna miss on the rerouted
+event net `ev_overrun`, for which the mapping needs a cluster's diode. Revision B's change, the record and the
+release runs of 2.1 are still to come, so `make signoff` and `make release` of this commit do not sign off.
 
 Release 1.1 (commit 9952447, record `runs/r12_release.rst`) saturates every actuator command to the amplifier
 link's symmetric range (-524,287 to +524,287, with 0x80000 reserved), patched into release 1.0's routed layouts of
@@ -107,8 +109,7 @@ A's routed utilization, release 1.0.
 
 Open:
 
-- Release 2.0.1's `--release` run of B had not ended when this was written, and a second build of A by the fixed
-  flow was compared only through global routing (run r16). Neither build of the fixed flow started from an empty
+- A second build of A by the fixed flow was compared only through global routing (run r16). Neither build of the fixed flow started from an empty
   folder: both started from the stage files up to global placement that two clean builds had given alike.
 - Release 2.1 is not signed off: B's change, the committed views and record, the release runs of both revisions
   from a clean checkout, and the run record with its before-and-after table and picture are still to be done, as is
@@ -120,7 +121,8 @@ Open:
 - The spares take 3.6% of the standard-cell area, above the 1 to 2% aimed at, because of the 75 um reach in thin
   zones, the margin that legalization needs and the empty zones (plan, section Spare cells). Power is about 8% above
   release 1.1's.
-- The metal-only change has run on stand-ins of both revisions (run r17) and on A's base (run r18), not yet on B's.
+- The metal-only change has run on stand-ins of both revisions (run r17) and on A's base (run r18). On B's base it
+  stops on an antenna miss on `ev_overrun`, which a cluster's diode in the mapping is to mend.
 - The kit's extra DRC rules were not run (over 10,000 cells, as the release bar allows).
 - The power figure rests on the SRAMs' typical Liberty model and is an estimate.
 
