@@ -150,7 +150,7 @@ A only; its revision B's routing does not repeat, so a clean build ends on anoth
 | 1.0 | 99df4d2 | `git checkout 99df4d2 && make release` | `runs/r11_release.rst` |
 | 1.1 | 9952447 | `git checkout 9952447 && make release` (builds release 1.0 from its commit with `git archive`, so the clone needs the history) | `runs/r12_release.rst` |
 | 2.0 | 2bfbebf | `git checkout 2bfbebf && make release`: revision A repeats the record; revision B's released layout (r15's) is not kept and a new build of B differs from it | `runs/r14_release.rst`, `runs/r15_release.rst` |
-| 2.0.1 (B only) | bd77bb1 | `git checkout bd77bb1 && make views views-b && make signoff SIGNOFF_LEVELS=cabimas_b`: revision A of this commit is a companion for the own checks, not a release | `runs/r16_repeat.rst` |
+| 2.0.1 (B only) | bd77bb1 | `git checkout bd77bb1 && make views-b && signoff run signoff/cabimas_b.toml --release --out build/signoff/cabimas_b`, as run in r16; `make release SIGNOFF_LEVELS=cabimas_b` adds the own checks, which read A of the same build as a companion | `runs/r16_repeat.rst` |
 
 ## Repository
 
