@@ -76,8 +76,8 @@ of half-perimeter wire against the tool's 3,519,899.8 um (0.02% more) in 16 s.
 Two builds of the fixed flow
 ----------------------------
 
-Commit 768703d (release 2.0's RTL and the fixed flow) was built twice, in clones at ``/work/rep1`` and
-``/work/repeat_build2``, the second with a 47-byte environment variable added, both with ``make -j2 views views-b``
+Commit 768703d (release 2.0's RTL and the fixed flow) was built twice, in two clones whose paths differ by eight
+characters, the second with a 47-byte environment variable added, both with ``make -j2 views views-b``
 and ``THREADS=6``. Both started from the first clean build's stage files up to global placement, which the two
 clean builds had given alike. The comparison of the two build folders:
 
