@@ -41,5 +41,4 @@ xprop:
 
 include flow/flow.mk
 include flow/backend.mk
-include flow/metal.mk
 include scripts/checks.mk

@@ -13,9 +13,8 @@ BACKEND_COMMON := $(OPENROAD_COMMON) $(FLOW_DIR)/figures.tcl $(FLOW_DIR)/repair.
 .PHONY: cts cts-b route route-b eco eco-b eco2 eco2-b eco3 eco3-b final final-b signoff release views views-b
 
 
-# The final layout: release 2.1's metal-only change on release 2.0's layout (flow/metal.mk), or with FINAL_FROM=eco3
-# release 2.0's own, from the full flow
-FINAL_FROM ?= metal
+# The final layout is the third repair round's
+FINAL_FROM ?= eco3
 
 # Per revision: clock tree and repair, routing, three repair rounds on the routed database, and the GDS
 define backend_stages
@@ -91,6 +90,7 @@ define signoff_and_checks
 	$(MAKE) --no-print-directory check-pins || failed="$$failed check-pins"; \
 	$(MAKE) --no-print-directory check-utilization || failed="$$failed check-utilization"; \
 	$(MAKE) --no-print-directory check-spares || failed="$$failed check-spares"; \
+	$(MAKE) --no-print-directory check-resets || failed="$$failed check-resets"; \
 	scripts/check_xprop.sh $(LEVEL_A)/6_final.v || failed="$$failed xprop-a"; \
 	scripts/check_xprop.sh $(LEVEL_B)/6_final.v || failed="$$failed xprop-b"; \
 	$(2) \

@@ -48,22 +48,26 @@ module cabimas_srv
   // The chains are stitched in the layout
   assign scan_out = '0;
 
-  // Resets
+  // Resets, with a synchronous clear for the flops at ports and SRAM pins
   logic servo_rst_n;
+  logic servo_sync_rst_n;
   logic reg_rst_n;
+  logic reg_sync_rst_n;
 
   srv_reset_sync u_rst_sync_servo (
-    .clk       (clk_servo),
-    .rst_n_in  (rst_servo_n),
-    .test_mode (test_mode),
-    .rst_n_out (servo_rst_n)
+    .clk            (clk_servo),
+    .rst_n_in       (rst_servo_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (servo_rst_n),
+    .sync_rst_n_out (servo_sync_rst_n)
   );
 
   srv_reset_sync u_rst_sync_reg (
-    .clk       (clk_reg),
-    .rst_n_in  (rst_reg_n),
-    .test_mode (test_mode),
-    .rst_n_out (reg_rst_n)
+    .clk            (clk_reg),
+    .rst_n_in       (rst_reg_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (reg_rst_n),
+    .sync_rst_n_out (reg_sync_rst_n)
   );
 
   // Register port crossing
@@ -79,6 +83,7 @@ module cabimas_srv
   srv_regport u_regport (
     .clk             (clk_reg),
     .rst_n           (reg_rst_n),
+    .sync_rst_n      (reg_sync_rst_n),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -133,6 +138,7 @@ module cabimas_srv
   ) u_regfile (
     .clk               (clk_servo),
     .rst_n             (servo_rst_n),
+    .sync_rst_n        (servo_sync_rst_n),
     .xreq              (xreq),
     .hold_write        (hold_write),
     .hold_addr         (hold_addr),
@@ -195,12 +201,14 @@ module cabimas_srv
   logic [14:0] weight [4];
   logic [32:0] x_offset;
   logic [32:0] y_offset;
+  logic [4:0]  set_shift;
 
   srv_frontend #(
     .LANES (LANES)
   ) u_frontend (
     .clk               (clk_servo),
     .rst_n             (servo_rst_n),
+    .sync_rst_n        (servo_sync_rst_n),
     .test_enable       (scan_en),
     .sample_strobe     (sample_strobe),
     .met_valid         (met_valid),
@@ -214,6 +222,7 @@ module cabimas_srv
     .ctrl_enable       (ctrl_enable),
     .sched_x_head      (sched_x_head),
     .sched_y_head      (sched_y_head),
+    .sched_shift       (sched_shift),
     .x_origin          (x_origin),
     .y_origin          (y_origin),
     .queue_empty       (queue_empty),
@@ -236,6 +245,7 @@ module cabimas_srv
     .sh_wdata          (sh_wdata),
     .x_offset_q        (x_offset),
     .y_offset_q        (y_offset),
+    .set_shift_q       (set_shift),
     .ev_overrun_q      (ev_overrun),
     .ev_met_framing_q  (ev_met_framing),
     .ev_trj_framing_q  (ev_trj_framing)
@@ -251,7 +261,7 @@ module cabimas_srv
     .set_good      (set_good),
     .x_offset      (x_offset),
     .y_offset      (y_offset),
-    .sched_shift   (sched_shift),
+    .sched_shift   (set_shift),
     .grid_x_q      (grid_x),
     .grid_y_q      (grid_y),
     .grid_column_q (grid_column),
@@ -330,6 +340,7 @@ module cabimas_srv
     ) u_lane (
       .clk            (clk_servo),
       .rst_n          (servo_rst_n),
+      .sync_rst_n     (servo_sync_rst_n),
       .test_enable    (scan_en),
       .broadcast      (broadcast),
       .broadcast_data (broadcast_data),
@@ -371,6 +382,7 @@ module cabimas_srv
   ) u_state_ctrl (
     .clk             (clk_servo),
     .rst_n           (servo_rst_n),
+    .sync_rst_n      (servo_sync_rst_n),
     .s1_port_a       (s1_port_a),
     .s1_port_b       (s1_port_b),
     .s2_port_a       (s2_port_a),
@@ -453,6 +465,7 @@ module cabimas_srv
   srv_output_queue u_output_queue (
     .clk         (clk_servo),
     .rst_n       (servo_rst_n),
+    .sync_rst_n  (servo_sync_rst_n),
     .test_enable (scan_en),
     .in_valid    (command_valid),
     .in_data     (command_data),

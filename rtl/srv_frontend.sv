@@ -9,6 +9,7 @@ module srv_frontend
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              sync_rst_n,
   input  logic              test_enable,
 
   // ports
@@ -26,6 +27,7 @@ module srv_frontend
   input  logic              ctrl_enable,
   input  logic [3:0]        sched_x_head,
   input  logic [3:0]        sched_y_head,
+  input  logic [4:0]        sched_shift,
   input  logic [31:0]       x_origin,
   input  logic [31:0]       y_origin,
   input  logic              queue_empty,
@@ -52,6 +54,7 @@ module srv_frontend
   input  logic [31:0]       sh_wdata,
   output logic [32:0]       x_offset_q,
   output logic [32:0]       y_offset_q,
+  output logic [4:0]        set_shift_q,
 
   // flag events
   output logic              ev_overrun_q,
@@ -74,10 +77,17 @@ module srv_frontend
   logic        strobe_previous_q;
   logic        busy_q;
   logic        overrun_seen_q;
+  logic        disable_seen_q;
   logic        met_ready_q;
   logic        trj_ready_q;
   logic [3:0]  met_count_q;
   logic [4:0]  trj_count_q;
+
+  // Lost samples whose words are still to be dropped, one count for each stream, and those lost during a set,
+  // whose words come after the set's own and are added to both counts when the set ends
+  logic [7:0]  met_lost_q;
+  logic [7:0]  trj_lost_q;
+  logic [7:0]  behind_q;
 
   logic [31:0] met_data_q;
   logic        met_fire_q;
@@ -107,6 +117,17 @@ module srv_frontend
   assign met_take = met_valid && met_ready_q;
   assign trj_take = trj_valid && trj_ready_q;
 
+  // A word taken while its stream still owes lost samples is dropped, so only the others belong to the set
+  logic met_dropping;
+  logic trj_dropping;
+  logic met_set_take;
+  logic trj_set_take;
+
+  assign met_dropping = met_lost_q != 8'd0;
+  assign trj_dropping = trj_lost_q != 8'd0;
+  assign met_set_take = met_take && state_q == OPEN && !met_dropping;
+  assign trj_set_take = trj_take && state_q == OPEN && !trj_dropping;
+
   // Port registers
   always_ff @(posedge clk) begin
     met_data_q <= met_data;
@@ -124,10 +145,10 @@ module srv_frontend
       trj_misframed_q <= 1'b0;
     end else begin
       strobe_previous_q <= sample_strobe;
-      met_fire_q <= met_take && state_q == OPEN;
-      trj_fire_q <= trj_take && state_q == OPEN;
-      met_misframed_q <= met_take && state_q == OPEN && (met_last != (met_count_q == 4'd11));
-      trj_misframed_q <= trj_take && state_q == OPEN && (trj_last != (trj_count_q == 5'd17));
+      met_fire_q <= met_set_take;
+      trj_fire_q <= trj_set_take;
+      met_misframed_q <= met_set_take && (met_last != (met_count_q == 4'd11));
+      trj_misframed_q <= trj_set_take && (trj_last != (trj_count_q == 5'd17));
     end
   end
 
@@ -143,12 +164,16 @@ module srv_frontend
   assign head_go = met_fire_q && open_q && !met_misframed_q && !trj_misframed_q;
   assign head_index = met_index_q;
   assign head_last = head_go && met_index_q == 4'd11;
-  assign head_possible = met_ready_q && state_q == OPEN;
+  assign head_possible = met_ready_q && state_q == OPEN && !met_dropping;
 
   // Set control
   logic open_now;
   logic overrun;
   logic overrun_seen_next;
+  logic disable_seen_next;
+
+  // A set ends in Discard if ENABLE was 0 in any cycle of it, even if it is 1 again by then
+  assign disable_seen_next = disable_seen_q || ((state_q == OPEN || state_q == BUSY) && !ctrl_enable);
 
   always_comb begin
     state_next = state_q;
@@ -187,7 +212,7 @@ module srv_frontend
           overrun_seen_next = 1'b1;
         end
         // lanes free and queue drained
-        if (!running && queue_empty && (overrun_seen_next || !ctrl_enable)) begin
+        if (!running && queue_empty && (overrun_seen_next || disable_seen_next)) begin
           state_next = DISCARD;
         end else if (!running && queue_empty) begin
           state_next = IDLE;
@@ -195,6 +220,44 @@ module srv_frontend
       end
     endcase
   end
+
+  // Lost samples. Every strobe that opens no set adds one, and each dropped word with its last flag takes one off.
+  // A set dropped for framing adds nothing, since its source may never send the last flag: Discard drops its words
+  // until the next strobe.
+  logic       in_set;
+  logic       set_ends;
+  logic       lost_strobe;
+  logic       met_lost_done;
+  logic       trj_lost_done;
+  logic [7:0] lost_added;
+  logic [8:0] behind_sum;
+  logic [7:0] behind_next;
+  logic [8:0] met_lost_sum;
+  logic [8:0] trj_lost_sum;
+  logic [7:0] met_lost_next;
+  logic [7:0] trj_lost_next;
+  logic       met_dropping_next;
+  logic       trj_dropping_next;
+
+  assign in_set = state_q == OPEN || state_q == BUSY;
+  assign set_ends = in_set && (state_next == DISCARD || state_next == IDLE);
+  assign lost_strobe = strobe && !open_now;
+  assign met_lost_done = met_take && met_last && met_dropping;
+  assign trj_lost_done = trj_take && trj_last && trj_dropping;
+
+  // During a set a lost strobe waits in behind_q. Outside a set, or as the set ends, it goes to both counts.
+  assign behind_sum = {1'b0, behind_q} + 9'(lost_strobe);
+  assign behind_next = (behind_sum[8] || behind_sum[7:0] == 8'd255) ? 8'd255 : behind_sum[7:0];
+  assign lost_added = !in_set ? 8'(lost_strobe) : set_ends ? behind_next : 8'd0;
+
+  assign met_lost_sum = {1'b0, met_lost_q} + {1'b0, lost_added} - 9'(met_lost_done);
+  assign trj_lost_sum = {1'b0, trj_lost_q} + {1'b0, lost_added} - 9'(trj_lost_done);
+  assign met_lost_next = met_lost_sum[8] ? 8'd255 : met_lost_sum[7:0];
+  assign trj_lost_next = trj_lost_sum[8] ? 8'd255 : trj_lost_sum[7:0];
+
+  // Worked out without the sums, to keep the handshake's path into ready short
+  assign met_dropping_next = (met_lost_q > 8'd1) || (met_dropping && !met_lost_done) || lost_added != 8'd0;
+  assign trj_dropping_next = (trj_lost_q > 8'd1) || (trj_dropping && !trj_lost_done) || lost_added != 8'd0;
 
   // Ready for the next cycle. Both outcomes of our own handshake are worked out from registers, and the
   // handshake only selects one. Heads are gated by the registered trajectory count, so a head always finds its
@@ -212,16 +275,31 @@ module srv_frontend
   assign met_ready_waiting = heads_allowed && head_ready(met_count_q, trj_count_q);
 
   always_comb begin
-    met_ready_next = 1'b0;
-    trj_ready_next = 1'b0;
+    met_ready_next = met_dropping_next;
+    trj_ready_next = trj_dropping_next;
     if (state_next == DISCARD) begin
       met_ready_next = 1'b1;
       trj_ready_next = 1'b1;
     end else if (state_next == OPEN && open_now) begin
       trj_ready_next = 1'b1;
     end else if (state_next == OPEN) begin
-      trj_ready_next = trj_take ? trj_count_q < 5'd17 : trj_count_q < 5'd18;
-      met_ready_next = met_take ? met_ready_taken : met_ready_waiting;
+      if (!trj_dropping_next) begin
+        trj_ready_next = trj_set_take ? trj_count_q < 5'd17 : trj_count_q < 5'd18;
+      end
+      if (!met_dropping_next) begin
+        met_ready_next = met_set_take ? met_ready_taken : met_ready_waiting;
+      end
+    end
+  end
+
+  // Port registers, cleared at a clock edge so that a reset never changes the pins between edges
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      met_ready_q <= 1'b0;
+      trj_ready_q <= 1'b0;
+    end else begin
+      met_ready_q <= met_ready_next;
+      trj_ready_q <= trj_ready_next;
     end
   end
 
@@ -231,8 +309,10 @@ module srv_frontend
       open_q <= 1'b0;
       busy_q <= 1'b0;
       overrun_seen_q <= 1'b0;
-      met_ready_q <= 1'b0;
-      trj_ready_q <= 1'b0;
+      disable_seen_q <= 1'b0;
+      met_lost_q <= '0;
+      trj_lost_q <= '0;
+      behind_q <= '0;
       met_count_q <= '0;
       trj_count_q <= '0;
       set_open_q <= 1'b0;
@@ -246,14 +326,16 @@ module srv_frontend
       open_q <= state_next == OPEN;
       busy_q <= busy;
       overrun_seen_q <= overrun_seen_next;
-      met_ready_q <= met_ready_next;
-      trj_ready_q <= trj_ready_next;
+      disable_seen_q <= open_now ? 1'b0 : disable_seen_next;
+      met_lost_q <= met_lost_next;
+      trj_lost_q <= trj_lost_next;
+      behind_q <= (in_set && !set_ends) ? behind_next : 8'd0;
       if (open_now) begin
         met_count_q <= '0;
         trj_count_q <= '0;
-      end else if (state_q == OPEN) begin
-        met_count_q <= met_take ? met_count_q + 4'd1 : met_count_q;
-        trj_count_q <= trj_take ? trj_count_q + 5'd1 : trj_count_q;
+      end else begin
+        met_count_q <= met_set_take ? met_count_q + 4'd1 : met_count_q;
+        trj_count_q <= trj_set_take ? trj_count_q + 5'd1 : trj_count_q;
       end
       set_open_q <= open_now;
       set_good_q <= head_last;
@@ -355,20 +437,32 @@ module srv_frontend
     end
   end
 
-  // Positions of the set less the origins, 33 bits. Head numbers above 11 select head 11.
-  logic [3:0]  x_head;
-  logic [3:0]  y_head;
+  // Position settings of the set, all five taken in the cycle after its strobe. Head numbers above 11 select
+  // head 11.
+  logic [3:0]  x_head_q;
+  logic [3:0]  y_head_q;
+  logic [31:0] x_origin_q;
+  logic [31:0] y_origin_q;
+
+  always_ff @(posedge clk) begin
+    if (set_open_q) begin
+      x_head_q <= (sched_x_head > 4'd11) ? 4'd11 : sched_x_head;
+      y_head_q <= (sched_y_head > 4'd11) ? 4'd11 : sched_y_head;
+      x_origin_q <= x_origin;
+      y_origin_q <= y_origin;
+      set_shift_q <= sched_shift;
+    end
+  end
+
+  // Positions of the set less the origins, 33 bits
   logic [32:0] x_offset;
   logic [32:0] y_offset;
-
-  assign x_head = (sched_x_head > 4'd11) ? 4'd11 : sched_x_head;
-  assign y_head = (sched_y_head > 4'd11) ? 4'd11 : sched_y_head;
 
   srv_adder #(
     .WIDTH (33)
   ) u_x_subtract (
     .a        ({met_data_q[31], met_data_q}),
-    .b        (~{x_origin[31], x_origin}),
+    .b        (~{x_origin_q[31], x_origin_q}),
     .carry_in (1'b1),
     .sum      (x_offset)
   );
@@ -377,7 +471,7 @@ module srv_frontend
     .WIDTH (33)
   ) u_y_subtract (
     .a        ({met_data_q[31], met_data_q}),
-    .b        (~{y_origin[31], y_origin}),
+    .b        (~{y_origin_q[31], y_origin_q}),
     .carry_in (1'b1),
     .sum      (y_offset)
   );
@@ -387,10 +481,10 @@ module srv_frontend
       x_offset_q <= '0;
       y_offset_q <= '0;
     end else begin
-      if (head_go && met_index_q == x_head) begin
+      if (head_go && met_index_q == x_head_q) begin
         x_offset_q <= x_offset;
       end
-      if (head_go && met_index_q == y_head) begin
+      if (head_go && met_index_q == y_head_q) begin
         y_offset_q <= y_offset;
       end
     end

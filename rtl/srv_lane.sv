@@ -11,6 +11,7 @@ module srv_lane
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              sync_rst_n,
   input  logic              test_enable,
 
   input  broadcast_t        broadcast,
@@ -155,11 +156,21 @@ module srv_lane
     assign preload_next[axis] = broadcast.preload && (broadcast.preload_pair == preload_pair_of(axis));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Bank pins, cleared only at an edge
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       bank_enable_q <= '0;
       bank_write_q <= 1'b0;
       bank_address_q <= '0;
+    end else begin
+      bank_enable_q <= bank_enable_next;
+      bank_write_q <= broadcast.shadow && broadcast.shadow_write;
+      bank_address_q <= broadcast.bank_address;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       arrive_shadow_read_q <= 1'b0;
       arrive_shadow_bank_q <= 1'b0;
       arrive_data_source_q <= DATA_HOLD;
@@ -182,9 +193,6 @@ module srv_lane
       arrive_state_second_q <= 1'b0;
       arrive_state_axis_q <= 1'b0;
     end else begin
-      bank_enable_q <= bank_enable_next;
-      bank_write_q <= broadcast.shadow && broadcast.shadow_write;
-      bank_address_q <= broadcast.bank_address;
       arrive_shadow_read_q <= shadow_here && !broadcast.shadow_write;
       arrive_shadow_bank_q <= local_axis(broadcast.shadow_bank[0]);
       arrive_data_source_q <= broadcast.data_source;

@@ -5,6 +5,7 @@
 module srv_output_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   input  logic        test_enable,
 
   input  logic        in_valid,
@@ -79,22 +80,28 @@ module srv_output_queue (
     end
   end
 
-  // Output register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Output register, cleared only at an edge
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       act_valid <= 1'b0;
       act_data <= '0;
       act_index <= '0;
-      empty <= 1'b1;
     end else begin
       act_valid <= next_valid;
-      empty <= ~next_valid;
       if (output_free && ring_holds) begin
         {act_index, act_data} <= ring_head;
       end else if (output_free && in_valid) begin
         act_index <= in_index;
         act_data <= in_data;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= ~next_valid;
     end
   end
 

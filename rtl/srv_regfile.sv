@@ -8,6 +8,7 @@ module srv_regfile #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
 
   input  logic        xreq,
   input  logic        hold_write,
@@ -304,9 +305,9 @@ module srv_regfile #(
     end
   end
 
-  // Status pins
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Status pins, cleared only at an edge
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       status_enabled <= 1'b0;
       status_busy <= 1'b0;
       status_overrun <= 1'b0;

@@ -5,6 +5,7 @@
 module srv_regport (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -69,13 +70,10 @@ module srv_regport (
     if (!rst_n) begin
       xreq <= 1'b0;
       withdrawn <= 1'b0;
-      reg_ack <= 1'b0;
     end else if (servo_resetting_sync) begin
       xreq <= 1'b0;
       withdrawn <= 1'b0;
-      reg_ack <= 1'b0;
     end else begin
-      reg_ack <= complete & reg_req & ~withdrawn;
       if (capture) begin
         xreq <= 1'b1;
         withdrawn <= 1'b0;
@@ -87,21 +85,25 @@ module srv_regport (
     end
   end
 
+  // Port flops, cleared only at an edge
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack <= complete & reg_req & ~withdrawn & ~servo_resetting_sync;
+      if (complete & ~servo_resetting_sync) begin
+        reg_rdata <= rsp_rdata;
+      end
+    end
+  end
+
   // Held access, no reset
   always_ff @(posedge clk) begin
     if (capture) begin
       hold_write <= reg_write;
       hold_addr <= reg_addr;
       hold_wdata <= reg_wdata;
-    end
-  end
-
-  // Read data
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reg_rdata <= '0;
-    end else if (complete & ~servo_resetting_sync) begin
-      reg_rdata <= rsp_rdata;
     end
   end
 

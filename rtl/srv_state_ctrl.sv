@@ -9,6 +9,7 @@ module srv_state_ctrl
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         sync_rst_n,
 
   input  state_port_t  s1_port_a,
   input  state_port_t  s1_port_b,
@@ -101,9 +102,9 @@ module srv_state_ctrl
     end
   end
 
-  // Pin registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Pin registers, cleared only at an edge
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       s1_a_enable_q <= 1'b0;
       s1_a_write_q <= 1'b0;
       s1_a_addr_q <= '0;

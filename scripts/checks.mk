@@ -1,5 +1,5 @@
-# Layout checks of both revisions that sign-off does not make: scan shift, servo clock tree, kept pins, utilization
-# and spare cells
+# Layout checks of both revisions that sign-off does not make: scan shift, servo clock tree, kept pins, utilization,
+# spare cells and the reset paths to the ports and SRAM pins
 
 SHELL := /bin/bash
 BUILD_DIR ?= build
@@ -19,7 +19,8 @@ CHECK_CLOCK := $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/chec
 CLOCK_LINES := ^(database|parasitics|group|flops|SRAMs|insertion|skew|late|CLOCK|Error|\[ERROR)
 
 .PHONY: check-scan check-clock check-pins check-pins-self-test check-utilization check-views check-views-self-test \
-	check-layout sources unit-pictures clock-table spare-table check-spares check-spares-self-test tie-figures
+	check-layout sources unit-pictures clock-table spare-table check-spares check-spares-self-test tie-figures \
+	check-resets
 
 check-layout: check-scan check-clock check-pins check-utilization check-spares
 
@@ -110,8 +111,9 @@ spare-table:
 	done; \
 	exit $$failed
 
-# The spares that the metal-only change takes are held to its mapping file
-SPARES_TAKEN ?= $(METAL_MAP)
+# A metal-only change names the spares it takes in its mapping file (SPARES_TAKEN=eco/<map>.txt). The full flow
+# takes none.
+SPARES_TAKEN ?=
 
 check-spares:
 	@mkdir -p $(CHECK_LOGS); failed=0; \
@@ -151,6 +153,24 @@ check-spares-self-test:
 	if [ -n "$$missed" ]; then echo "SPARES SELF-TEST FAILED: not shown:$$missed"; exit 1; fi; \
 	echo "SPARES SELF-TEST PASSED: the missing spare, the unread line and the reach without the clusters of" \
 		"$(SPARES_SELF_TEST_REGION) each failed the check"
+
+# No asynchronous clear or set may reach an output port or an SRAM input pin through logic alone, since a reset
+# would then change the pin between clock edges. Both final netlists by default; CI gives the synthesized one.
+RESET_NETLISTS ?= $(LEVEL_A)/6_final.v $(LEVEL_B)/6_final.v
+RESET_LIBS := $(STD_LIB_SLOW) $(MACRO_LIBS_SLOW)
+
+check-resets:
+	@mkdir -p $(CHECK_LOGS); failed=0; \
+	for netlist in $(RESET_NETLISTS); do \
+		log=$(CHECK_LOGS)/resets_$$(basename $$(dirname $$netlist))_$$(basename $$netlist .v).log; \
+		$(PYTHON) scripts/check_reset_paths.py $$netlist $(addprefix --liberty ,$(RESET_LIBS)) \
+			--reset rst_servo_n --reset rst_reg_n --hold test_mode=0 --exclude 'scan_out*' > $$log 2>&1 \
+			|| failed=1; \
+		if [ $$(wc -l < $$log) -le 24 ]; then cat $$log; \
+		else head -n 22 $$log; echo "... full list in $$log"; tail -n 1 $$log; fi; \
+		tail -n 1 $$log | grep -q '^RESET PATHS PASS' || failed=1; \
+	done; \
+	exit $$failed
 
 # Tie cells of both final layouts by what they drive, with the longest tie net
 tie-figures:

@@ -59,6 +59,7 @@ step xprop_rtl scripts/check_xprop.sh
 # count.
 step flow_gplace make -j2 flow-ci
 step floorplan_targets make check-floorplan-ci
+step resets_synth make check-resets RESET_NETLISTS=build/cabimas_a/1_synth.v
 step spares_gplace make check-spares CHECK_DB_A=build/cabimas_a/4_gplace.odb CHECK_DB_B=build/cabimas_b/4_gplace.odb SPARES_TAKEN=
 signoff_step early_a signoff/cabimas_a.toml --early build/cabimas_a/4_gplace.odb --out build/signoff/ci_early_a \
     -j "$threads"

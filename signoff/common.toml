@@ -20,18 +20,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
 
-# Both resets assert asynchronously and are released by a two-flop synchronizer in their own domain
+# Both resets enter a three-flop synchronizer without reset in their own domain, for assertion and release. The
+# second and third stages together give the synchronous clear of the port and SRAM-pin flops, the third the
+# asynchronous clear of the rest.
 [[crossing]]
 scheme = "other"
 from = ["rst_servo_n", "rst_reg_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that the pins hold the resets during scan"
+reason = "test_mode bypasses the reset synchronizers so that the pins hold the resets during scan; each pin then drives its domain's asynchronous clears and the synchronous clear of the port and SRAM-pin flops directly"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_servo_n", "rst_reg_n"]
 modes = ["func"]
-reason = "outside pins, asynchronous to both clocks; each reaches only its own domain's reset synchronizer"
+stages = 2
+reason = "outside pins, asynchronous to both clocks; each reaches only the first flop of its own domain's reset synchronizer, whose second flop is the first to feed logic"
 
 # Request, acknowledge and reset levels of the register port
 [[crossing]]
