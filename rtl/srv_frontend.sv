@@ -88,6 +88,7 @@ module srv_frontend
   logic [7:0]  met_lost_q;
   logic [7:0]  trj_lost_q;
   logic [7:0]  behind_q;
+  logic        lost_strobe_q;
 
   logic [31:0] met_data_q;
   logic        met_fire_q;
@@ -223,10 +224,10 @@ module srv_frontend
 
   // Lost samples. Every strobe that opens no set adds one, and each dropped word with its last flag takes one off.
   // A set dropped for framing adds nothing, since its source may never send the last flag: Discard drops its words
-  // until the next strobe.
+  // until the next strobe. The strobe is counted a cycle late, which keeps the strobe pin out of the counters; a
+  // sample's words cannot end that early, and two strobes are at least two cycles apart.
   logic       in_set;
   logic       set_ends;
-  logic       lost_strobe;
   logic       met_lost_done;
   logic       trj_lost_done;
   logic [7:0] lost_added;
@@ -234,28 +235,35 @@ module srv_frontend
   logic [7:0] behind_next;
   logic [8:0] met_lost_sum;
   logic [8:0] trj_lost_sum;
+  logic [7:0] met_lost_kept;
+  logic [7:0] trj_lost_kept;
+  logic [7:0] met_lost_less;
+  logic [7:0] trj_lost_less;
   logic [7:0] met_lost_next;
   logic [7:0] trj_lost_next;
   logic       met_dropping_next;
   logic       trj_dropping_next;
 
   assign in_set = state_q == OPEN || state_q == BUSY;
-  assign set_ends = in_set && (state_next == DISCARD || state_next == IDLE);
-  assign lost_strobe = strobe && !open_now;
+  assign set_ends = (state_q == OPEN && framing) || (state_q == BUSY && !running && queue_empty);
   assign met_lost_done = met_take && met_last && met_dropping;
   assign trj_lost_done = trj_take && trj_last && trj_dropping;
 
   // During a set a lost strobe waits in behind_q. Outside a set, or as the set ends, it goes to both counts.
-  assign behind_sum = {1'b0, behind_q} + 9'(lost_strobe);
-  assign behind_next = (behind_sum[8] || behind_sum[7:0] == 8'd255) ? 8'd255 : behind_sum[7:0];
-  assign lost_added = !in_set ? 8'(lost_strobe) : set_ends ? behind_next : 8'd0;
+  assign behind_sum = {1'b0, behind_q} + 9'(lost_strobe_q);
+  assign behind_next = behind_sum[8] ? 8'd255 : behind_sum[7:0];
+  assign lost_added = !in_set ? 8'(lost_strobe_q) : set_ends ? behind_next : 8'd0;
 
-  assign met_lost_sum = {1'b0, met_lost_q} + {1'b0, lost_added} - 9'(met_lost_done);
-  assign trj_lost_sum = {1'b0, trj_lost_q} + {1'b0, lost_added} - 9'(trj_lost_done);
-  assign met_lost_next = met_lost_sum[8] ? 8'd255 : met_lost_sum[7:0];
-  assign trj_lost_next = trj_lost_sum[8] ? 8'd255 : trj_lost_sum[7:0];
+  // Both outcomes from registers, selected by the handshake
+  assign met_lost_sum = {1'b0, met_lost_q} + {1'b0, lost_added};
+  assign trj_lost_sum = {1'b0, trj_lost_q} + {1'b0, lost_added};
+  assign met_lost_kept = met_lost_sum[8] ? 8'd255 : met_lost_sum[7:0];
+  assign trj_lost_kept = trj_lost_sum[8] ? 8'd255 : trj_lost_sum[7:0];
+  assign met_lost_less = met_lost_sum[8] ? 8'd255 : met_lost_sum[7:0] - 8'd1;
+  assign trj_lost_less = trj_lost_sum[8] ? 8'd255 : trj_lost_sum[7:0] - 8'd1;
+  assign met_lost_next = met_lost_done ? met_lost_less : met_lost_kept;
+  assign trj_lost_next = trj_lost_done ? trj_lost_less : trj_lost_kept;
 
-  // Worked out without the sums, to keep the handshake's path into ready short
   assign met_dropping_next = (met_lost_q > 8'd1) || (met_dropping && !met_lost_done) || lost_added != 8'd0;
   assign trj_dropping_next = (trj_lost_q > 8'd1) || (trj_dropping && !trj_lost_done) || lost_added != 8'd0;
 
@@ -313,6 +321,7 @@ module srv_frontend
       met_lost_q <= '0;
       trj_lost_q <= '0;
       behind_q <= '0;
+      lost_strobe_q <= 1'b0;
       met_count_q <= '0;
       trj_count_q <= '0;
       set_open_q <= 1'b0;
@@ -330,6 +339,7 @@ module srv_frontend
       met_lost_q <= met_lost_next;
       trj_lost_q <= trj_lost_next;
       behind_q <= (in_set && !set_ends) ? behind_next : 8'd0;
+      lost_strobe_q <= strobe && !open_now;
       if (open_now) begin
         met_count_q <= '0;
         trj_count_q <= '0;
