@@ -66,7 +66,8 @@
       "+case=tests/cases/reset_servo.hex",
       "+case=tests/cases/reset_reg.hex",
       "+case=tests/cases/integrator.hex",
-      "+case=tests/cases/halt.hex"
+      "+case=tests/cases/halt.hex",
+      "+case=tests/cases/lost_samples.hex +case2=tests/cases/enable_drop.hex +case3=tests/cases/position.hex"
     ],
     "timescale": "1ns/1ps"
   },

@@ -59,6 +59,12 @@ BUSY = 3
 GRID_ONE = 16384
 GRID_LIMIT = 7 * GRID_ONE
 
+# Streams, as indices of the lost-sample counts
+MET = 0
+TRJ = 1
+STREAMS = {"met": MET, "trj": TRJ}
+LOST_LIMIT = 255
+
 
 class UnknownWordError(Exception):
     """A set or a shadow read used a bank word that was never written."""
@@ -199,6 +205,12 @@ class CabimasModel:
         self.set_count = 0
         self.front_end = DISCARD
         self.open_gains = None
+        self.in_flight = False
+        self.discard_after_set = False
+        self.position_settings = None
+        self.lost = [0, 0]
+        self.lost_in_set = 0
+        self.held = [[], []]
 
     def reset_reg(self):
         """Nothing that the servo side holds changes."""
@@ -232,6 +244,7 @@ class CabimasModel:
         if address == ADDR_CTRL:
             self.enable = data & CTRL_ENABLE
             self.halt_on_fault = int(bool(data & CTRL_HALT_ON_FAULT))
+            self.note_disable()
             self.leave_idle()
         elif address == ADDR_COMMAND:
             if data & COMMAND_SWAP:
@@ -258,6 +271,10 @@ class CabimasModel:
     def leave_idle(self):
         if not self.enable and self.front_end == IDLE:
             self.front_end = DISCARD
+
+    def note_disable(self):
+        if self.in_flight and not self.enable:
+            self.discard_after_set = True
 
     def status(self, busy=0, front_end=None):
         if front_end is None:
@@ -319,12 +336,19 @@ class CabimasModel:
         return value
 
     def open_set(self):
-        """The strobe that opens a set: a pending swap takes effect, then the gains are interpolated."""
+        """The strobe that opens a set: a pending swap takes effect, then the gains are interpolated. The position
+        settings of the set are those of the cycle after the strobe."""
         assert self.enable, "a strobe with ENABLE at 0 opens no set"
         assert not self.clear_pending, "a strobe during a clear is an overrun"
+        self.finish_set()
+        assert self.lost == [0, 0], (f"a set opens with lost-sample counts {self.lost} that no word offered so far "
+                                     "takes off, so it would drop its own words")
         if self.swap_pending:
             self.settle_swap()
         self.front_end = OPEN
+        self.in_flight = True
+        self.discard_after_set = False
+        self.position_settings = (self.x_head, self.y_head, self.shift, self.x_origin, self.y_origin)
         saturations = Saturations()
         gains = []
         for axis in range(AXES):
@@ -336,6 +360,17 @@ class CabimasModel:
             gains.append(saturations.sat(value, 18, SAT_RESULT))
         self.open_gains = (gains, saturations)
         return gains
+
+    def finish_set(self):
+        """The lanes are free and the queue is empty. ENABLE at 0 in any cycle of the set, or an overrun during
+        it, sends the front end to Discard even if ENABLE is 1 again by now. The samples lost during the set are
+        counted here."""
+        if not self.in_flight:
+            return
+        self.in_flight = False
+        if self.discard_after_set or not self.enable:
+            self.front_end = DISCARD
+        self.count_lost_in_set()
 
     @staticmethod
     def framing(met_lasts, trj_lasts):
@@ -365,8 +400,17 @@ class CabimasModel:
             halt = self.halt_on_fault
         self.flags |= FAULT_FLAGS[event]
         self.front_end = DISCARD
-        if event != "overrun":
+        if event == "overrun":
+            self.lose_sample()
+            if self.in_flight:
+                self.discard_after_set = True
+        else:
+            # The dropped set's own words that are still to come pass before the held ones, and with a count above
+            # zero their last flags would take it off, at a moment that the model cannot place.
+            assert not self.lost_in_set, "a sample lost during a set that is then dropped for framing"
             self.open_gains = None
+            self.in_flight = False
+            self.count_lost_in_set()
         if halt:
             self.enable = 0
 
@@ -382,6 +426,43 @@ class CabimasModel:
 
     def overrun(self):
         self.fault("overrun")
+
+    # Lost samples
+
+    def lose_sample(self):
+        """A strobe that opens no set. During a set its words come after the set's own and are counted when the
+        set ends."""
+        if self.in_flight:
+            self.lost_in_set = min(self.lost_in_set + 1, LOST_LIMIT)
+        else:
+            self.lost = [min(count + 1, LOST_LIMIT) for count in self.lost]
+
+    def ignore_strobe(self):
+        assert not self.enable, "a strobe with ENABLE at 1 opens a set or is an overrun"
+        self.lose_sample()
+
+    def offer_lost(self, met_lasts, trj_lasts):
+        """The words of a lost sample. They wait at the sources while a set is in flight."""
+        if self.in_flight:
+            self.held[MET] += met_lasts
+            self.held[TRJ] += trj_lasts
+        else:
+            self.drop_words("met", met_lasts)
+            self.drop_words("trj", trj_lasts)
+
+    def count_lost_in_set(self):
+        self.lost = [min(count + self.lost_in_set, LOST_LIMIT) for count in self.lost]
+        self.lost_in_set = 0
+        held, self.held = self.held, [[], []]
+        self.drop_words("met", held[MET])
+        self.drop_words("trj", held[TRJ])
+
+    def drop_words(self, stream, lasts):
+        """Dropped words of one stream: each last flag takes one off a count that is not zero."""
+        index = STREAMS[stream]
+        for last in lasts:
+            if last and self.lost[index]:
+                self.lost[index] -= 1
 
     def run_set(self, heads, trajectory):
         """A good set: returns the twelve commands and updates states, flags, position and count."""
@@ -443,11 +524,12 @@ class CabimasModel:
         self.state_s1 = new_s1
         self.state_s2 = new_s2
         self.flags |= saturations.flags
-        x_head = min(self.x_head, HEADS - 1)
-        y_head = min(self.y_head, HEADS - 1)
-        self.gx = grid_coordinate(heads[x_head], self.x_origin, self.shift)
-        self.gy = grid_coordinate(heads[y_head], self.y_origin, self.shift)
+        x_head, y_head, shift, x_origin, y_origin = self.position_settings
+        x_head = min(x_head, HEADS - 1)
+        y_head = min(y_head, HEADS - 1)
+        self.gx = grid_coordinate(heads[x_head], x_origin, shift)
+        self.gy = grid_coordinate(heads[y_head], y_origin, shift)
         self.set_count = (self.set_count + 1) & 0xFFFFFFFF
-        self.front_end = IDLE if self.enable else DISCARD
+        self.front_end = IDLE if self.enable and not self.discard_after_set else DISCARD
         self.last_flags = saturations.flags
         return commands

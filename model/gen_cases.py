@@ -15,8 +15,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cabimas_model import (  # noqa: E402
     ACTUATORS, ADDR_COMMAND, ADDR_CTRL, ADDR_FLAGS, ADDR_GRID_X, ADDR_GRID_Y, ADDR_ID, ADDR_SCHED,
     ADDR_SET_COUNT, ADDR_SHADOW, ADDR_STATUS, ADDR_X_ORIGIN, ADDR_Y_ORIGIN, AXES, BIQUADS, COMMAND_CLEAR,
-    COMMAND_SWAP, HEADS, MET_FRAMING, OPEN, OVERRUN, PAGE_WORDS, SAT_ACC, SAT_COMMAND, SAT_ERROR,
-    SAT_RESULT, SAT_STATE, TRAJECTORY_WORDS, TRJ_FRAMING, WORD_BIQUAD, WORD_DECOUPLE, WORD_GRID,
+    COMMAND_SWAP, HEADS, MET, MET_FRAMING, OPEN, OVERRUN, PAGE_WORDS, SAT_ACC, SAT_COMMAND, SAT_ERROR,
+    SAT_RESULT, SAT_STATE, TRAJECTORY_WORDS, TRJ, TRJ_FRAMING, WORD_BIQUAD, WORD_DECOUPLE, WORD_GRID,
     WORD_TRANSFORM, CabimasModel, coefficient_word, multiply,
 )
 
@@ -43,6 +43,9 @@ OP_WRITE_NOACK = 0x12
 OP_READ_AT_RESET_END = 0x13
 OP_RESET_AFTER = 0x14
 OP_MEET = 0x15
+OP_WAIT_WORDS = 0x16
+OP_WAIT_FREE = 0x17
+OP_SOURCE_WORDS = 0x18
 
 ACT_HIGH = 0
 ACT_LOW = 1
@@ -160,9 +163,33 @@ class Program:
         self.op(OP_WAIT, cycles, (), comment)
         self.time += cycles
 
+    def wait_words(self, stream, left, comment=None):
+        """Waits until the source of one stream holds at most left words."""
+        self.op(OP_WAIT_WORDS, stream, (left,), comment or f"wait for {left} {['metrology', 'trajectory'][stream]} "
+                "words left")
+
+    def source_words(self, stream, count, comment=None):
+        """Checks that the source of one stream holds exactly count words."""
+        self.op(OP_SOURCE_WORDS, stream, (count,), comment or f"{['metrology', 'trajectory'][stream]} source holds "
+                f"{count} words")
+
+    def held_words(self, own=(0, 0), comment=None):
+        """Checks that each source holds the words of the samples lost during the set in flight, behind own words
+        of the set itself."""
+        for stream in (MET, TRJ):
+            self.source_words(stream, own[stream] + len(self.model.held[stream]), comment if stream == MET else None)
+
+    def wait_free(self):
+        """Waits until the expected commands have left and status_busy is low, whatever the sources still hold.
+        The set in flight has ended there."""
+        self.op(OP_WAIT_FREE, 0, (), "wait until free")
+        self.model.finish_set()
+        self.time = max(self.time, self.busy_until)
+
     def idle(self):
         self.op(OP_IDLE, 0, (), "idle")
         self.quiet = True
+        self.model.finish_set()
         self.model.settle()
         self.time = max(self.time, self.busy_until)
 
@@ -178,6 +205,7 @@ class Program:
 
     def strobe(self):
         self.op(OP_STROBE, 0, (), "strobe")
+        self.ignored_strobes(1)
         self.quiet = False
         self.time += 3
         self.pending_strobes = [self.time]
@@ -186,14 +214,21 @@ class Program:
         # status_busy is a registered output, so give it a few cycles to rise after the last strobe
         self.wait(4)
         self.op(OP_STROBE_WHEN_FREE, 0, (), "strobe when free")
+        self.ignored_strobes(1)
         self.quiet = False
         self.time = max(self.time, self.busy_until) + 3
         self.pending_strobes = [self.time]
 
     def strobe_periodic(self, period, count):
         self.op(OP_STROBE_PERIODIC, period, (count,), f"{count} strobes every {period} cycles")
+        self.ignored_strobes(count)
         self.quiet = False
         self.pending_strobes = [self.time + period * (n + 1) for n in range(count)]
+
+    def ignored_strobes(self, count):
+        if not self.model.enable:
+            for _ in range(count):
+                self.model.ignore_strobe()
 
     def reset_servo(self, cycles):
         self.op(OP_RESET_SERVO, cycles, (), "servo reset")
@@ -224,15 +259,17 @@ class Program:
         self.quiet = False
         self.time += ACCESS_CYCLES + 12
         self.pending_strobes = [self.time]
-        self.sample(heads, trajectory, met_lasts=met_lasts, trj_lasts=trj_lasts, opens=False, comment=comment)
+        self.sample(heads, trajectory, met_lasts=met_lasts, trj_lasts=trj_lasts, opens=False, lost=event == "overrun",
+                    comment=comment)
 
     def reset_after(self, which, delay, cycles):
         self.op(OP_RESET_AFTER, which, (delay, cycles),
                 f"{'servo' if which == SERVO else 'register-port'} reset in {delay} cycles")
 
     def sample(self, heads, trajectory, met_gaps=0, trj_gaps=0, met_lasts=None, trj_lasts=None,
-               opens=True, comment=None):
-        """One sample's words. With opens, the last strobe opened a set and the model runs it."""
+               opens=True, lost=True, comment=None):
+        """One sample's words. With opens, the last strobe opened a set and the model runs it. Otherwise, with
+        lost, the words belong to a sample whose strobe opened no set."""
         if isinstance(met_gaps, int):
             met_gaps = [met_gaps] * len(heads)
         if isinstance(trj_gaps, int):
@@ -255,6 +292,8 @@ class Program:
             else:
                 commands = self.model.run_set(heads, trajectory)
                 outcome = "good"
+        elif lost:
+            self.model.offer_lost(met_lasts, trj_lasts)
         self.sets += 1
         self.note(f"sample {self.sets}: {comment + ', ' if comment else ''}{outcome}")
 
@@ -406,9 +445,9 @@ def load_page(program, page, grid=None):
             program.write(shadow_address(bank, word), page[bank][word], "" if word else f"bank {bank}")
 
 
-def bring_up(program, page, grid=None, sched=(0, 1, 0), origin=(0, 0)):
+def bring_up(program, page, grid=None, sched=(0, 1, 0), origin=(0, 0), id_mask=FULL):
     program.idle()
-    program.read(ADDR_ID, comment="ID")
+    program.read(ADDR_ID, mask=id_mask, comment="ID")
     load_page(program, page, grid)
     x_head, y_head, shift = sched
     program.write(ADDR_SCHED, x_head | y_head << 4 | shift << 8, "SCHED")
@@ -458,9 +497,9 @@ def local_positions(rng):
     return {0: rng.randrange(4000, 500000), 1: rng.randrange(4000, 500000)}
 
 
-def standard_bring_up(program, seed, variant=0, junk=False):
+def standard_bring_up(program, seed, variant=0, junk=False, id_mask=FULL):
     page = servo_page(seed, variant, junk)
-    bring_up(program, page, LOCAL_GRID, LOCAL_SCHED)
+    bring_up(program, page, LOCAL_GRID, LOCAL_SCHED, id_mask=id_mask)
     return page
 
 
@@ -1532,6 +1571,327 @@ def run_halt():
     return program
 
 
+# Programs for either lane count read only the upper half of ID
+ID_FAMILY = 0xFFFF0000
+
+# Strobes of the nominal sample rate, 3,500 cycles apart
+SAMPLE_PERIOD = 3500
+
+
+class Timeline:
+    """Places strobes and act_ready changes at given edges after the last strobe. STROBE takes its strobe at the
+    second edge after the op, and act_ready follows ACT_READY at the second edge as well."""
+
+    LEAD = 2
+
+    def __init__(self, program):
+        self.program = program
+        self.now = 0
+
+    def advance(self, edge):
+        assert edge - self.LEAD >= self.now, f"edge {edge} is already past"
+        if edge - self.LEAD > self.now:
+            self.program.wait(edge - self.LEAD - self.now)
+        self.now = edge - self.LEAD
+
+    def strobe(self, edge=None):
+        if edge is not None:
+            self.advance(edge)
+        self.program.strobe()
+        self.now = 0
+
+    def act_ready(self, edge, mode):
+        self.advance(edge)
+        self.program.act_ready(mode)
+
+
+def pace_gaps(pace):
+    """Stream gaps of a source that offers one word every pace cycles."""
+    return pace - 1
+
+
+def run_lost_samples():
+    program = Program("lost_samples", "every word of an overrun sample dropped on both streams at any source pace, "
+                      "two queued overrun samples, a set opened while lost words still come, an overrun while a set "
+                      "is open, for either lane count")
+    rng = random.Random(1515)
+    standard_bring_up(program, 151, id_mask=ID_FAMILY)
+    stage = Stage(1515)
+    timeline = Timeline(program)
+
+    def own(comment=None, **options):
+        program.sample(*stage.sample(local_positions(rng)), comment=comment, **options)
+
+    def overrun(comment, **options):
+        program.model.overrun()
+        program.sample(*stage.sample(local_positions(rng)), opens=False, comment=comment, **options)
+
+    # A set that took another sample's words shows a framing flag or wrong commands, and may leave words behind
+    # that no set takes, so the flags are read before the bench waits for the commands.
+    def flags_after(cycles):
+        program.wait(cycles)
+        program.read(ADDR_FLAGS, mask=FLAGS_MASK, expect=program.model.flags, comment="flags once the set has run")
+
+    # The ready outputs stay low while the set is in flight, so the overrun samples' words wait at the sources.
+    # They are dropped once the set ends, in most trials partly after the next strobe, whose set takes its own
+    # words only after them.
+    def held_while_busy():
+        assert program.model.held[MET] and program.model.held[TRJ]
+        program.held_words(comment="overrun samples held while the commands wait")
+
+    def after_trial(flags):
+        program.read(ADDR_FLAGS)
+        assert program.model.flags == flags
+        program.read(ADDR_SET_COUNT)
+        program.read_status()
+        program.write(ADDR_FLAGS, FLAGS_MASK, "clear all flags")
+
+    program.strobe()
+    own()
+    program.idle()
+
+    # Strobe N at edge 0 opens a set whose commands wait until stall_end cycles before strobe N+2. Strobe N+1 is an
+    # overrun, and strobe N+2 must take its own sample.
+    def one_overrun(pace, stall_end):
+        gaps = pace_gaps(pace)
+        program.act_ready(ACT_LOW)
+        timeline.strobe()
+        own(f"set N, a word every {pace} cycles, commands held", met_gaps=gaps, trj_gaps=gaps)
+        timeline.strobe(SAMPLE_PERIOD)
+        overrun("strobe N+1, overrun", met_gaps=gaps, trj_gaps=gaps)
+        timeline.advance(SAMPLE_PERIOD - stall_end)
+        held_while_busy()
+        timeline.act_ready(SAMPLE_PERIOD - stall_end, ACT_HIGH)
+        timeline.strobe(SAMPLE_PERIOD)
+        own(f"strobe N+2, {stall_end} cycles after the stall ends", met_gaps=gaps, trj_gaps=gaps)
+        flags_after(400)
+        program.idle()
+        after_trial(OVERRUN)
+
+    program.note("one overrun, sources offering a word every cycle")
+    for stall_end in (16, 19, 22, 25):
+        one_overrun(1, stall_end)
+
+    program.note("one overrun, sources offering a word every third cycle")
+    for stall_end in (18, 28, 38, 48):
+        one_overrun(3, stall_end)
+
+    program.note("two overruns: heads every cycle, trajectory words every second cycle, act_ready low to cycle "
+                 "10,452")
+    program.act_ready(ACT_LOW)
+    timeline.strobe()
+    own("set N, commands held", trj_gaps=1)
+    timeline.strobe(SAMPLE_PERIOD)
+    overrun("strobe N+1, overrun", trj_gaps=1)
+    timeline.strobe(SAMPLE_PERIOD)
+    overrun("strobe N+2, overrun", trj_gaps=1)
+    timeline.advance(10453 - 2 * SAMPLE_PERIOD)
+    held_while_busy()
+    timeline.act_ready(10453 - 2 * SAMPLE_PERIOD, ACT_HIGH)
+    timeline.strobe(SAMPLE_PERIOD)
+    own("strobe N+3 takes its own sample", trj_gaps=1)
+    flags_after(400)
+    program.idle()
+    after_trial(OVERRUN)
+
+    # The overrun sample's trajectory words come every 250 cycles from the end of set N, so 17 of them are still to
+    # come when strobe N+2 opens a set. The set drops them before it takes its own. A set that took them instead
+    # would see the last one about 4,200 cycles after its strobe, so the flags are read after that.
+    program.note("a set opened while an overrun sample's trajectory words still come")
+    program.act_ready(ACT_LOW)
+    timeline.strobe()
+    own("set N, commands held")
+    timeline.strobe(SAMPLE_PERIOD)
+    overrun("strobe N+1, overrun, a trajectory word every 250 cycles", trj_gaps=pace_gaps(250))
+    timeline.advance(SAMPLE_PERIOD - 100)
+    held_while_busy()
+    timeline.act_ready(SAMPLE_PERIOD - 100, ACT_HIGH)
+    timeline.advance(SAMPLE_PERIOD)
+    program.source_words(MET, 0, "overrun heads dropped once the set has ended")
+    program.source_words(TRJ, TRAJECTORY_WORDS - 1, "first overrun trajectory word dropped, the next 250 cycles "
+                         "after it")
+    timeline.strobe()
+    own("strobe N+2 takes its own sample after the overrun sample's last words")
+    flags_after(4500)
+    program.idle()
+    after_trial(OVERRUN)
+
+    # The words of a sample lost during a set come after the set's own, so the open set still takes its word 17
+    # and head 11.
+    program.note("an overrun while the set is open and its trajectory word 17 is held back")
+    trj_gaps = [0] * TRAJECTORY_WORDS
+    trj_gaps[17] = 1200
+    timeline.strobe()
+    own("set N, word 17 comes 1,200 cycles after word 16", trj_gaps=trj_gaps)
+    timeline.strobe(600)
+    overrun("strobe N+1 while set N is open")
+    program.read_status(mask=0x7F, busy=1, front_end=OPEN, comment="set N still open")
+    program.held_words(own=(1, 1), comment="word 17 and head 11 of set N, then the overrun sample")
+    program.wait_free()
+    program.wait(40)
+    program.source_words(MET, 0, "overrun sample dropped once set N has ended")
+    program.source_words(TRJ, 0)
+    program.idle()
+    after_trial(OVERRUN)
+    program.strobe()
+    own("first set after it")
+    program.idle()
+
+    program.strobe()
+    own()
+    program.idle()
+    program.check_registers()
+    program.end()
+    return program
+
+
+def run_enable_drop():
+    program = Program("enable_drop", "ENABLE cleared and set again while a set is in flight or open, with and without "
+                      "a strobe meanwhile, for either lane count")
+    rng = random.Random(1616)
+    standard_bring_up(program, 161, id_mask=ID_FAMILY)
+    stage = Stage(1616)
+
+    def own(comment=None, **options):
+        program.sample(*stage.sample(local_positions(rng)), comment=comment, **options)
+
+    def ignored(comment):
+        program.sample(*stage.sample(local_positions(rng)), opens=False, comment=comment)
+
+    def check():
+        program.read(ADDR_FLAGS)
+        program.read(ADDR_SET_COUNT)
+        program.read_status()
+        program.pins()
+
+    program.strobe()
+    own()
+    program.idle()
+
+    program.note("ENABLE cleared and set again while the commands wait, no strobe meanwhile")
+    program.act_ready(ACT_LOW)
+    program.strobe()
+    own("set 0, commands held")
+    program.wait(93)
+    program.write(ADDR_CTRL, 0, "disable about 128 cycles after the strobe")
+    program.write(ADDR_CTRL, 1, "enable while the commands wait")
+    program.act_ready(ACT_HIGH)
+    program.wait_free()
+    program.read_status(comment="Discard after the set")
+    program.pins()
+    program.strobe()
+    own("first set after it")
+    program.idle()
+    check()
+
+    program.note("as before with strobe 1 while ENABLE is 0, strobe 2 about 50 cycles after the set")
+    program.act_ready(ACT_LOW)
+    program.strobe()
+    own("set 0, commands held")
+    program.wait(93)
+    program.write(ADDR_CTRL, 0, "disable about 128 cycles after the strobe")
+    program.strobe()
+    ignored("strobe 1, ENABLE at 0")
+    program.write(ADDR_CTRL, 1, "enable while the commands wait")
+    program.held_words(comment="sample 1 held while the commands wait")
+    program.act_ready(ACT_HIGH)
+    program.wait_free()
+    program.wait(48)
+    program.source_words(MET, 0, "sample 1 dropped once the set has ended")
+    program.source_words(TRJ, 0)
+    program.strobe()
+    own("strobe 2 takes sample 2")
+    program.idle()
+    check()
+
+    # The ignored strobe's sample comes after the open set's own words, so the set still takes its word 17 and
+    # head 11, and the ignored sample is dropped after them.
+    program.note("ENABLE cleared and set again while the set is open, a strobe meanwhile")
+    trj_gaps = [0] * TRAJECTORY_WORDS
+    trj_gaps[17] = 800
+    program.strobe()
+    own("word 17 comes 800 cycles after word 16", trj_gaps=trj_gaps)
+    program.wait_words(MET, 1, "heads 0 to 10 taken")
+    program.write(ADDR_CTRL, 0, "disable while head 11 waits")
+    program.strobe()
+    ignored("strobe while the set is open and ENABLE is 0")
+    program.write(ADDR_CTRL, 1, "enable")
+    program.read_status(mask=0x7F, busy=1, front_end=OPEN, comment="the set still open")
+    program.held_words(own=(1, 1), comment="head 11 and word 17 of the set, then the ignored sample")
+    program.wait_free()
+    program.wait(40)
+    program.source_words(MET, 0, "ignored sample dropped once the set has ended")
+    program.source_words(TRJ, 0)
+    program.read_status(comment="Discard after the set")
+    program.idle()
+    program.strobe()
+    own("next strobe takes its own sample")
+    program.idle()
+    check()
+    program.check_registers()
+    program.end()
+    return program
+
+
+def exact_heads(stage, positions):
+    """Head words equal to the given positions, with the stage's readings and errors for the other heads."""
+    errors = [0 if head in positions else stage.rng.randrange(-600, 600) for head in range(HEADS)]
+    return stage.sample(positions, errors=errors)
+
+
+def run_position():
+    program = Program("position", "SCHED, X_ORIGIN and Y_ORIGIN written while a set is open apply from the next set "
+                      "on, for either lane count")
+    stage = Stage(1717)
+    bring_up(program, servo_page(171), None, (0, 0, 0), (0, 0), id_mask=ID_FAMILY)
+
+    def settled(x_head, y_head, shift, x_origin, y_origin, gx, gy):
+        assert program.model.position_settings == (x_head, y_head, shift, x_origin, y_origin)
+        assert (program.model.gx, program.model.gy) == (gx, gy)
+        program.read(ADDR_GRID_X)
+        program.read(ADDR_GRID_Y)
+
+    program.strobe()
+    program.sample(*exact_heads(stage, {0: 20000, 1: 30000}))
+    program.idle()
+
+    # The position sits in grid cell (6, 6), so the next set reads the far corner of the gain grid.
+    program.note("SCHED = 0x401 written after heads 0 to 7 have been taken, trajectory word 17 held back")
+    trj_gaps = [0] * TRAJECTORY_WORDS
+    trj_gaps[17] = 600
+    program.strobe()
+    program.sample(*exact_heads(stage, {0: 100000, 1: 800000}), trj_gaps=trj_gaps,
+                   comment="head 0 = 100,000, head 1 = 800,000")
+    program.wait_words(MET, 4, "heads 0 to 7 taken")
+    program.write(ADDR_SCHED, 0x401, "X_HEAD 1, Y_HEAD 0, SHIFT 4")
+    program.read_status(mask=0x7F, busy=1, front_end=OPEN, comment="head 11 still waits")
+    program.idle()
+    settled(0, 0, 0, 0, 0, 100000, 100000)
+    program.read(ADDR_SCHED, mask=SCHED_MASK)
+
+    program.note("SCHED and both origins written before any head of the set, trajectory word 0 held back")
+    trj_gaps = [0] * TRAJECTORY_WORDS
+    trj_gaps[0] = 600
+    program.strobe()
+    program.sample(*exact_heads(stage, {0: 300000, 1: 1200000, 2: 900000, 3: 2000000}), trj_gaps=trj_gaps,
+                   comment="set of X_HEAD 1, Y_HEAD 0, SHIFT 4")
+    program.write(ADDR_SCHED, 0x523, "X_HEAD 3, Y_HEAD 2, SHIFT 5")
+    program.write(ADDR_X_ORIGIN, 400000, "X_ORIGIN")
+    program.write(ADDR_Y_ORIGIN, 100000, "Y_ORIGIN")
+    program.read_status(mask=0x7F, busy=1, front_end=OPEN, comment="no head taken yet")
+    program.idle()
+    settled(1, 0, 4, 0, 0, 75000, 18750)
+
+    program.note("the next set takes the new settings")
+    program.strobe()
+    program.sample(*exact_heads(stage, {2: 700000, 3: 1500000}))
+    program.idle()
+    settled(3, 2, 5, 400000, 100000, 34375, 18750)
+    program.check_registers()
+    program.end()
+    return program
+
+
 RUNS = [
     run_workload,
     run_backpressure,
@@ -1545,6 +1905,9 @@ RUNS = [
     run_integrator,
     run_lanes3_short,
     run_halt,
+    run_lost_samples,
+    run_enable_drop,
+    run_position,
 ]
 
 

@@ -1,13 +1,17 @@
 #!/usr/bin/env bash
-# Three-lane build on its short model-compared run: sim_lanes3.sh [program.hex]
+# Three-lane build on its model-compared runs: sim_lanes3.sh [program.hex ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-program=${1:-tests/cases/lanes3_short.hex}
+programs=("$@")
+if [ ${#programs[@]} -eq 0 ]; then
+    programs=(tests/cases/lanes3_short.hex tests/cases/lost_samples.hex tests/cases/enable_drop.hex
+              tests/cases/position.hex)
+fi
 threads=${THREADS:-4}
 out=build/lanes3
 mkdir -p "$out"
-rm -f "$out/run.log"
+rm -f "$out"/*.log
 
 # Bench copy with the three-lane DUT
 sed 's/^\([[:space:]]*\)cabimas_srv dut (/\1cabimas_srv #(.LANES(3)) dut (/' tb/cabimas_tb.sv > "$out/cabimas_tb.sv"
@@ -30,14 +34,20 @@ if ! verilator --binary --timing -Wno-fatal -j "$threads" --top-module cabimas_t
     exit 1
 fi
 
-# Run. A crash, a time-out or any line after BENCH PASS other than Verilator's own notices is a failure.
-status=0
-timeout 300 "$out/obj/Vcabimas_tb" +verilator+quiet +case="$program" +period_ns=7.1428 > "$out/run.log" 2>&1 \
-    || status=$?
-grep -E '^(BENCH|FIGURE)|%Error|Assertion' "$out/run.log" | tail -12 || true
-last=$(grep -v '^- ' "$out/run.log" | tail -1)
-if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error' "$out/run.log"; then
-    echo "LANES3 FAIL: $program (exit $status), see $out/run.log"
-    exit 1
-fi
-echo "LANES3 PASS: $program"
+# Runs. A crash, a time-out or any line after BENCH PASS other than Verilator's own notices is a failure.
+failed=0
+for program in "${programs[@]}"; do
+    log="$out/$(basename "$program" .hex).log"
+    status=0
+    timeout 300 "$out/obj/Vcabimas_tb" +verilator+quiet +case="$program" +period_ns=7.1428 > "$log" 2>&1 \
+        || status=$?
+    grep -E '^(BENCH|FIGURE)|%Error|Assertion' "$log" | tail -12 || true
+    last=$(grep -v '^- ' "$log" | tail -1)
+    if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error' "$log"; then
+        echo "LANES3 FAIL: $program (exit $status), see $log"
+        failed=1
+    else
+        echo "LANES3 PASS: $program"
+    fi
+done
+exit "$failed"

@@ -26,6 +26,9 @@ module cabimas_tb;
   localparam logic [7:0] OP_READ_AT_RESET_END = 8'h13;
   localparam logic [7:0] OP_RESET_AFTER = 8'h14;
   localparam logic [7:0] OP_MEET = 8'h15;
+  localparam logic [7:0] OP_WAIT_WORDS = 8'h16;
+  localparam logic [7:0] OP_WAIT_FREE = 8'h17;
+  localparam logic [7:0] OP_SOURCE_WORDS = 8'h18;
 
   // The program array is filled with this word first, so a program without END stops on it.
   localparam logic [31:0] PAST_END = 32'hFF00_0000;
@@ -34,6 +37,7 @@ module cabimas_tb;
   localparam longint unsigned WATCHDOG_CYCLES = 20000;
   localparam int END_QUIET_CYCLES = 256;
   localparam int MAX_ERRORS = 20;
+  localparam int MAX_PROGRAMS = 8;
   localparam int MET = 0;
   localparam int TRJ = 1;
   localparam int EVENT_OVERRUN = 0;
@@ -135,6 +139,8 @@ module cabimas_tb;
   real servo_period_ns = 7.1428;
   logic [31:0] program_words [PROGRAM_WORDS];
   string case_name = "";
+  string case_names [$];
+  int program_index = 0;
   int unsigned error_count = 0;
   longint unsigned servo_cycle = 0;
   longint unsigned reg_cycle = 0;
@@ -142,10 +148,12 @@ module cabimas_tb;
   logic [31:0] random_state = 32'h1;
 
   // Stream drivers
+  // A word belongs to the last strobe driven before it was queued, or to the strobe of a meeting that holds it
   typedef struct packed {
     logic [23:0] gap;
     logic [31:0] data;
     logic last;
+    logic [31:0] strobe;
   } stream_word_t;
 
   stream_word_t stream_queue [2][$];
@@ -171,6 +179,8 @@ module cabimas_tb;
   int unsigned periodic_runs_active = 0;
   logic strobe_previous = 1'b0;
   longint unsigned strobe_cycle = 0;
+  int unsigned strobe_count = 0;
+  logic strobe_opened [$];
   logic busy_settled_low = 1'b0;
 
   // Actuator monitor
@@ -183,10 +193,18 @@ module cabimas_tb;
   logic [3:0] act_waiting_index = '0;
   longint unsigned act_commands = 0;
 
-  // Servo reset tracking
+  // Reset tracking. Each reset reaches the ports at the third edge of its clock after the pin changes, so the
+  // ports show the block's last cycles for three samples after the pin falls. The start-up reset falls before the
+  // first edge.
   int unsigned servo_reset_serial = 0;
   int unsigned servo_reset_serial_seen = 0;
+  int unsigned servo_edges_after_fall = 0;
   int unsigned servo_edges_after_release = 0;
+  logic servo_ports_reset;
+  int unsigned reg_edges_after_fall = 0;
+  int unsigned reg_edges_after_release = 0;
+  logic reg_pin_previous = 1'b1;
+  logic reg_ports_reset;
   int unsigned background_resets = 0;
 
   // Loop latency and sample interval
@@ -255,10 +273,14 @@ module cabimas_tb;
   longint unsigned meet_strobe_cycle = 0;
   logic streams_held = 1'b0;
 
-  // Reporting
+  // Reporting. A run of several programs names the program in each failure.
+  function automatic string program_named();
+    return case_names.size() > 1 ? {case_name, ", "} : "";
+  endfunction
+
   function automatic void fail(input string reason);
     error_count++;
-    $display("BENCH FAIL %s (%0.3f ns, servo cycle %0d)", reason, $realtime, servo_cycle);
+    $display("BENCH FAIL %s (%s%0.3f ns, servo cycle %0d)", reason, program_named(), $realtime, servo_cycle);
     if (error_count >= MAX_ERRORS) begin
       $display("BENCH FAIL stopped after %0d errors", error_count);
       $finish;
@@ -268,7 +290,7 @@ module cabimas_tb;
   // $finish takes effect at the end of the time step, so the caller is held here until then.
   task automatic fail_now(input string reason);
     error_count++;
-    $display("BENCH FAIL %s (%0.3f ns, servo cycle %0d)", reason, $realtime, servo_cycle);
+    $display("BENCH FAIL %s (%s%0.3f ns, servo cycle %0d)", reason, program_named(), $realtime, servo_cycle);
     $display("BENCH FAIL %0d errors", error_count);
     $finish;
     forever @(posedge clk_servo);
@@ -292,6 +314,16 @@ module cabimas_tb;
 
   function automatic logic stream_ready(input int stream);
     return (stream == MET) ? met_ready : trj_ready;
+  endfunction
+
+  function automatic string stream_name(input int stream);
+    if (stream == MET)
+      return "metrology";
+    return "trajectory";
+  endfunction
+
+  function automatic logic word_lost(input stream_word_t word);
+    return word.strobe != 0 && word.strobe <= strobe_opened.size() && !strobe_opened[word.strobe - 1];
   endfunction
 
   function automatic logic edge_clear(input real edge_ns);
@@ -338,19 +370,25 @@ module cabimas_tb;
     logic [23:0] expected;
     stream_word_t word;
 
-    // Flops come up random in gate-level runs, so the first edge, before the reset has acted, is not judged.
+    // Flops come up random in gate-level runs, so the three edges before the start-up reset has acted are not
+    // judged.
     servo_cycle++;
-    if (servo_cycle < 2)
-      return;
-    reset_seen = !rst_servo_n || servo_reset_serial != servo_reset_serial_seen;
+    if (servo_reset_serial != servo_reset_serial_seen)
+      servo_edges_after_fall = 1;
+    else if (servo_edges_after_fall < 1000)
+      servo_edges_after_fall++;
     servo_reset_serial_seen = servo_reset_serial;
     if (!rst_servo_n)
       servo_edges_after_release = 0;
     else if (servo_edges_after_release < 1000)
       servo_edges_after_release++;
+    if (servo_cycle < 4)
+      return;
+    servo_ports_reset = servo_edges_after_fall > 3 && (!rst_servo_n || servo_edges_after_release <= 3);
+    reset_seen = servo_ports_reset;
 
     // no transfer while the servo side is in reset
-    if (!rst_servo_n || servo_edges_after_release <= 3) begin
+    if (servo_ports_reset) begin
       if (met_ready)
         fail("met_ready high during servo reset or within two cycles of its release");
       if (trj_ready)
@@ -370,7 +408,7 @@ module cabimas_tb;
     check_halt();
     time_flags();
     time_write();
-    if (enable_known && status_enabled != enable_value)
+    if (enable_known && status_enabled != enable_value && servo_edges_after_fall > 3)
       fail($sformatf("status_enabled %0d while CTRL.ENABLE was last written or halted to %0d", status_enabled,
                      enable_value));
     enabled_previous = status_enabled;
@@ -379,14 +417,25 @@ module cabimas_tb;
     if (act_valid && !status_busy)
       fail("act_valid high with status_busy low");
 
-    // stream handshakes
+    // Strobes, and whether each opened a set. The strobe is judged before the words of this edge, which may
+    // belong to it.
+    strobe_edge = sample_strobe && !strobe_previous;
+    strobe_previous = sample_strobe;
+    if (strobe_edge) begin
+      strobe_cycle = servo_cycle;
+      strobe_count++;
+      strobe_opened.push_back(status_enabled && !status_busy && rst_servo_n);
+    end
+
+    // stream handshakes. A head 11 counts for the latency and for the set in flight only if its sample's strobe
+    // opened a set, since the words of a lost sample are dropped in any state.
     for (int stream = 0; stream < 2; stream++) begin
       if (stream_valid[stream] && stream_ready(stream)) begin
         word = stream_queue[stream].pop_front();
         stream_offering[stream] = 1'b0;
         stream_front_loaded[stream] = 1'b0;
         stream_taken[stream]++;
-        if (stream == MET && word.last) begin
+        if (stream == MET && word.last && !word_lost(word)) begin
           head11_seen = 1'b1;
           head11_cycle = servo_cycle;
           cmd11_due = 1'b1;
@@ -400,11 +449,6 @@ module cabimas_tb;
       last_trj_ready_cycle = servo_cycle;
 
     // set-opening strobes
-    strobe_edge = sample_strobe && !strobe_previous;
-    strobe_previous = sample_strobe;
-    if (strobe_edge)
-      strobe_cycle = servo_cycle;
-
     // status_busy may follow a strobe one cycle late, so the edge right after a strobe does not count as free
     busy_settled_low = !status_busy && servo_cycle > strobe_cycle + 1;
     if (strobe_edge && status_enabled && !status_busy && rst_servo_n) begin
@@ -453,7 +497,8 @@ module cabimas_tb;
                          act_commands, expected[23:20], expected[19:0], act_index, act_data));
       end
 
-      // both streams stay closed from head 11 until the set's last command leaves
+      // Both streams stay closed from head 11 until the set's last command leaves, even with lost samples'
+      // words waiting, since those are counted only when the set ends.
       if (act_index == 4'd11 && head11_seen) begin
         if (last_met_ready_cycle > head11_cycle)
           fail($sformatf("met_ready high %0d cycles after head 11 while the set was in flight",
@@ -605,11 +650,21 @@ module cabimas_tb;
   // Register side
   // reg_ack seen at this edge was raised at the last one, against the reg_req sampled there. An acknowledge
   // that was raised while the request was still high but arrives after the BFM gave the access up is ignored.
-  // The first edge comes before the reset has acted and is not judged.
+  // The three edges after the reset pin falls come before the reset reaches the port and are not judged.
   function automatic void sample_reg();
     reg_cycle++;
-    if (reg_cycle >= 2) begin
-      if (!rst_reg_n) begin
+    if (!rst_reg_n && reg_pin_previous)
+      reg_edges_after_fall = 1;
+    else if (reg_edges_after_fall < 1000)
+      reg_edges_after_fall++;
+    reg_pin_previous = rst_reg_n;
+    if (!rst_reg_n)
+      reg_edges_after_release = 0;
+    else if (reg_edges_after_release < 1000)
+      reg_edges_after_release++;
+    reg_ports_reset = reg_edges_after_fall > 3 && (!rst_reg_n || reg_edges_after_release <= 3);
+    if (reg_edges_after_fall > 3) begin
+      if (reg_ports_reset) begin
         if (reg_ack)
           fail("reg_ack high during register-port reset");
         if (reg_rdata != 32'd0)
@@ -768,6 +823,7 @@ module cabimas_tb;
     word.gap = gap;
     word.data = data;
     word.last = last[0];
+    word.strobe = streams_held ? strobe_count + 1 : strobe_count;
     stream_queue[stream].push_back(word);
   endtask
 
@@ -932,7 +988,12 @@ module cabimas_tb;
                            act_data));
           if (reset_read_pending)
             fail("READ_AT_RESET_END never met a reset");
-          finish_run();
+          if (case_names.size() > program_index + 1) begin
+            next_program();
+            pc = 0;
+          end else begin
+            finish_run();
+          end
         end
 
         OP_WRITE: begin
@@ -1134,6 +1195,36 @@ module cabimas_tb;
           pc += 4;
         end
 
+        OP_WAIT_WORDS: begin
+          if (arg > 24'd1)
+            program_error(pc, "WAIT_WORDS with a stream above 1");
+          start = servo_cycle;
+          while (stream_queue[arg[0]].size() > operand0) begin
+            servo_align();
+            check_watchdog(start, "WAIT_WORDS");
+          end
+          pc += 2;
+        end
+
+        OP_SOURCE_WORDS: begin
+          if (arg > 24'd1)
+            program_error(pc, "SOURCE_WORDS with a stream above 1");
+          if (stream_queue[arg[0]].size() != operand0)
+            fail($sformatf("%s source holds %0d words, %0d expected", stream_name(arg[0]),
+                           stream_queue[arg[0]].size(), operand0));
+          pc += 2;
+        end
+
+        // As IDLE, but whatever the sources still hold
+        OP_WAIT_FREE: begin
+          start = servo_cycle;
+          while (!(expect_queue.size() == 0 && busy_settled_low && meets_active == 0)) begin
+            servo_align();
+            check_watchdog(start, "WAIT_FREE");
+          end
+          pc += 1;
+        end
+
         default: begin
           if (word == PAST_END)
             program_error(pc, "program ran past its last word without END");
@@ -1192,19 +1283,40 @@ module cabimas_tb;
     end
   endtask
 
+  task automatic load_program(input string name);
+    int file;
+    file = $fopen(name, "r");
+    if (file == 0)
+      fail_now($sformatf("cannot open program %s", name));
+    $fclose(file);
+    for (int index = 0; index < PROGRAM_WORDS; index++)
+      program_words[index] = PAST_END;
+    $readmemh(name, program_words);
+    $display("Program %s, clk_servo period %0.4f ns", name, servo_period_ns);
+  endtask
+
+  // A run may hold several programs (+case=, +case2= and on). Each after the first starts as the first did, from
+  // both resets with act_ready high.
+  task automatic next_program();
+    program_index++;
+    case_name = case_names[program_index];
+    load_program(case_name);
+    act_mode = 2'd0;
+    reset_reg(4, 1'b0);
+    reset_servo(8, 1'b0);
+    repeat (4) servo_align();
+  endtask
+
   // Start-up: load the program, hold both resets for a few cycles, then run
   initial begin
-    int file;
     logic [31:0] seed;
+    string name;
 
     void'($value$plusargs("period_ns=%f", servo_period_ns));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     seed = 32'd1;
     void'($value$plusargs("seed=%d", seed));
     random_state = (seed == 32'd0) ? 32'h1 : seed ^ 32'h9E37_79B9;
-
-    for (int index = 0; index < PROGRAM_WORDS; index++)
-      program_words[index] = PAST_END;
 
     fork
       run_servo_clock();
@@ -1216,12 +1328,13 @@ module cabimas_tb;
 
     if (!$value$plusargs("case=%s", case_name))
       fail_now("no +case=<program> given");
-    file = $fopen(case_name, "r");
-    if (file == 0)
-      fail_now($sformatf("cannot open program %s", case_name));
-    $fclose(file);
-    $readmemh(case_name, program_words);
-    $display("Program %s, clk_servo period %0.4f ns", case_name, servo_period_ns);
+    case_names.push_back(case_name);
+    for (int number = 2; number <= MAX_PROGRAMS; number++) begin
+      if (!$value$plusargs($sformatf("case%0d=%%s", number), name))
+        break;
+      case_names.push_back(name);
+    end
+    load_program(case_name);
 
     // Both resets fall just after time zero, so every flop with an asynchronous reset sees an edge
     #1;

@@ -7,9 +7,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from cabimas_model import (  # noqa: E402
     ADDR_COMMAND, ADDR_CTRL, ADDR_FLAGS, ADDR_ID, ADDR_SCHED, ADDR_SHADOW, ADDR_STATUS, ADDR_X_ORIGIN, ADDR_Y_ORIGIN, AXES, HEADS,
-    DISCARD, IDLE, MET_FRAMING, OVERRUN, SAT_ACC, SAT_COMMAND, SAT_ERROR, SAT_RESULT, TRJ_FRAMING, WORD_BIQUAD,
-    WORD_DECOUPLE, WORD_GRID, CabimasModel, coefficient_fields, coefficient_word, grid_coordinate, grid_weights,
-    multiply, result, saturate, saturate_symmetric, to_state,
+    DISCARD, IDLE, LOST_LIMIT, MET_FRAMING, OVERRUN, SAT_ACC, SAT_COMMAND, SAT_ERROR, SAT_RESULT, TRAJECTORY_WORDS,
+    TRJ_FRAMING, WORD_BIQUAD, WORD_DECOUPLE, WORD_GRID, CabimasModel, coefficient_fields, coefficient_word,
+    grid_coordinate, grid_weights, multiply, result, saturate, saturate_symmetric, to_state,
 )
 
 ONE = coefficient_word(256, 0)
@@ -81,6 +81,10 @@ def test_grid_weights_and_coordinates():
     assert grid_coordinate(0x7FFFFFFF, 0x80000000, 0) == 114688
     assert grid_coordinate(0xFFFFFFFF, 0xFFFFFFEF, 4) == 1
     assert grid_coordinate(0xFFFFFFEF, 0xFFFFFFFF, 0) == 0
+
+
+def standard_lasts(count):
+    return [int(index == count - 1) for index in range(count)]
 
 
 def integrator_model():
@@ -307,6 +311,7 @@ def test_fault_wins_over_a_ctrl_write():
 def test_fault_wins_over_a_flags_clear():
     model = halting_model()
     model.fault("overrun")
+    model.offer_lost(standard_lasts(HEADS), standard_lasts(TRAJECTORY_WORDS))
     model.write(ADDR_CTRL, 3)
     model.open_set()
     model.meet("met", ADDR_FLAGS, MET_FRAMING | OVERRUN)
@@ -320,6 +325,103 @@ def test_halt_bit_through_resets():
     assert model.read(ADDR_CTRL) == 3
     model.reset_servo()
     assert model.read(ADDR_CTRL) == 0
+
+
+def test_position_of_the_cycle_after_the_strobe():
+    model = integrator_model()
+    model.write(ADDR_SCHED, 0)
+    model.write(ADDR_X_ORIGIN, 0)
+    model.write(ADDR_Y_ORIGIN, 0)
+    heads = [100000, 800000] + [1000] * (HEADS - 2)
+    model.open_set()
+    model.write(ADDR_SCHED, 0x401)
+    model.write(ADDR_X_ORIGIN, 50000)
+    model.run_set(heads, [1000] * HEADS + [0] * AXES)
+    assert (model.gx, model.gy) == (100000, 100000)
+    model.open_set()
+    model.run_set(heads, [1000] * HEADS + [0] * AXES)
+    assert (model.gx, model.gy) == (46875, 6250)
+
+
+def test_enable_cleared_during_a_set():
+    for writes, state in (((), IDLE), ((0, 1), DISCARD), ((0,), DISCARD)):
+        model = integrator_model()
+        model.open_set()
+        model.run_set([1000] * HEADS, [1000] * HEADS + [0] * AXES)
+        for data in writes:
+            model.write(ADDR_CTRL, data)
+        model.finish_set()
+        assert model.front_end == state, (writes, model.front_end)
+
+
+def test_overrun_during_a_set():
+    model = integrator_model()
+    model.open_set()
+    model.run_set([1000] * HEADS, [1000] * HEADS + [0] * AXES)
+    model.overrun()
+    model.offer_lost(standard_lasts(HEADS), standard_lasts(TRAJECTORY_WORDS))
+    assert model.lost == [0, 0] and [len(words) for words in model.held] == [HEADS, TRAJECTORY_WORDS]
+    model.finish_set()
+    assert model.front_end == DISCARD and model.lost == [0, 0] and model.held == [[], []]
+
+
+def test_lost_sample_counted_when_the_set_ends():
+    model = integrator_model()
+    model.open_set()
+    model.write(ADDR_CTRL, 0)
+    model.ignore_strobe()
+    model.write(ADDR_CTRL, 1)
+    assert model.lost == [0, 0] and model.lost_in_set == 1
+    model.run_set([1000] * HEADS, [1000] * HEADS + [0] * AXES)
+    model.finish_set()
+    assert model.front_end == DISCARD and model.lost == [1, 1] and model.lost_in_set == 0
+    model.offer_lost(standard_lasts(HEADS), standard_lasts(TRAJECTORY_WORDS))
+    assert model.lost == [0, 0]
+
+
+def test_set_opened_with_counts_left():
+    model = integrator_model()
+    model.write(ADDR_CTRL, 0)
+    model.ignore_strobe()
+    model.write(ADDR_CTRL, 1)
+    try:
+        model.open_set()
+    except AssertionError:
+        return
+    raise AssertionError("a set opened with lost-sample counts [1, 1]")
+
+
+def test_lost_sample_counts():
+    model = integrator_model()
+    model.overrun()
+    model.write(ADDR_CTRL, 0)
+    model.ignore_strobe()
+    assert model.lost == [2, 2]
+    model.drop_words("met", [0] * 11 + [1])
+    model.drop_words("trj", [0] * 17 + [1] + [1])
+    assert model.lost == [1, 0]
+    for _ in range(300):
+        model.ignore_strobe()
+    assert model.lost == [LOST_LIMIT, LOST_LIMIT]
+    model.reset_servo()
+    assert model.lost == [0, 0]
+
+
+def test_framing_adds_no_count():
+    model = integrator_model()
+    model.open_set()
+    model.drop_set("met")
+    model.drop_words("met", [0] * 8)
+    model.drop_words("trj", standard_lasts(TRAJECTORY_WORDS))
+    assert model.read(ADDR_FLAGS) == MET_FRAMING and model.lost == [0, 0] and model.front_end == DISCARD
+    model.write(ADDR_FLAGS, MET_FRAMING)
+    model.open_set()
+    model.overrun()
+    try:
+        model.drop_set("trj")
+    except AssertionError:
+        return
+    raise AssertionError("a framing error after a sample lost during the set")
 
 
 def main():
