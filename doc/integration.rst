@@ -363,12 +363,15 @@ pin.
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
      - ``clk_reg``
      - 8 ns of 20 ns
-   * - ``sample_strobe``, ``status_*``, ``rst_servo_n``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``sample_strobe``, ``status_*``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk_servo``
      - Half the period, 3.571 ns
-   * - ``rst_reg_n``, ``scan_in[8]``, ``scan_out[8]``
+   * - ``scan_in[8]``, ``scan_out[8]``
      - ``clk_reg``
      - Half the period, 10 ns
+   * - ``rst_servo_n``, ``rst_reg_n``
+     - ``clk_servo``, ``clk_reg``
+     - None needed. The timing views keep half the period, which the synchronizer's first flop meets.
    * - Every port in scan shift
      - Its own clock at 40 ns
      - 20 ns
@@ -402,11 +405,15 @@ Clocks and resets, and the interface page, section Register port, give the whole
 Resets
 ------
 
-Both resets may be asserted at any time and in either order. Each asserts asynchronously and is released inside the
-block through a two-flop synchronizer in its own domain, so the chip need not synchronize them. The release needs the
-domain's clock running. The table gives what a reset of one domain alone shows at the ports. Edges are counted in the
-named clock from the change of the reset pin. Where a synchronizer samples a change close to an edge, it can take one
-edge more.
+Both resets may be asserted and released at any time and in either order. Each pin passes through a three-flop
+synchronizer in its own domain, for assertion as well as release, so the chip need not synchronize them, but the
+domain's clock must run for assertion as well as release. A low pulse shorter than about one clock period can be
+missed, and a reset is always all or nothing. The flops that drive the output ports and the SRAM pins take their reset
+values at a clock edge, and the rest of the domain resets just after that edge, so no port and no SRAM pin changes
+between edges. At the first two edges after the pin falls the domain works normally, so commands can leave, words can
+be taken and a register access can complete. The table gives what a reset of one domain alone shows at the ports.
+Edges are counted in the named clock from the change of the reset pin. Where a synchronizer samples a change close to
+an edge, it can take one edge more.
 
 .. list-table::
    :header-rows: 1
@@ -415,31 +422,33 @@ edge more.
    * - Event
      - What the ports show
    * - ``rst_servo_n`` low
-     - At once, ``met_ready``, ``trj_ready`` and ``act_valid`` are low, ``act_data`` and ``act_index`` are 0, and
-       all five ``status_*`` outputs are low. A set in flight and the commands in the queue are lost. Every
-       register of the address map takes its reset value, so ``CTRL.ENABLE`` is 0, page 0 is active and the flags
-       and the set count are cleared. The coefficient banks keep their contents. On the
-       register side, within three ``clk_reg`` edges, no new access is captured and an access not yet acknowledged
+     - At the third ``clk_servo`` edge ``met_ready``, ``trj_ready`` and ``act_valid`` go low, ``act_data`` and
+       ``act_index`` 0, and all five ``status_*`` outputs low. A set in flight and the commands in the queue are
+       lost. Every register of the address map takes its reset value, so ``CTRL.ENABLE`` is 0, page 0 is active and
+       the flags and the set count are cleared. The coefficient banks keep their contents. On the register side,
+       within three ``clk_reg`` edges after that edge, no new access is captured and an access not yet acknowledged
        is dropped without ``reg_ack``. Only an access whose acknowledge was already on its way can still complete
        in those edges. ``reg_ack`` then stays low and ``reg_rdata`` keeps its last value.
    * - ``rst_servo_n`` released
-     - At the third ``clk_servo`` edge ``met_ready`` and ``trj_ready`` rise. The front end then takes words and drops
+     - At the fourth ``clk_servo`` edge ``met_ready`` and ``trj_ready`` rise. The front end then takes words and drops
        them until ``CTRL.ENABLE`` is set and a strobe opens a set. At the same edge ``status_busy`` rises while the
-       96 filter states are cleared (24 cycles), and it falls at the 29th edge. The register side captures a
+       96 filter states are cleared (24 cycles), and it falls at the 30th edge. The register side captures a
        request again at the third ``clk_reg`` edge after the servo side's reset indication ends, which is eight
-       cycles after the internal release (ten ``clk_servo`` edges after the pin). At the nominal clocks that is
-       110 to 135 ns after the pin rises. A request held from the first cycle after the release is captured then and
-       completes normally. The first set can open at the first strobe after software has set ``CTRL.ENABLE`` and
-       ``status_busy`` has fallen.
+       cycles after the internal release (eleven ``clk_servo`` edges after the pin). At the nominal clocks that is
+       111 to 139 ns after the pin rises. A request held from the first cycle after the release is captured then
+       and completes normally. The first set can open at the first strobe after software has set ``CTRL.ENABLE``
+       and ``status_busy`` has fallen.
    * - ``rst_reg_n`` low
-     - At once ``reg_ack`` is low and ``reg_rdata`` is 0, and no access is captured. The servo side sees the reset
-       within three ``clk_servo`` edges. An access that it has already started completes there (a write takes
-       effect) without acknowledge. An access whose request was still in the synchronizer is either performed once
-       or not at all, and is never acknowledged. The streams, the lanes, the registers and the ``status_*``
-       outputs are not affected.
+     - At the third ``clk_reg`` edge ``reg_ack`` goes low and ``reg_rdata`` 0, and from then on no access is
+       captured. The servo side sees the reset within three ``clk_servo`` edges after that edge. An access that it
+       has already started completes there (a write takes effect) without acknowledge. An access whose request was
+       still in the synchronizer is either performed once or not at all, and is never acknowledged. The streams,
+       the lanes, the registers and the ``status_*`` outputs are not affected.
    * - ``rst_reg_n`` released
-     - A request held from the first cycle after the release is captured at the fifth ``clk_reg`` edge, after the
-       synchronizer has released and the port has seen the servo side's state, and completes normally.
+     - A request held from the first cycle after the release is captured at the sixth ``clk_reg`` edge, after the
+       synchronizer has released and the port has seen the servo side's state, and completes normally. If the servo
+       side is still performing an access that it took over before the reset, the new access is performed once that
+       access has completed.
 
 The block has no output that reports a reset in progress. Software sees a servo reset as ``CTRL.ENABLE`` at 0 and a
 set count of 0. ``test_mode`` high bypasses both synchronizers, so the reset pins act directly. It is for scan test

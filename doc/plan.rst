@@ -121,8 +121,9 @@ Only good sets set these flags, so a set dropped for framing leaves none.
 Gain schedule
 ~~~~~~~~~~~~~
 
-The gain of a set is interpolated from the 8 x 8 grid of its axis at the position of the previous good set. At head
-11 of a good set, with ``X = m_(X_HEAD)`` and ``Y = m_(Y_HEAD)``:
+The gain of a set is interpolated from the 8 x 8 grid of its axis at the position of the previous good set. A set
+takes ``X_HEAD``, ``Y_HEAD``, ``SHIFT``, ``X_ORIGIN`` and ``Y_ORIGIN`` as the registers hold them in the cycle after
+its strobe. At head 11 of a good set, with ``X = m_(X_HEAD)`` and ``Y = m_(Y_HEAD)``:
 
 - ``gx = min(max(floor((X - X_ORIGIN) / 2^SHIFT), 0), 114688)`` and ``gy`` likewise, where 114688 is 7 * 16384. The
   difference is taken in 33 bits.
@@ -246,10 +247,11 @@ which the named registers are written, for six lanes.
    * - about 101
      - Last state word written, lanes free
 
-A set opens at the strobe. The four gain-interpolation products issue 6 to 9 cycles after the strobe, and
-``met_ready`` rises in time for head 0 to follow them. The trajectory stream needs 19 cycles for its eighteen words,
-so head 11 is taken 20 cycles after the strobe at the earliest, and the lanes are free about 121 cycles after the
-strobe. That is the shortest sample interval, against the limit of 128.
+A set opens at the strobe. The four gain-interpolation products issue at the 6th to 9th edges after the strobe, and
+head 0 is taken at the 6th edge at the earliest, so that its product issues at the 10th, right after them. The
+trajectory stream needs 19 cycles for its eighteen words, so head 11 is taken 20 cycles after the strobe at the
+earliest, and the lanes are free about 121 cycles after the strobe. That is the shortest sample interval, against the
+limit of 128.
 
 In a state slot of six cycles every lane reads one ``s2`` word for the next slot and writes one ``s1`` and one ``s2``
 word, which is twelve accesses on the two ports of the ``s2`` SRAM. Each accumulator holds its new state until its
@@ -323,8 +325,12 @@ In scan shift both clocks run at 40 ns. Scan is full, with eight chains in the `
 the trajectory buffer, the lane history and the queue storage when they are not written, and take ``scan_en`` as
 their test enable.
 
-Each reset asserts asynchronously and is released by a two-flop synchronizer in its own domain. ``test_mode``
-bypasses the synchronizers.
+Each reset pin passes through a three-flop synchronizer without reset in its own domain, for assertion and release.
+The flops that drive an output port or an SRAM pin are cleared synchronously while the second or the third stage is
+low, and the third stage is the asynchronous reset of every other flop of the domain. After the pin falls, the clear
+acts at the third edge and the asynchronous reset just after it. After the pin rises, both end just after the third
+edge, so the whole domain takes its first next values at the fourth. No port or SRAM pin therefore changes between
+edges. ``test_mode`` bypasses the synchronizers.
 
 The register port crosses by a four-phase request and acknowledge. The ``clk_reg`` side captures address, data and
 direction into registers without reset and raises a request level. The servo side sees it through a two-flop
@@ -825,12 +831,12 @@ is not changed for them.
        of both operands and the carry into bit 39 (8,192 cases): the sum differs in 480 of them, the clamped result
        in none.
    * - Register file's ``start`` inverted for ``access_write`` (``srv_regfile.sv`` line 204)
-     - The mutant copies ``hold_write`` at every edge but the start edge, so DECODE sees the copy from the edge
-       before start and EXECUTE the copy from the edge after it. ``hold_write`` changes only at a capture, which
-       raises the request level at the same ``clk_reg`` edge, and that level needs two ``clk_servo`` edges through
-       its synchronizer before start. Both copies are therefore taken after the capture. The next capture waits for
-       the acknowledge to return, or after a register-port reset for the fifth ``clk_reg`` edge after its release,
-       long after the servo side, which drops the request within three cycles of the reset, has left EXECUTE.
+     - The mutant copies ``hold_write`` at every edge but the start edge, so DECODE sees the copy from the edge before
+       start and EXECUTE the copy from the edge after it. ``hold_write`` changes only at a capture, which raises the
+       request level at the same ``clk_reg`` edge, and that level needs two ``clk_servo`` edges through its
+       synchronizer before start. Both copies are therefore taken after the capture. The next capture waits for the
+       acknowledge to return, or after a register-port reset for the sixth ``clk_reg`` edge after the pin rises, long
+       after the servo side, which drops the request within three cycles of the reset, has left EXECUTE.
    * - Lane 3's ``acc_y`` bit 18 set in every cycle that does not write it (``g_slice[2].y_q[2]`` on the hold
        input, ``srv_lane.sv`` line 674)
      - The written value is correct and goes wrong only from the second edge after the write. ``acc_y`` is read
