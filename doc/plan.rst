@@ -810,11 +810,50 @@ program on each. Every copy fails it:
 A testbench whose measured write delay was increased by one cycle placed the meetings one cycle late and failed with
 ``read of 0x0004 returned 0x00000000, expected 0x00000001``, so a mistimed meeting cannot pass unseen.
 
-Surviving mutants
-~~~~~~~~~~~~~~~~~
+Mutants
+~~~~~~~
 
-Three mutants of the draw survive every run. None of them changes an output, for the reasons below, and the design
-is not changed for them.
+The draw of the RTL with lost-sample counts left six survivors with the programs up to ``position``. Three of them
+are caught by the checks in the first table, which the testbench and the programs ``lost_limit``, ``origins`` and
+``reset_clear`` add. The other three change no output, for the reasons in the second table, and the design is not
+changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Mutant caught, and its first failure
+   * - ``origins``: sets with ``X_ORIGIN`` = 0x5A5A5A5A and ``Y_ORIGIN`` = 0x3C3C3C3C and then their complements,
+       ``SHIFT`` 0 and head readings that put both coordinates inside the grid, so that every origin bit moves
+       ``GRID_X`` or ``GRID_Y`` at 0 and at 1. A third set uses ``X_HEAD`` 14 and ``Y_HEAD`` 12, which select
+       head 11.
+     - Bit 19 of the copied ``Y_ORIGIN`` stuck at 0 (``y_origin_q[19]``, ``srv_frontend.sv`` line 484):
+       ``read of 0x0024 returned 0x0001c000, expected 0x00009c40``
+   * - ``lost_limit``: 256 strobes with ``ENABLE`` at 0, and later 256 overrun strobes while the commands of a set
+       wait, each time with no words offered, so that both counts hold at 255 (interface, section Overrun). After
+       each, the sources offer the words of 255 lost samples after the strobe that opens the next set and ahead of
+       its own words, so the set must drop exactly 255 samples and take its own. The program breaks the source
+       limit of that section on purpose, to check the hold.
+     - Bit 5 of the constant 255 inverted in the metrology count (``met_lost_kept``, ``srv_frontend.sv`` line 260).
+       The count falls to 223, and the set takes the heads of the 224th lost sample:
+       ``act command 13: expected index 0 data 0x00b15, got index 0 data 0x022e8``
+   * - Testbench, after every servo reset: ``status_busy`` is high for exactly 26 cycles from the fourth
+       ``clk_servo`` edge after ``rst_servo_n`` rises, which is the state clear alone (interface, sections Ports
+       and Resets). A strobe before that pulse or another reset during it leaves the pulse unjudged.
+       ``reset_clear`` resets the servo side a second time at the eighth edge after a release, in the middle of
+       the clear, and runs a set on zero states after it. It also strobes during a clear written to ``COMMAND``,
+       which must be an overrun.
+     - ``clear_running_q`` never reset (``srv_state_ctrl.sv`` line 85). Without its reset the flop takes the
+       clear's start during the reset itself, where ``CLEAR_PENDING`` is already 1, so every clear after a servo
+       reset ends a cycle early. Every run fails at its start-up reset:
+       ``status_busy high for 25 cycles from the fourth edge after rst_servo_n rose, 26 for the clear``
+
+The other parts of these programs were run on copies of the front end altered by hand outside the repository, and
+each copy fails. Without its hold at 255, the count of samples lost during a set makes ``lost_limit`` take a lost
+sample's words (``act command 37: expected index 0 data 0x04301, got index 0 data 0xfea09``). With ``X_HEAD`` above
+11 selecting head 10, ``origins`` reads ``GRID_X`` as 0 where 0xE678 is expected. A strobe during a clear that
+opens a set makes ``reset_clear`` fail on unexpected commands.
 
 .. list-table::
    :header-rows: 1
@@ -830,30 +869,44 @@ is not changed for them.
        bit 50 keeps its carry, so the clamp, its sign and ``SAT_ACC`` come out the same. We enumerated bits 39 to 50
        of both operands and the carry into bit 39 (8,192 cases): the sum differs in 480 of them, the clamped result
        in none.
-   * - Register file's ``start`` inverted for ``access_write`` (``srv_regfile.sv`` line 204)
+   * - Register file's ``start`` inverted for ``access_write`` (``srv_regfile.sv`` line 205)
      - The mutant copies ``hold_write`` at every edge but the start edge, so DECODE sees the copy from the edge before
        start and EXECUTE the copy from the edge after it. ``hold_write`` changes only at a capture, which raises the
        request level at the same ``clk_reg`` edge, and that level needs two ``clk_servo`` edges through its
        synchronizer before start. Both copies are therefore taken after the capture. The next capture waits for the
        acknowledge to return, or after a register-port reset for the sixth ``clk_reg`` edge after the pin rises, long
        after the servo side, which drops the request within three cycles of the reset, has left EXECUTE.
-   * - Lane 3's ``acc_y`` bit 18 set in every cycle that does not write it (``g_slice[2].y_q[2]`` on the hold
-       input, ``srv_lane.sv`` line 674)
-     - The written value is correct and goes wrong only from the second edge after the write. ``acc_y`` is read
-       only through the result path, by the next biquad's ``b0`` product and by ``x_8`` into the history, in the
-       cycle after its write. Those reads sit at fixed edges of the sequencer's run, which advances in every cycle
-       once it has started, so no input can move them. A copy of the RTL in which every lane overwrites ``y_q``
-       with 0xA5 in every cycle without a write passes all eleven runs.
+   * - ``trj_lost_done`` inverted in ``trj_dropping_next`` (``srv_frontend.sv`` line 268)
+     - The mutant changes ``trj_dropping_next`` only while the trajectory count is 1, and ``trj_ready`` takes that
+       value only in Idle and Busy and, in Open, once the set has taken words of its own. The count is 0 in all
+       of these, because a set takes its own words only at count 0, the counts rise during a set only when it
+       ends, and a set that ends with a lost sample counted enters Discard. In Discard and at the strobe that
+       opens a set, ``trj_ready`` is 1 either way. We proved it with SymbiYosys (``abc pdr``) on a copy of the
+       front end outside the repository, with every input free and an assertion that the next ``trj_ready`` is
+       the same with and without the mutant. The proof passes in 6 s, and the same setup asserting
+       ``trj_dropping_next`` itself finds a counterexample at once, so the changed term is reached.
 
-Copies of the RTL with the carry survivor in the accumulate adders of all six lanes, and with each of the other two
-as drawn, pass all eleven runs as well. The tool counts the third survivor differently between runs: release 2.0's
-run of revision A set it aside by its rule, while B's release run and the run below count it as a survivor.
+The tool's own proof settles two more mutants of the draw in the run below: lane 3's ``acc_y`` hold
+(``srv_lane.sv`` line 682), which earlier runs counted as a survivor or set aside, and a carry term of lane 4's
+multiplier adder.
+
+Two further draws (``--seed 2`` and ``--seed 3``, after these checks) leave one survivor in the front end's new logic
+or the resets. ``strobe_previous_q`` without reset (``srv_frontend.sv`` line 140) changes an output only when
+``sample_strobe`` is high at both the third and the fourth ``clk_servo`` edge after ``rst_servo_n`` rises. The RTL
+clears the flop in the reset and so takes a strobe at the fourth edge, while the interface defines a strobe as a
+cycle in which the input is high after one in which it was low, which the fourth cycle is not. The mutant follows
+the definition, so no test is written for it until the two agree. The other survivors of those draws lie in logic
+that the lost-sample change did not touch: carry terms of the state rounding adders, lane registers of states,
+data and products and their enables, ``u_regport.capture`` for ``hold_wdata``, ``sat_feedforward_q`` (no program
+offers a feedforward beyond 24 bits, so the clamp in ``srv_frontend.sv`` line 424 is never reached), a state word
+select of the sequencer, and the gain scheduler's ``start_q`` for ``fraction_y_q``.
 
 Figures
 ~~~~~~~
 
-From ``signoff run signoff/cabimas_a.toml --only lock,design,bench,coverage,mutants -j 2`` on release 2.1's RTL,
-testbench and eleven runs (the sources of commit 7bb0105):
+Mutants from ``signoff run signoff/cabimas_a.toml --only lock,design,bench,mutants -j 4``, bench and coverage from
+``signoff run signoff/cabimas_a.toml --only lock,design,bench,coverage -j 4``, both on the RTL of commit e407768 with
+the testbench and the eighteen programs described here:
 
 .. list-table::
    :header-rows: 1
@@ -864,18 +917,38 @@ testbench and eleven runs (the sources of commit 7bb0105):
      - Result
    * - Bench
      - 12 runs at most, 40 s together
-     - 11 runs pass in 2.2 s of simulation
+     - 12 runs pass in 5.7 s of simulation
    * - Coverage
      - 90% of lines and of branches
-     - 97.8% of lines (1,121 of 1,146), 96.0% of branches (428 of 446)
+     - 98.4% of lines (1,159 of 1,178), 96.5% of branches (463 of 480)
    * - Mutants, all modules
      - 26 of 30
-     - 28 of 30
+     - 29 of 30 (2 more proved equivalent)
    * - Mutants, control logic
      - 14 of 20
-     - 19 of 20
+     - 18 of 20 (1 more set aside)
 
-Both mutants drawn in the new halt logic are caught by ``halt``. The three-lane build passes its own program, and
-the four-state check passes on the same commit. Gate-level simulation needs the netlists of the new layouts and was
-not run, nor were revision B's function classes. The program ``halt`` is written for six lanes and is not run on
-the three-lane build.
+The two further draws of the same sources give these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``--seed 2``
+     - 26 of 30
+     - 16 of 20
+     - 8, none in the new logic
+   * - ``--seed 3``
+     - 26 of 30
+     - 18 of 20
+     - 6, ``strobe_previous_q`` among them
+
+In the coverage run, the front end misses only the feedforward clamp. The three-lane build passes ``lanes3_short``,
+``lost_samples``, ``enable_drop`` and ``position`` (``scripts/sim_lanes3.sh``), and ``lost_limit``, ``origins`` and
+``reset_clear`` when they are named to it. Gate-level simulation, the four-state check and revision B's function
+classes were not run for these figures. The program ``halt`` is written for six lanes and is not run on the
+three-lane build.

@@ -335,12 +335,18 @@ class CabimasModel:
             raise UnknownWordError(f"page {self.active_page} bank {axis} word {word} used before any write")
         return value
 
-    def open_set(self):
+    def open_set(self, ahead=((), ())):
         """The strobe that opens a set: a pending swap takes effect, then the gains are interpolated. The position
-        settings of the set are those of the cycle after the strobe."""
+        settings of the set are those of the cycle after the strobe. ahead holds the last flags, one list for each
+        stream, of lost samples' words that the sources offer after the strobe and before the set's own. They must
+        bring each count to zero exactly at their last word, or the set would drop or take the wrong words."""
         assert self.enable, "a strobe with ENABLE at 0 opens no set"
         assert not self.clear_pending, "a strobe during a clear is an overrun"
         self.finish_set()
+        for stream, lasts in zip((MET, TRJ), ahead):
+            assert sum(lasts) == self.lost[stream] and (not lasts or lasts[-1]), \
+                f"words ahead of the set with {sum(lasts)} last flags for a lost-sample count of {self.lost[stream]}"
+            self.lost[stream] = 0
         assert self.lost == [0, 0], (f"a set opens with lost-sample counts {self.lost} that no word offered so far "
                                      "takes off, so it would drop its own words")
         if self.swap_pending:

@@ -15,9 +15,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cabimas_model import (  # noqa: E402
     ACTUATORS, ADDR_COMMAND, ADDR_CTRL, ADDR_FLAGS, ADDR_GRID_X, ADDR_GRID_Y, ADDR_ID, ADDR_SCHED,
     ADDR_SET_COUNT, ADDR_SHADOW, ADDR_STATUS, ADDR_X_ORIGIN, ADDR_Y_ORIGIN, AXES, BIQUADS, COMMAND_CLEAR,
-    COMMAND_SWAP, HEADS, MET, MET_FRAMING, OPEN, OVERRUN, PAGE_WORDS, SAT_ACC, SAT_COMMAND, SAT_ERROR,
+    COMMAND_SWAP, HEADS, LOST_LIMIT, MET, MET_FRAMING, OPEN, OVERRUN, PAGE_WORDS, SAT_ACC, SAT_COMMAND, SAT_ERROR,
     SAT_RESULT, SAT_STATE, TRAJECTORY_WORDS, TRJ, TRJ_FRAMING, WORD_BIQUAD, WORD_DECOUPLE, WORD_GRID,
-    WORD_TRANSFORM, CabimasModel, coefficient_word, multiply,
+    WORD_TRANSFORM, CabimasModel, coefficient_word, multiply, to_signed,
 )
 
 # Opcodes
@@ -107,13 +107,13 @@ class Program:
 
     # Register port
 
-    def write(self, address, data, comment=None, code=OP_WRITE):
+    def write(self, address, data, comment=None, code=OP_WRITE, settle=True):
         if comment is None:
             comment = f"write {address:04x}"
         self.op(code, 0, (address, data), comment)
         self.model.write(address, data)
         self.time += ACCESS_CYCLES
-        if self.quiet:
+        if self.quiet and settle:
             self.model.settle()
             # Give a swap or a clear time to finish before anything that depends on it
             if address & 0xFFFC == ADDR_COMMAND and data & COMMAND_CLEAR:
@@ -267,9 +267,10 @@ class Program:
                 f"{'servo' if which == SERVO else 'register-port'} reset in {delay} cycles")
 
     def sample(self, heads, trajectory, met_gaps=0, trj_gaps=0, met_lasts=None, trj_lasts=None,
-               opens=True, lost=True, comment=None):
+               opens=True, lost=True, ahead=(), comment=None):
         """One sample's words. With opens, the last strobe opened a set and the model runs it. Otherwise, with
-        lost, the words belong to a sample whose strobe opened no set."""
+        lost, the words belong to a sample whose strobe opened no set. ahead lists lost samples, as pairs of heads
+        and trajectory, whose words the sources offer before this sample's on each stream."""
         if isinstance(met_gaps, int):
             met_gaps = [met_gaps] * len(heads)
         if isinstance(trj_gaps, int):
@@ -281,10 +282,12 @@ class Program:
         for value in trajectory[HEADS:TRAJECTORY_WORDS]:
             assert -(1 << 23) <= value < (1 << 23), "feedforwards stay within 24 bits"
 
+        ahead_lasts = ([last for head_words, _ in ahead for last in standard_lasts(len(head_words))],
+                       [last for _, trajectory_words in ahead for last in standard_lasts(len(trajectory_words))])
         commands = []
         outcome = "dropped"
         if opens:
-            self.model.open_set()
+            self.model.open_set(ahead_lasts)
             framing = self.model.framing(met_lasts, trj_lasts)
             if framing:
                 self.model.drop_set(framing)
@@ -294,11 +297,20 @@ class Program:
                 outcome = "good"
         elif lost:
             self.model.offer_lost(met_lasts, trj_lasts)
+        else:
+            assert not ahead, "words ahead of a set need a set"
         self.sets += 1
-        self.note(f"sample {self.sets}: {comment + ', ' if comment else ''}{outcome}")
+        self.note(f"sample {self.sets}: {comment + ', ' if comment else ''}{outcome}"
+                  + (f", after the words of {len(ahead)} lost samples" if ahead else ""))
 
+        for head_words, trajectory_words in ahead:
+            for value, last in zip(trajectory_words, standard_lasts(len(trajectory_words))):
+                self.op(OP_TRJ, 0, (value, last))
         for value, gap, last in zip(trajectory, trj_gaps, trj_lasts):
             self.op(OP_TRJ, gap, (value, last))
+        for head_words, trajectory_words in ahead:
+            for value, last in zip(head_words, standard_lasts(len(head_words))):
+                self.op(OP_MET, 0, (value, last))
         for value, gap, last in zip(heads, met_gaps, met_lasts):
             self.op(OP_MET, gap, (value, last))
         for index, command in enumerate(commands):
@@ -306,6 +318,7 @@ class Program:
 
         start = self.pending_strobes.pop(0) if self.pending_strobes else self.time
         words = max(sum(trj_gaps) + len(trajectory), sum(met_gaps) + len(heads))
+        words += max([sum(len(stream_words) for stream_words in pair) for pair in zip(*ahead)] or [0])
         self.busy_until = max(self.busy_until, start + words + SET_TAIL_CYCLES + int(12 * self.act_slowdown))
         return commands
 
@@ -1892,6 +1905,169 @@ def run_position():
     return program
 
 
+def run_lost_limit():
+    program = Program("lost_limit", "256 strobes with ENABLE at 0 and no words hold both lost-sample counts at 255, "
+                      "so a set opened before the lost words come drops exactly 255 samples, for either lane count")
+    rng = random.Random(1818)
+    standard_bring_up(program, 181, id_mask=ID_FAMILY)
+    stage = Stage(1818)
+
+    def own(comment=None, **options):
+        program.sample(*stage.sample(local_positions(rng)), comment=comment, **options)
+
+    program.strobe()
+    own()
+    program.idle()
+
+    # One strobe more than the counts hold, and none of their words offered. The sources then offer the words of
+    # 255 lost samples after the strobe that opens the next set, ahead of its own sample. A count that did not
+    # hold at 255 would leave the set dropping its own words or taking a lost sample's.
+    program.note("256 strobes four cycles apart with ENABLE at 0, no words offered")
+    strobes = LOST_LIMIT + 1
+    program.write(ADDR_CTRL, 0, "disable")
+    program.strobe_periodic(4, strobes)
+    program.wait(4 * strobes + 20)
+    assert program.model.lost == [LOST_LIMIT, LOST_LIMIT]
+    program.read_status(comment="Discard")
+    program.write(ADDR_CTRL, 1, "enable")
+    program.strobe()
+    ahead = [stage.sample(local_positions(rng)) for _ in range(LOST_LIMIT)]
+    own("opened with the words of 255 lost samples still to come", ahead=ahead)
+    program.idle()
+    program.read(ADDR_FLAGS)
+    program.read(ADDR_SET_COUNT)
+    program.read_status(comment="Idle after the set")
+
+    # The same with overrun strobes while a set's commands wait. They are held in the count of the set, which must
+    # hold at 255 as well, and reach both stream counts when the set ends.
+    program.note("256 overrun strobes four cycles apart while the commands of a set wait, no words offered")
+    program.act_ready(ACT_LOW)
+    program.strobe()
+    own("commands held")
+    program.wait(100)
+    program.strobe_periodic(4, strobes)
+    for _ in range(strobes):
+        program.model.overrun()
+    program.wait(4 * strobes + 20)
+    assert program.model.lost_in_set == LOST_LIMIT
+    program.act_ready(ACT_HIGH)
+    program.wait_free()
+    assert program.model.lost == [LOST_LIMIT, LOST_LIMIT]
+    program.read_status(comment="Discard after the set")
+    program.write(ADDR_FLAGS, FLAGS_MASK, "clear all flags")
+    program.strobe()
+    ahead = [stage.sample(local_positions(rng)) for _ in range(LOST_LIMIT)]
+    own("opened with the words of 255 overrun samples still to come", ahead=ahead)
+    program.idle()
+    program.read(ADDR_FLAGS)
+    program.read(ADDR_SET_COUNT)
+
+    program.strobe()
+    own("next set")
+    program.idle()
+    program.check_registers()
+    program.end()
+    return program
+
+
+# Origins with every bit at 1 in one set and at 0 in the other
+X_ORIGIN_BITS = 0x5A5A5A5A
+Y_ORIGIN_BITS = 0x3C3C3C3C
+
+
+def run_origins():
+    program = Program("origins", "every bit of X_ORIGIN and Y_ORIGIN at 0 and at 1 in the position of a set, for "
+                      "either lane count")
+    stage = Stage(1919)
+    x_head, y_head = 2, 5
+    bring_up(program, servo_page(191), None, (x_head, y_head, 0), (X_ORIGIN_BITS, Y_ORIGIN_BITS), id_mask=ID_FAMILY)
+
+    # With SHIFT 0 the grid coordinates are the head readings less the origins. Both lie inside the grid, so an
+    # origin bit taken wrongly moves them by its weight or clamps them.
+    for x_origin, y_origin, gx, gy in ((X_ORIGIN_BITS, Y_ORIGIN_BITS, 70000, 40000),
+                                       (~X_ORIGIN_BITS & FULL, ~Y_ORIGIN_BITS & FULL, 30000, 90000)):
+        program.note(f"X_ORIGIN 0x{x_origin:08x}, Y_ORIGIN 0x{y_origin:08x}")
+        program.write(ADDR_X_ORIGIN, x_origin, "X_ORIGIN")
+        program.write(ADDR_Y_ORIGIN, y_origin, "Y_ORIGIN")
+        positions = {x_head: to_signed(x_origin, 32) + gx, y_head: to_signed(y_origin, 32) + gy}
+        program.strobe()
+        program.sample(*exact_heads(stage, positions), comment=f"GRID_X {gx}, GRID_Y {gy}")
+        program.idle()
+        assert (program.model.gx, program.model.gy) == (gx, gy)
+        program.read(ADDR_GRID_X)
+        program.read(ADDR_GRID_Y)
+
+    # Head numbers above 11 select head 11.
+    program.note("X_HEAD 14 and Y_HEAD 12")
+    program.write(ADDR_SCHED, 14 | 12 << 4, "SCHED")
+    program.write(ADDR_X_ORIGIN, 1000, "X_ORIGIN")
+    program.write(ADDR_Y_ORIGIN, -50000 & FULL, "Y_ORIGIN")
+    program.strobe()
+    program.sample(*exact_heads(stage, {11: 60000}), comment="GRID_X 59000, GRID_Y 110000 from head 11")
+    program.idle()
+    assert (program.model.gx, program.model.gy) == (59000, 110000)
+    program.read(ADDR_GRID_X)
+    program.read(ADDR_GRID_Y)
+
+    program.note("the next set interpolates at the last position")
+    program.strobe()
+    program.sample(*exact_heads(stage, {11: 60000}))
+    program.idle()
+    program.check_registers()
+    program.end()
+    return program
+
+
+def run_reset_clear():
+    program = Program("reset_clear", "a servo reset in the middle of the state clear that the previous one started, "
+                      "and the full clear after it, for either lane count")
+    rng = random.Random(2020)
+    standard_bring_up(program, 202, id_mask=ID_FAMILY)
+    stage = Stage(2020)
+
+    for _ in range(3):
+        program.strobe_when_free()
+        program.sample(*stage.sample(cell_positions(rng)))
+    program.idle()
+    program.read(ADDR_GRID_X)
+
+    # The second reset falls at the eighth edge after the first one's pin rises and takes effect at the eleventh,
+    # while the clear of the first runs from the fourth to the 29th. Its own clear must then take the full 26
+    # cycles of status_busy, which the testbench checks after every servo reset.
+    program.note("servo reset, and a second one in the middle of the clear that the first starts")
+    program.model.reset_servo()
+    program.reset_servo(4)
+    program.reset_after(SERVO, 8, 4)
+    program.model.reset_servo()
+    program.wait(80)
+    program.idle()
+    program.check_registers()
+    reconfigure(program)
+    program.strobe()
+    program.sample(*stage.sample(cell_positions(rng)), comment="zero states")
+    program.idle()
+    # The strobe comes a few cycles after the acknowledge of the CLEAR write, while the 24 cycles of the clear run,
+    # with the front end in Idle.
+    program.note("strobe during a clear that a COMMAND write starts")
+    program.write(ADDR_COMMAND, COMMAND_CLEAR, "clear", settle=False)
+    program.strobe()
+    program.model.overrun()
+    program.sample(*stage.sample(cell_positions(rng)), opens=False, comment="strobe during the clear, overrun")
+    program.idle()
+    program.read(ADDR_FLAGS)
+    program.read_status()
+    program.write(ADDR_FLAGS, FLAGS_MASK, "clear all flags")
+    program.strobe()
+    program.sample(*stage.sample(cell_positions(rng)), comment="zero states after the clear")
+    program.idle()
+    program.strobe_when_free()
+    program.sample(*stage.sample(cell_positions(rng)))
+    program.idle()
+    program.check_registers()
+    program.end()
+    return program
+
+
 RUNS = [
     run_workload,
     run_backpressure,
@@ -1908,6 +2084,9 @@ RUNS = [
     run_lost_samples,
     run_enable_drop,
     run_position,
+    run_lost_limit,
+    run_origins,
+    run_reset_clear,
 ]
 
 

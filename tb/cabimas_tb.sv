@@ -65,6 +65,7 @@ module cabimas_tb;
   localparam logic [15:0] ADDR_FLAGS = 16'h0010;
   localparam int LATENCY_SIX_LANES = 53;
   localparam int LATENCY_THREE_LANES = 65;
+  localparam int CLEAR_BUSY_CYCLES = 26;
 
   // Ports
   logic clk_servo = 1'b0;
@@ -206,6 +207,11 @@ module cabimas_tb;
   logic reg_pin_previous = 1'b1;
   logic reg_ports_reset;
   int unsigned background_resets = 0;
+
+  // The state clear that a servo reset starts. status_busy takes it at the fourth edge after the pin rises, and the
+  // testbench sees it from its sample at the fifth.
+  logic clear_watch = 1'b0;
+  int unsigned clear_busy_cycles = 0;
 
   // Loop latency and sample interval
   logic measuring = 1'b0;
@@ -426,6 +432,7 @@ module cabimas_tb;
       strobe_count++;
       strobe_opened.push_back(status_enabled && !status_busy && rst_servo_n);
     end
+    check_reset_clear(strobe_edge);
 
     // stream handshakes. A head 11 counts for the latency and for the set in flight only if its sample's strobe
     // opened a set, since the words of a lost sample are dropped in any state.
@@ -507,6 +514,33 @@ module cabimas_tb;
           fail("trj_ready high at or after head 11 of a set in flight");
         head11_seen = 1'b0;
       end
+    end
+  endfunction
+
+  // The first status_busy pulse after a servo reset is its state clear alone and must last 26 cycles. A strobe
+  // before the pulse, or another reset during it, leaves that pulse unjudged.
+  function automatic void check_reset_clear(input logic strobe_edge);
+    if (!rst_servo_n) begin
+      clear_watch = 1'b0;
+      return;
+    end
+    if (servo_edges_after_release == 1) begin
+      clear_watch = 1'b1;
+      clear_busy_cycles = 0;
+    end
+    if (!clear_watch)
+      return;
+    if (strobe_edge && servo_edges_after_release <= 4)
+      clear_watch = 1'b0;
+    else if (servo_edges_after_release < 5)
+      return;
+    else if (status_busy)
+      clear_busy_cycles++;
+    else begin
+      if (clear_busy_cycles != CLEAR_BUSY_CYCLES)
+        fail($sformatf("status_busy high for %0d cycles from the fourth edge after rst_servo_n rose, %0d for the clear",
+                       clear_busy_cycles, CLEAR_BUSY_CYCLES));
+      clear_watch = 1'b0;
     end
   endfunction
 

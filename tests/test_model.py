@@ -407,6 +407,29 @@ def test_lost_sample_counts():
     assert model.lost == [0, 0]
 
 
+def test_words_of_lost_samples_ahead_of_a_set():
+    for samples, opens in ((LOST_LIMIT - 1, False), (LOST_LIMIT, True), (LOST_LIMIT + 1, False)):
+        model = integrator_model()
+        model.write(ADDR_CTRL, 0)
+        for _ in range(LOST_LIMIT + 1):
+            model.ignore_strobe()
+        model.write(ADDR_CTRL, 1)
+        ahead = (standard_lasts(HEADS) * samples, standard_lasts(TRAJECTORY_WORDS) * samples)
+        try:
+            model.open_set(ahead)
+        except AssertionError:
+            assert not opens, samples
+            continue
+        assert opens and model.lost == [0, 0], samples
+    model = integrator_model()
+    model.overrun()
+    try:
+        model.open_set(([1] + [0] * (HEADS - 1), standard_lasts(TRAJECTORY_WORDS)))
+    except AssertionError:
+        return
+    raise AssertionError("words ahead of a set that end without a last flag")
+
+
 def test_framing_adds_no_count():
     model = integrator_model()
     model.open_set()
