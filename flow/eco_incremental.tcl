@@ -14,7 +14,8 @@ source [file join [file dirname [info script]] wires.tcl]
 # one net, spare_c059_tie_0_net, whose routed wire reaches every pin but whose extracted resistor network does not:
 # one pin of the spare XOR's (B) forms a separate piece, so the timer and sign-off see it without parasitics. This
 # stage repairs what the rounds leave:
-# - each failing setup path gets a strong buffer beside its slowest logic driver that no size can speed up;
+# - each failing setup path gets a strong buffer beside its slowest logic driver that no size can speed up, or,
+#   where it has none, its slowest stage that a larger size of the same cell can speed up is resized one step;
 # - each net whose extracted network misses a pin has its wire written again (merge_collinear_segments).
 # Every other wire is kept. When there is nothing to repair, the stage copies its input to its output unchanged.
 set_propagated_clock [all_clocks]
@@ -34,11 +35,34 @@ stage_report [file join $reports ${stage}_before.txt]
 # Slowest weak logic driver of each failing setup path
 # A driver qualifies when its cell is a logic cell at the largest size of its family and its stage (input pin to
 # output pin) takes at least min_delay. The buffer is sg13g2_buf_4, or sg13g2_buf_8 above a 1.5 ns output slew.
-proc weak_drivers_on_failing_paths {min_delay} {
+# Where a path has none, its slowest stage of at least resize_delay whose cell has a larger size that the flow may use
+# is noted in ::resizes with that size.
+proc next_size {family size} {
+    set next ""
+    foreach lib_cell [get_lib_cells -quiet ${family}_*] {
+        set name [get_name $lib_cell]
+        if {![regexp {_([0-9]+)$} $name -> other] || $other <= $size} continue
+        set usable 1
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $name]} {
+                set usable 0
+            }
+        }
+        if {$usable && ($next eq "" || $other < [lindex $next 1])} {
+            set next [list $name $other]
+        }
+    }
+    return [lindex $next 0]
+}
+
+proc weak_drivers_on_failing_paths {min_delay resize_delay} {
     set drivers [dict create]
+    set ::resizes [dict create]
     foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
         set best ""
         set best_delay $min_delay
+        set resize ""
+        set resize_best $resize_delay
         set previous ""
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
@@ -46,6 +70,13 @@ proc weak_drivers_on_failing_paths {min_delay} {
             if {$previous ne "" && [get_property $pin direction] eq "output"} {
                 set delay [expr {$arrival - $previous}]
                 set cell [get_property [get_cells -of_objects $pin] ref_name]
+                if {$delay >= $resize_best && [regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $cell -> family size]
+                    && ![string match sg13g2_*df* $family] && ![string match sg13g2_dl* $family]
+                    && ![string match sg13g2_*cg* $family] && [next_size $family $size] ne ""} {
+                    set resize [list [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] \
+                        [next_size $family $size] $delay]
+                    set resize_best $delay
+                }
                 if {$delay >= $best_delay && [regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $cell -> family size]
                     && $family ni {sg13g2_buf sg13g2_inv} && ![string match sg13g2_*df* $family]
                     && ![string match sg13g2_dl* $family]} {
@@ -64,7 +95,12 @@ proc weak_drivers_on_failing_paths {min_delay} {
             set previous $arrival
         }
         set end [get_full_name [get_property $path endpoint]]
-        if {$best eq ""} {
+        if {$best eq "" && $resize ne ""} {
+            lassign $resize cell_name larger delay
+            puts [format "  %s: %.3f ns, no weak driver slower than %.2f ns; %s (%.3f ns) to %s" $end \
+                [get_property $path slack] $min_delay $cell_name $delay $larger]
+            dict set ::resizes $cell_name [list $larger $delay $end]
+        } elseif {$best eq ""} {
             puts [format "  %s: %.3f ns, no weak driver slower than %.2f ns" $end [get_property $path slack] \
                 $min_delay]
         } elseif {![dict exists $drivers $best]} {
@@ -79,10 +115,12 @@ proc cell_place {inst} {
 }
 
 set failing [expr {[worst_slack -max] < 0}]
-set drivers [expr {$failing ? [weak_drivers_on_failing_paths 0.35] : [dict create]}]
+set ::resizes [dict create]
+set drivers [expr {$failing ? [weak_drivers_on_failing_paths 0.35 0.25] : [dict create]}]
+set resizes $::resizes
 set nets [open_nets]
 puts "$stage: setup [worst_slack -max], hold [worst_slack -min]; [dict size $drivers] weak drivers on failing\
-    paths, [llength $nets] nets with open or missing parasitics ([join $nets {, }])"
+    paths, [dict size $resizes] cells to resize, [llength $nets] nets with open or missing parasitics ([join $nets {, }])"
 if {[worst_slack -min] < 0} {
     puts "$stage: hold misses are left to sign-off's report; this stage repairs none"
 }
@@ -93,7 +131,7 @@ set rerouted 0
 set merged 0
 set antennas 0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-if {[dict size $drivers] == 0 && [llength $nets] == 0} {
+if {[dict size $drivers] == 0 && [dict size $resizes] == 0 && [llength $nets] == 0} {
     puts "$stage: nothing to repair, $::env(INPUT) copied"
     foreach suffix {.odb .def .v .spef _slow.spef _fast.spef} {
         file copy -force $input$suffix $output$suffix
@@ -102,7 +140,8 @@ if {[dict size $drivers] == 0 && [llength $nets] == 0} {
     exit 0
 }
 
-if {[dict size $drivers]} {
+set resized 0
+if {[dict size $drivers] || [dict size $resizes]} {
     remove_fillers
     global_route -start_incremental
     set places_before [dict create]
@@ -123,10 +162,17 @@ if {[dict size $drivers]} {
         puts [format "  %s: stage %.3f ns, slew %.3f ns, %s beside it, for %s" $pin_name $delay $slew $buffer $end]
         incr buffers
     }
+    dict for {cell_name figures} $resizes {
+        lassign $figures larger delay end
+        [$block findInst $cell_name] swapMaster [[ord::get_db] findMaster $larger]
+        puts [format "  %s: stage %.3f ns, resized to %s, for %s" $cell_name $delay $larger $end]
+        incr resized
+    }
 
-    # Legalize only the new cells: the others are locked while the detailed placer runs
+    # Legalize only the new and resized cells: the others are locked while the detailed placer runs
     set locked {}
     foreach inst [$block getInsts] {
+        if {[dict exists $resizes [$inst getName]]} continue
         if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -193,6 +239,7 @@ write_verilog -remove_cells $fill_cells $output.v
 
 extracted_reports $output.spef $stage [list \
     weak_driver_buffers $buffers \
+    resized_cells $resized \
     touched_nets $touched_nets \
     rerouted_nets $rerouted \
     merged_segments $merged \
