@@ -320,3 +320,22 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router)
      - 1,274,560
+   * - r19 A
+     - 9433267, e94c96a; release 3.0
+     - Full flow of the front-end and reset mends from an empty folder; the third repair round resized one gate;
+       ``--record`` SIGNOFF PASS, 30 passed (record ``r19_release.rst``)
+     - +0.003 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,285,080
+   * - r19 B
+     - 9433267, e94c96a; release 3.0
+     - As A; the third repair round found nothing to repair; ``--record`` SIGNOFF PASS, 30 passed
+     - +0.032 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,274,110
