@@ -67,7 +67,7 @@
       "+case=tests/cases/reset_reg.hex",
       "+case=tests/cases/integrator.hex",
       "+case=tests/cases/halt.hex",
-      "+case=tests/cases/lost_samples.hex +case2=tests/cases/enable_drop.hex +case3=tests/cases/position.hex +case4=tests/cases/lost_limit.hex +case5=tests/cases/origins.hex +case6=tests/cases/reset_clear.hex"
+      "+case=tests/cases/lost_samples.hex +case2=tests/cases/enable_drop.hex +case3=tests/cases/position.hex +case4=tests/cases/lost_limit.hex +case5=tests/cases/origins.hex +case6=tests/cases/reset_clear.hex +case7=tests/cases/strobe_held.hex"
     ],
     "timescale": "1ns/1ps"
   },

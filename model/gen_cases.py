@@ -46,6 +46,7 @@ OP_MEET = 0x15
 OP_WAIT_WORDS = 0x16
 OP_WAIT_FREE = 0x17
 OP_SOURCE_WORDS = 0x18
+OP_STROBE_LEVEL = 0x19
 
 ACT_HIGH = 0
 ACT_LOW = 1
@@ -84,6 +85,7 @@ class Program:
         self.busy_until = 0
         self.pending_strobes = []
         self.act_slowdown = 1
+        self.level_time = 0
 
     # Encoding
 
@@ -224,6 +226,21 @@ class Program:
         self.ignored_strobes(count)
         self.quiet = False
         self.pending_strobes = [self.time + period * (n + 1) for n in range(count)]
+
+    def strobe_level(self, high, period=0, ready=None, taken=True, comment=None):
+        """sample_strobe high for high cycles, rising at the second edge after the op or, with a period, that many
+        edges after the last strobe. ready gives met_ready and trj_ready at the first edge after the rise, and None
+        leaves them unchecked. taken False marks a rise that makes no strobe, such as one while the servo side is in
+        reset, and leaves the model unchanged."""
+        value, mask = (0, 0) if ready is None else (ready[0] | ready[1] << 1, 0b11)
+        when = f"{period} cycles after the last strobe" if period else "at once"
+        self.op(OP_STROBE_LEVEL, high, (period, value, mask), comment or f"strobe {when}, high for {high} cycles")
+        if taken:
+            self.ignored_strobes(1)
+        self.quiet = False
+        self.time = max(self.time, self.level_time + period) if period else self.time + 3
+        self.level_time = self.time
+        self.pending_strobes = [self.time]
 
     def ignored_strobes(self, count):
         if not self.model.enable:
@@ -2068,6 +2085,120 @@ def run_reset_clear():
     return program
 
 
+def pass_page():
+    """Each axis takes its own head at gain 1 through biquads that pass it unchanged and keep no state, and drives
+    actuators axis and axis + 6, so every command is a head error plus a feedforward of its own set."""
+    page = []
+    for axis in range(AXES):
+        bank = [ZERO] * PAGE_WORDS
+        bank[WORD_TRANSFORM + axis] = ONE
+        for word in grid_words(range(2), range(2)):
+            bank[word] = ONE
+        for k in range(BIQUADS):
+            bank[WORD_BIQUAD + 5 * k] = ONE
+        bank[WORD_DECOUPLE + axis] = ONE
+        bank[WORD_DECOUPLE + axis + AXES] = ONE
+        page.append(bank)
+    return page
+
+
+def numbered_sample(number):
+    """Head errors of 1,000 number + 10 h, so that command 0 names the sample. The readings lie below 0, which keeps
+    the position at grid point (0, 0), and differ from sample to sample like the feedforwards."""
+    errors = [1000 * number + 10 * head for head in range(HEADS)]
+    readings = [-100000 * number - head for head in range(HEADS)]
+    feedforwards = [7 * number * axis for axis in range(AXES)]
+    heads = [reading - error for reading, error in zip(readings, errors)]
+    return heads, readings + feedforwards
+
+
+# sample_strobe as a level
+LEVEL_HIGH = 300
+LEVEL_PERIOD = 600
+
+# met_ready and trj_ready at the first edge after a strobe, as the Open rules give them, and in Discard or while
+# lost samples are owed
+OPEN_READY = (0, 1)
+BOTH_READY = (1, 1)
+
+
+def run_strobe_held():
+    program = Program("strobe_held", "sample_strobe high for 300 of every 600 cycles: held high across a servo reset "
+                      "or rising during one it makes no strobe, and low until the reset ends and high after it makes "
+                      "one with ENABLE at 0, for either lane count")
+    bring_up(program, pass_page(), grid_words(range(2), range(2)), id_mask=ID_FAMILY)
+
+    def own(number, period=LEVEL_PERIOD, ready=OPEN_READY, ahead=()):
+        program.strobe_level(LEVEL_HIGH, period, ready)
+        commands = program.sample(*numbered_sample(number), ahead=ahead, comment=f"head 0 error {1000 * number:,}")
+        assert commands[0] == 1000 * number
+
+    def settled():
+        program.wait(250)
+        program.pins(comment="set done, no overrun")
+        program.read(ADDR_FLAGS, mask=FLAGS_MASK, expect=program.model.flags)
+
+    program.note("input high for 300 of every 600 cycles")
+    own(1, period=0)
+    settled()
+
+    # The set ends about 110 cycles after its strobe, or 165 with three lanes. The input stays high until the
+    # 300th edge, so it is high at the third and fourth edges after rst_servo_n rises.
+    program.note("servo reset from 190 to 200 cycles after the strobe, input high throughout")
+    own(2)
+    program.wait(185)
+    program.pins(comment="set done before the reset")
+    program.wait(4)
+    program.reset_servo(10)
+    program.write(ADDR_COMMAND, COMMAND_SWAP, "swap, requested from the first cycle after the reset")
+    program.write(ADDR_CTRL, 1, "enable")
+    program.idle()
+
+    program.note("each later rise opens a set that takes its own sample")
+    for number in range(3, 7):
+        own(number)
+        settled()
+    program.idle()
+    program.check_registers()
+
+    # The input is low at the third edge after rst_servo_n rises, the last one in reset, and high from the fourth,
+    # so the fourth takes a strobe with ENABLE at 0. The sources offer that sample only after the strobe that opens
+    # the next set, where nothing but the lost-sample counts can drop it.
+    program.note("servo reset with the input low, rise at the fourth edge after rst_servo_n rises")
+    program.reset_servo(10)
+    program.wait(2)
+    program.strobe_level(LEVEL_HIGH, ready=BOTH_READY, comment="strobe with ENABLE at 0, its sample lost")
+    program.write(ADDR_COMMAND, COMMAND_SWAP, "swap")
+    program.write(ADDR_CTRL, 1, "enable")
+    program.idle()
+    program.read_status(comment="Discard")
+    own(8, ready=BOTH_READY, ahead=[numbered_sample(7)])
+    settled()
+    own(9)
+    program.idle()
+    program.check_registers()
+
+    # The input is low when rst_servo_n falls and goes high at the second edge after the pin rises, while the servo
+    # side is still in reset. No strobe is taken until the input has been low again, so no sample is lost and the
+    # next set takes its own words.
+    program.note("servo reset with the input low, rise at the second edge after rst_servo_n rises")
+    program.wait(LEVEL_HIGH, "input low")
+    program.reset_servo(10)
+    program.strobe_level(LEVEL_HIGH, taken=False, comment="rise during the reset, no strobe")
+    program.write(ADDR_COMMAND, COMMAND_SWAP, "swap")
+    program.write(ADDR_CTRL, 1, "enable")
+    program.idle()
+    program.read_status(comment="Discard")
+    program.read(ADDR_FLAGS, mask=FLAGS_MASK)
+    for number in range(10, 13):
+        own(number)
+        settled()
+    program.idle()
+    program.check_registers()
+    program.end()
+    return program
+
+
 RUNS = [
     run_workload,
     run_backpressure,
@@ -2087,6 +2218,7 @@ RUNS = [
     run_lost_limit,
     run_origins,
     run_reset_clear,
+    run_strobe_held,
 ]
 
 

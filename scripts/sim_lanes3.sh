@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 programs=("$@")
 if [ ${#programs[@]} -eq 0 ]; then
     programs=(tests/cases/lanes3_short.hex tests/cases/lost_samples.hex tests/cases/enable_drop.hex
-              tests/cases/position.hex)
+              tests/cases/position.hex tests/cases/strobe_held.hex)
 fi
 threads=${THREADS:-4}
 out=build/lanes3

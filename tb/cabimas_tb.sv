@@ -29,6 +29,7 @@ module cabimas_tb;
   localparam logic [7:0] OP_WAIT_WORDS = 8'h16;
   localparam logic [7:0] OP_WAIT_FREE = 8'h17;
   localparam logic [7:0] OP_SOURCE_WORDS = 8'h18;
+  localparam logic [7:0] OP_STROBE_LEVEL = 8'h19;
 
   // The program array is filled with this word first, so a program without END stops on it.
   localparam logic [31:0] PAST_END = 32'hFF00_0000;
@@ -183,6 +184,16 @@ module cabimas_tb;
   int unsigned strobe_count = 0;
   logic strobe_opened [$];
   logic busy_settled_low = 1'b0;
+
+  // A level strobe holds sample_strobe high for a number of edges. The ready outputs are judged at the first edge
+  // after its rise.
+  logic level_strobe_pending = 1'b0;
+  int unsigned level_high_cycles = 0;
+  int unsigned strobe_hold_left = 0;
+  logic ready_check_pending = 1'b0;
+  longint unsigned ready_check_cycle = 0;
+  logic [1:0] ready_check_value = '0;
+  logic [1:0] ready_check_mask = '0;
 
   // Actuator monitor
   logic [23:0] expect_queue [$];
@@ -434,6 +445,18 @@ module cabimas_tb;
     end
     check_reset_clear(strobe_edge);
 
+    // ready outputs after a level strobe
+    if (ready_check_cycle != 0 && servo_cycle == ready_check_cycle) begin
+      ready_check_cycle = 0;
+      if (({trj_ready, met_ready} & ready_check_mask) != (ready_check_value & ready_check_mask))
+        fail($sformatf("{trj_ready, met_ready} %02b at the first edge after the strobe, expected %02b, mask %02b",
+                       {trj_ready, met_ready}, ready_check_value, ready_check_mask));
+    end
+    if (strobe_edge && ready_check_pending) begin
+      ready_check_pending = 1'b0;
+      ready_check_cycle = servo_cycle + 1;
+    end
+
     // stream handshakes. A head 11 counts for the latency and for the set in flight only if its sample's strobe
     // opened a set, since the words of a lost sample are dropped in any state.
     for (int stream = 0; stream < 2; stream++) begin
@@ -636,7 +659,9 @@ module cabimas_tb;
   function automatic void drive_servo();
     logic [31:0] noise;
 
-    if (sample_strobe) begin
+    if (strobe_hold_left != 0) begin
+      strobe_hold_left--;
+    end else if (sample_strobe) begin
       sample_strobe = 1'b0;
     end else if (meet_strobe_armed && servo_cycle + 1 >= meet_strobe_cycle) begin
       if (servo_cycle + 1 != meet_strobe_cycle)
@@ -648,6 +673,10 @@ module cabimas_tb;
     end else if (program_strobe_pending) begin
       sample_strobe = 1'b1;
       program_strobe_pending = 1'b0;
+    end else if (level_strobe_pending) begin
+      sample_strobe = 1'b1;
+      level_strobe_pending = 1'b0;
+      strobe_hold_left = level_high_cycles - 1;
     end else if (free_strobe_pending && busy_settled_low) begin
       sample_strobe = 1'b1;
       free_strobe_pending = 1'b0;
@@ -998,6 +1027,7 @@ module cabimas_tb;
     logic completed;
     logic [7:0] next_op;
     longint unsigned start;
+    longint unsigned due;
 
     pc = 0;
     forever begin
@@ -1247,6 +1277,35 @@ module cabimas_tb;
             fail($sformatf("%s source holds %0d words, %0d expected", stream_name(arg[0]),
                            stream_queue[arg[0]].size(), operand0));
           pc += 2;
+        end
+
+        // The rise comes at the second edge from here, or operand0 edges after the last strobe. The op returns
+        // once the rise has been sampled, so the words that follow belong to it.
+        OP_STROBE_LEVEL: begin
+          if (arg == 24'd0)
+            program_error(pc, "STROBE_LEVEL high for 0 cycles");
+          start = servo_cycle;
+          while (operand0 != 0 && servo_cycle + 2 < strobe_cycle + operand0) begin
+            servo_align();
+            check_watchdog(start, "STROBE_LEVEL");
+          end
+          due = servo_cycle + 2;
+          if (operand0 != 0 && due != strobe_cycle + operand0)
+            fail($sformatf("STROBE_LEVEL: rise due at servo cycle %0d could not be driven", strobe_cycle + operand0));
+          level_high_cycles = int'(arg);
+          ready_check_value = operand1[1:0];
+          ready_check_mask = operand2[1:0];
+          ready_check_pending = operand2[1:0] != 2'b00;
+          level_strobe_pending = 1'b1;
+          do begin
+            servo_align();
+          end while (servo_cycle < due);
+          if (strobe_cycle != due) begin
+            fail($sformatf("STROBE_LEVEL: no strobe at servo cycle %0d, sample_strobe was still high", due));
+            level_strobe_pending = 1'b0;
+            ready_check_pending = 1'b0;
+          end
+          pc += 4;
         end
 
         // As IDLE, but whatever the sources still hold
