@@ -444,6 +444,12 @@ change.
      - All ``clk_reg`` logic resets: ``reg_ack`` low, ``reg_rdata`` 0. The servo side clears its crossing flops
        within three servo cycles. An access already taken over by the servo side still completes there (a write
        takes effect) but is not acknowledged. The streams, the lanes and all registers are unaffected.
+   * - ``sample_strobe`` during a servo reset
+     - No strobe is taken while the servo side is in reset, and the strobe detector keeps following the input. The
+       first strobe after the release is therefore the first cycle from the fourth edge after the pin rises in
+       which the input is high after a cycle in which it was low. An input that is high across the reset, or that
+       rose during it, makes no strobe until it has been low again. A strobe at the fourth edge finds
+       ``ENABLE`` at 0, so its sample is lost.
    * - First cycle after ``rst_servo_n`` rises
      - A stream word offered there waits until ``met_ready`` or ``trj_ready`` rises and is then dropped (Discard).
        A register request held from there is captured once the servo side is ready and completes normally.

@@ -129,8 +129,10 @@ module srv_frontend
   assign met_set_take = met_take && state_q == OPEN && !met_dropping;
   assign trj_set_take = trj_take && state_q == OPEN && !trj_dropping;
 
-  // Port registers
+  // Port registers. The strobe detector has no reset either: it follows the input through a servo reset, so the
+  // first edge after the release sees a strobe only if the input was low in the cycle before.
   always_ff @(posedge clk) begin
+    strobe_previous_q <= sample_strobe;
     met_data_q <= met_data;
     met_index_q <= met_count_q;
     trj_data_q <= trj_data;
@@ -139,13 +141,11 @@ module srv_frontend
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      strobe_previous_q <= 1'b0;
       met_fire_q <= 1'b0;
       trj_fire_q <= 1'b0;
       met_misframed_q <= 1'b0;
       trj_misframed_q <= 1'b0;
     end else begin
-      strobe_previous_q <= sample_strobe;
       met_fire_q <= met_set_take;
       trj_fire_q <= trj_set_take;
       met_misframed_q <= met_set_take && (met_last != (met_count_q == 4'd11));
