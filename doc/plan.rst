@@ -330,7 +330,9 @@ The flops that drive an output port or an SRAM pin are cleared synchronously whi
 low, and the third stage is the asynchronous reset of every other flop of the domain. After the pin falls, the clear
 acts at the third edge and the asynchronous reset just after it. After the pin rises, both end just after the third
 edge, so the whole domain takes its first next values at the fourth. No port or SRAM pin therefore changes between
-edges. ``test_mode`` bypasses the synchronizers.
+edges. ``test_mode`` bypasses the synchronizers. The strobe detector's flop has no reset and keeps sampling
+``sample_strobe`` during a servo reset, so the first edge out of reset takes a strobe only if the input was low in
+the cycle before (interface, section Resets).
 
 The register port crosses by a four-phase request and acknowledge. The ``clk_reg`` side captures address, data and
 direction into registers without reset and raises a request level. The servo side sees it through a two-flop
@@ -810,13 +812,42 @@ program on each. Every copy fails it:
 A testbench whose measured write delay was increased by one cycle placed the meetings one cycle late and failed with
 ``read of 0x0004 returned 0x00000000, expected 0x00000001``, so a mistimed meeting cannot pass unseen.
 
+Strobe across a servo reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input ``sample_strobe`` is a level, and the program ``strobe_held`` drives it as one: high for 300 of every 600
+cycles, through the testbench's ``STROBE_LEVEL`` op, which also checks ``met_ready`` and ``trj_ready`` at the first
+edge after the rise. Head error 0 of sample k is 1,000 k on a page that passes each head error straight to two
+actuators, so command 0 names the sample that a set took. The program runs three servo resets:
+
+- the input high across the reset, from 190 to 200 cycles after a strobe, then ``CTRL`` = 0x1 while it is still
+  high. No strobe may be taken at the release, so the next rise opens a set with ``met_ready`` low at the first edge
+  and takes its own sample, with no overrun.
+- the input low until the reset ends and high from the fourth edge after ``rst_servo_n`` rises. That edge is a strobe
+  with ``ENABLE`` at 0, so its sample is lost, and its words, which the sources offer after the strobe of the next
+  set, are dropped.
+- the input low when the reset begins and rising at the second edge after ``rst_servo_n`` rises, while the servo side
+  is still in reset. No strobe is taken, and the next set takes its own sample.
+
+A front end whose strobe detector is cleared in reset takes a strobe at the fourth edge in the first and third
+cases. It fails the program with six and three lanes, first with
+``{trj_ready, met_ready} 11 at the first edge after the strobe, expected 10`` and then
+``act command 625: expected index 0 data 0x00bb8, got index 0 data 0x00fa0``, the set taking sample 4 in place of
+sample 3. A scratch program with only the third case fails the same way (command 0 reads 11,000 for 10,000). A
+detector that resets to 1 fails the second case (``{trj_ready, met_ready} 10 ... expected 11``).
+
+The testbench counts the rise during the reset as a strobe that opened no set, which changes no port check but
+leaves the state clear after that reset unjudged. A rise at the first or third edge after ``rst_servo_n`` rises, or
+while the pin is low, is not run. The lost sample itself shows in no register, only in the next set's ready outputs
+and commands.
+
 Mutants
 ~~~~~~~
 
 The draw of the RTL with lost-sample counts left six survivors with the programs up to ``position``. Three of them
 are caught by the checks in the first table, which the testbench and the programs ``lost_limit``, ``origins`` and
-``reset_clear`` add. The other three change no output, for the reasons in the second table, and the design is not
-changed for them.
+``reset_clear`` add. The other three change no output, for the reasons in the second table, as does a fourth that
+the draw of the present RTL leaves. The design is not changed for them.
 
 .. list-table::
    :header-rows: 1
@@ -885,28 +916,35 @@ opens a set makes ``reset_clear`` fail on unexpected commands.
        front end outside the repository, with every input free and an assertion that the next ``trj_ready`` is
        the same with and without the mutant. The proof passes in 6 s, and the same setup asserting
        ``trj_dropping_next`` itself finds a counterexample at once, so the changed term is reached.
+   * - Lane 3's ``acc_y`` bit 18 stuck at 1 on its hold input (``y_q[2]`` of slice 2, ``srv_lane.sv`` line 682)
+     - The hold input sets what the flop keeps from the second cycle after a write, and nothing reads ``acc_y``
+       then. The ``b0`` product of biquad k + 1 and the ``x_8`` history write issue three edges after the ``b0``
+       product they read, which writes ``acc_y`` five edges after its own issue, so ``y_k`` is taken at cycle
+       13 + 3k, one cycle after it lands. No control word adds to ``acc_y`` as its base, and no head or gain word
+       can meet the chain, because heads need the front end in Open and the front end leaves Busy only after the
+       run. We proved with SymbiYosys (``abc pdr``), on a copy of the whole block outside the repository with
+       every input free and the SRAM read data, the register-port side and the saturation flags cut free, that
+       every read of each of the 30 ``acc_y`` slices follows a write at the edge before. The proof passes in
+       68 s with six lanes and 87 s with three. Asserting a write two edges before the read fails at step 63. A
+       copy whose ``x_8`` history write issues one edge later fails at step 83, and with that late write the
+       mutant fails all twelve runs, so the programs do read a held bit 18 of 0 when the timing allows it.
 
-The tool's own proof settles two more mutants of the draw in the run below: lane 3's ``acc_y`` hold
-(``srv_lane.sv`` line 682), which earlier runs counted as a survivor or set aside, and a carry term of lane 4's
-multiplier adder.
+The tool's own proof settles a carry term of lane 4's multiplier adder in the run below. Its proof of lane 3's
+``acc_y`` hold reaches its limit of eight time frames undecided, so the draw on commit e978b3f counts that mutant
+as a survivor (last row of the table above).
 
-Two further draws (``--seed 2`` and ``--seed 3``, after these checks) leave one survivor in the front end's new logic
-or the resets. ``strobe_previous_q`` without reset (``srv_frontend.sv`` line 140) changes an output only when
-``sample_strobe`` is high at both the third and the fourth ``clk_servo`` edge after ``rst_servo_n`` rises. The RTL
-clears the flop in the reset and so takes a strobe at the fourth edge, while the interface defines a strobe as a
-cycle in which the input is high after one in which it was low, which the fourth cycle is not. The mutant follows
-the definition, so no test is written for it until the two agree. The other survivors of those draws lie in logic
-that the lost-sample change did not touch: carry terms of the state rounding adders, lane registers of states,
-data and products and their enables, ``u_regport.capture`` for ``hold_wdata``, ``sat_feedforward_q`` (no program
-offers a feedforward beyond 24 bits, so the clamp in ``srv_frontend.sv`` line 424 is never reached), a state word
-select of the sequencer, and the gain scheduler's ``start_q`` for ``fraction_y_q``.
+Two further draws (``--seed 2`` and ``--seed 3``) leave survivors only in logic that the front-end changes did not
+touch: carry and propagate terms of the state rounding adders, lane registers of states, data, products and preload
+words and their enables, ``u_regport.capture`` for ``hold_wdata``, a state word select of the sequencer, the gain
+scheduler's ``start_q`` for ``fraction_y_q``, and in the front end only ``sat_feedforward_q``, whose clamp no program
+reaches (no program offers a feedforward beyond 24 bits).
 
 Figures
 ~~~~~~~
 
 Mutants from ``signoff run signoff/cabimas_a.toml --only lock,design,bench,mutants -j 4``, bench and coverage from
-``signoff run signoff/cabimas_a.toml --only lock,design,bench,coverage -j 4``, both on the RTL of commit e407768 with
-the testbench and the eighteen programs described here:
+``signoff run signoff/cabimas_a.toml --only lock,design,bench,coverage -j 3``, both on the RTL and testbench of
+commit e978b3f with the nineteen programs described here:
 
 .. list-table::
    :header-rows: 1
@@ -917,13 +955,13 @@ the testbench and the eighteen programs described here:
      - Result
    * - Bench
      - 12 runs at most, 40 s together
-     - 12 runs pass in 5.7 s of simulation
+     - 12 runs pass in 5.2 s of simulation
    * - Coverage
      - 90% of lines and of branches
-     - 98.4% of lines (1,159 of 1,178), 96.5% of branches (463 of 480)
+     - 98.4% of lines (1,158 of 1,177), 96.5% of branches (463 of 480)
    * - Mutants, all modules
      - 26 of 30
-     - 29 of 30 (2 more proved equivalent)
+     - 28 of 30 (1 more proved equivalent)
    * - Mutants, control logic
      - 14 of 20
      - 18 of 20 (1 more set aside)
@@ -941,14 +979,14 @@ The two further draws of the same sources give these figures:
    * - ``--seed 2``
      - 26 of 30
      - 16 of 20
-     - 8, none in the new logic
+     - 8, ``sat_feedforward_q`` the only one in the front end
    * - ``--seed 3``
      - 26 of 30
      - 18 of 20
-     - 6, ``strobe_previous_q`` among them
+     - 6, none in the front end
 
 In the coverage run, the front end misses only the feedforward clamp. The three-lane build passes ``lanes3_short``,
-``lost_samples``, ``enable_drop`` and ``position`` (``scripts/sim_lanes3.sh``), and ``lost_limit``, ``origins`` and
+``lost_samples``, ``enable_drop``, ``position`` and ``strobe_held`` (``scripts/sim_lanes3.sh``), and ``lost_limit``, ``origins`` and
 ``reset_clear`` when they are named to it. Gate-level simulation, the four-state check and revision B's function
 classes were not run for these figures. The program ``halt`` is written for six lanes and is not run on the
 three-lane build.
