@@ -1330,13 +1330,19 @@ def run_reset_reg():
     return program
 
 
+def unity_bank(axis):
+    """A bank whose axis takes its own head at gain 1, with every other coefficient 0"""
+    bank = [ZERO] * PAGE_WORDS
+    bank[WORD_TRANSFORM + axis] = ONE
+    for word in grid_words(range(2), range(2)):
+        bank[word] = ONE
+    return bank
+
+
 def integrator_page():
     page = []
     for axis in range(AXES):
-        bank = [ZERO] * PAGE_WORDS
-        bank[WORD_TRANSFORM + axis] = ONE
-        for word in grid_words(range(2), range(2)):
-            bank[word] = ONE
+        bank = unity_bank(axis)
         bank[WORD_BIQUAD + 0] = exact(1, 2)
         bank[WORD_BIQUAD + 3] = ONE
         for k in range(1, BIQUADS):
@@ -2090,10 +2096,7 @@ def pass_page():
     actuators axis and axis + 6, so every command is a head error plus a feedforward of its own set."""
     page = []
     for axis in range(AXES):
-        bank = [ZERO] * PAGE_WORDS
-        bank[WORD_TRANSFORM + axis] = ONE
-        for word in grid_words(range(2), range(2)):
-            bank[word] = ONE
+        bank = unity_bank(axis)
         for k in range(BIQUADS):
             bank[WORD_BIQUAD + 5 * k] = ONE
         bank[WORD_DECOUPLE + axis] = ONE
@@ -2133,6 +2136,12 @@ def run_strobe_held():
         commands = program.sample(*numbered_sample(number), ahead=ahead, comment=f"head 0 error {1000 * number:,}")
         assert commands[0] == 1000 * number
 
+    def restart():
+        program.write(ADDR_COMMAND, COMMAND_SWAP, "swap")
+        program.write(ADDR_CTRL, 1, "enable")
+        program.idle()
+        program.read_status(comment="Discard")
+
     def settled():
         program.wait(250)
         program.pins(comment="set done, no overrun")
@@ -2168,10 +2177,7 @@ def run_strobe_held():
     program.reset_servo(10)
     program.wait(2)
     program.strobe_level(LEVEL_HIGH, ready=BOTH_READY, comment="strobe with ENABLE at 0, its sample lost")
-    program.write(ADDR_COMMAND, COMMAND_SWAP, "swap")
-    program.write(ADDR_CTRL, 1, "enable")
-    program.idle()
-    program.read_status(comment="Discard")
+    restart()
     own(8, ready=BOTH_READY, ahead=[numbered_sample(7)])
     settled()
     own(9)
@@ -2185,10 +2191,7 @@ def run_strobe_held():
     program.wait(LEVEL_HIGH, "input low")
     program.reset_servo(10)
     program.strobe_level(LEVEL_HIGH, taken=False, comment="rise during the reset, no strobe")
-    program.write(ADDR_COMMAND, COMMAND_SWAP, "swap")
-    program.write(ADDR_CTRL, 1, "enable")
-    program.idle()
-    program.read_status(comment="Discard")
+    restart()
     program.read(ADDR_FLAGS, mask=FLAGS_MASK)
     for number in range(10, 13):
         own(number)
