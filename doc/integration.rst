@@ -6,25 +6,17 @@ Revision B is the same netlist in an outline with the north 12% of the height re
 trace-memory block grows. Both carry the same pins on the west, south and east edges at the same coordinates, and the
 same north pins in the same order and x positions.
 
-Release 2.0 is the delivered layout. It is a new place and route of release 1.1's logic, unchanged, with clusters
-of spare cells for later fixes in metal only and with shared tie cells (plan, sections Tie cells and Spare cells).
-Its outline, pins and power grid are release 1.1's, because the chip has placed the block by release 1.1's
-abstracts.
+Release 3.1 is the delivered layout, a place and route of both revisions. The block carries clusters of spare cells
+for later fixes in metal only and shares its tie cells (plan, sections Tie cells and Spare cells). Its outline, pins
+and power grid are release 1.1's, because the chip has placed the block by release 1.1's abstracts, and the pin check
+holds both revisions to those abstracts.
 
-The layout figures on this page come from runs r14 and r15. Run r14 built both revisions with the flow of commit
-e8fdc54 from an empty build folder in a clean clone, through routing, two repair rounds on the routed database, GDS
-and views. Run r15 added a third repair round (commit 90cf07c) on r14's databases: it copied revision A unchanged,
-and in revision B it added one buffer inside lane 5 and wrote one spare tie net's wire again with the same metal,
-both inside the core and on no net of a pin. Release 2.0's final databases are therefore r14's in A and r15's in B.
-The project's own checks (utilization, pins, clock tree, scan shift, spares, ties, four-state reset, views) and
-sign-off ran on those final databases in r15's ``make release`` of commit 2bfbebf, which gave SIGNOFF PASS in both
-revisions. The clock table and the tie figures were read again on r15's database of B and equal r14's. The cells and
-wire behind the pins were read on r14's databases; r15 changed no net of a pin.
-
-Release 1.1 was release 1.0's layout (run r11) with one functional patch (symmetric command saturation, interface
-section Ports), rebuilt in run r12. Both revisions of release 1.1 gave SIGNOFF PASS and passed the project's own
-layout checks, with sign-off's DRC run without the kit's extra rules, which it leaves out for a design of over
-10,000 cells. Release 1.1's abstracts stay the reference to which the pin check holds both revisions.
+The layout figures on this page come from run r20, which built both revisions from synthesis to the hand-off views
+(``make views views-b``): placement, clock tree, routing, three repair rounds on the routed database and GDS. The
+project's own checks (utilization, pins, clock tree, scan shift, spares, ties, four-state reset, views) ran on r20's
+final databases and passed in both revisions. Sign-off of the same databases gave SIGNOFF PASS in both revisions with
+``--record`` and with ``--release``. Sign-off runs its DRC without the kit's extra rules, which it leaves out for a
+design of over 10,000 cells.
 
 Outline and pins
 ----------------
@@ -36,35 +28,35 @@ Outline and pins
    * - Revision
      - Die (um)
      - Core (um), lower left at (10.08, 7.56)
-     - Utilization, placed and routed (run r14)
+     - Utilization, placed and routed (run r20)
    * - A
      - 2701.50 x 1350.75
      - 2681.28 x 1334.34
-     - 45.35%, 49.31%
+     - 45.75%, 49.68%
    * - B
      - 2701.50 x 1188.66
      - 2681.28 x 1171.80
-     - 51.65%, 55.94%
+     - 52.05%, 56.30%
 
-Utilization is the cell and macro area over the core area, without fill. The specification asks for about 46% in A
-and 55% in B. Both cannot hold, so the die is sized for 55% in B (the plan, section Floorplan). The project's own
-check holds the routed figure to 46.0 to 50.0% in A and 53.0 to 57.0% in B. The placed figures are the placement
-stage's own, and the routed ones were measured with that check on the final databases (run r15), which it passes in
-both revisions. The routed area includes the clock tree, the repairs, the spare cells and the shared ties.
+The die and core are those of r20's final databases. Utilization is the cell and macro area over the core area,
+without fill. The specification asks for about 46% in A and 55% in B. Both cannot hold, so the die is sized for 55% in
+B (the plan, section Floorplan). The project's own check holds the routed figure to 46.0 to 50.0% in A and 53.0 to
+57.0% in B. The placed figures are the placement stage's own, and the routed ones were measured with that check on the
+final databases, which it passes in both revisions. The routed area includes the clock tree, the repairs, the spare
+cells and the shared ties.
 
 All 209 signal pins are rectangles 0.20 um wide along the edge and 0.72 um deep, touching the die's edge. They lie on
 Metal3 on the west and east edges and on Metal2 on the south and north edges. The north pins lie at the north edge of
 each revision, from y = 1350.03 to 1350.75 um in A and from 1187.94 to 1188.66 um in B. The west and east pins lie
 between 204 and 796 um, inside the lower 88% of A's height.
 
-We compared the pins of the final databases (run r15) with ``scripts/compare_pins.py`` (``make check-pins``). Revision B
-keeps every west, south and east pin of A exactly, and the north pins in their order and x positions, 162.09 um
+We compared the pins of the final databases (run r20) with ``scripts/compare_pins.py`` (``make check-pins``). Revision
+B keeps every west, south and east pin of A exactly, and the north pins in their order and x positions, 162.09 um
 lower with the edge. Each revision's die and all 211 pins, VDD and VSS included, are exactly those of release 1.1's
-abstract of the same revision, so the two tables below are release 1.1's and hold unchanged for release 2.0. The
-first table is the script's summary of release 1.1's two abstracts. Its ranges are those of the pin shapes, so they
-reach 0.10 um past the outermost centres in the second table.
+abstract of the same revision. The first table is the script's summary of r20's two abstracts. Its ranges are those of
+the pin shapes, so they reach 0.10 um past the outermost centres in the second table.
 
-.. table:: Pins by edge in the abstracts (release 1.1, exactly equal in run r14)
+.. table:: Pins by edge in the abstracts (run r20, equal to release 1.1's)
 
    =====  ====  ======  ========================  ========================  ================
    Edge   Pins  Layers  Along the edge in A (um)  Along the edge in B (um)  A and B
@@ -78,10 +70,10 @@ reach 0.10 um past the outermost centres in the second table.
 The second table gives each pin's centre along its edge, as y above the die's south edge for the west and east pins
 and as x from the die's west edge for the south and north pins. Bus bits rise with the coordinate.
 
-.. Pin table: from run r11's routed databases of both revisions. Run r14's final databases have exactly the same
-   pin shapes (make check-pins against release 1.1's abstracts).
+.. Pin table: pin centres of run r20's final databases of both revisions, which are exactly release 1.1's
+   (make check-pins against release 1.1's abstracts).
 
-.. list-table:: Signal pins (release 1.1 and run r14, both revisions)
+.. list-table:: Signal pins (run r20, both revisions)
    :header-rows: 1
    :widths: 10 40 12 38
 
@@ -237,10 +229,9 @@ corner in both revisions. The chip balances the servo clock leaves of this block
 amplifier-link blocks, which exchange data with it synchronously. For that the table gives, at both corners, the
 arrival of the rising edge at the block's leaves, counted from the block's clock pin.
 
-.. Rows generated by scripts/clock_arrivals.tcl (make clock-table) from run r14's final databases; run r15's
-   database of B gives the same rows.
+.. Rows generated by scripts/clock_arrivals.tcl (make clock-table) from run r20's final databases.
 
-.. list-table:: Clock arrival at the leaves in ns (run r14)
+.. list-table:: Clock arrival at the leaves in ns (run r20)
    :header-rows: 1
    :widths: 12 10 9 11 11 9 16 22
 
@@ -255,80 +246,82 @@ arrival of the rising edge at the block's leaves, counted from the block's clock
    * - ``clk_servo``
      - A
      - slow
-     - 1.780
-     - 2.233
-     - 0.452
-     - 1.971
-     - 1.803 to 1.855
+     - 1.730
+     - 2.180
+     - 0.450
+     - 1.962
+     - 1.730 to 1.979
    * - ``clk_servo``
      - A
      - fast
-     - 0.787
-     - 0.983
-     - 0.196
-     - 0.879
-     - 0.802 to 0.836
+     - 0.788
+     - 0.976
+     - 0.189
+     - 0.883
+     - 0.788 to 0.894
    * - ``clk_servo``
      - B
      - slow
-     - 1.896
-     - 2.384
-     - 0.489
-     - 2.112
-     - 1.976 to 2.160
+     - 1.953
+     - 2.348
+     - 0.395
+     - 2.118
+     - 1.973 to 2.194
    * - ``clk_servo``
      - B
      - fast
-     - 0.853
-     - 1.061
-     - 0.208
-     - 0.946
-     - 0.885 to 0.966
+     - 0.872
+     - 1.053
+     - 0.180
+     - 0.950
+     - 0.881 to 0.988
    * - ``clk_reg``
      - A
      - slow
-     - 0.711
-     - 0.767
-     - 0.056
-     - 0.723
+     - 0.902
+     - 0.961
+     - 0.060
+     - 0.916
      -
    * - ``clk_reg``
      - A
      - fast
-     - 0.285
-     - 0.315
-     - 0.030
-     - 0.291
+     - 0.360
+     - 0.388
+     - 0.028
+     - 0.369
      -
    * - ``clk_reg``
      - B
      - slow
-     - 0.540
-     - 0.549
-     - 0.009
-     - 0.544
+     - 0.712
+     - 0.747
+     - 0.036
+     - 0.726
      -
    * - ``clk_reg``
      - B
      - fast
-     - 0.223
-     - 0.231
-     - 0.008
-     - 0.227
+     - 0.293
+     - 0.324
+     - 0.031
+     - 0.311
      -
 
-The figures were read from r14's final databases with sign-off's standard-cell Liberty and each corner's parasitics,
+The figures were read from r20's final databases with sign-off's standard-cell Liberty and each corner's parasitics,
 one corner at a time. Each leaf's arrival is taken midway between its early and late arrival under the 5% derate, as
-the port budgets count it, and the mean is the one that sign-off's ``mean_clock_arrival`` gives. The
-``clk_servo`` leaves are 8,407 flops (253 spare flops among them), the lockup latches (117 in A, 124 in B) and the ten
-SRAM clock pins (``A_CLK`` of the six banks, ``A_CLK`` and ``B_CLK`` of the two state SRAMs). The SRAM pins lie inside
-the range of the flops at both corners. With the derate applied, the earliest early arrival and the latest late
-arrival are 1.691 and 2.344 ns (A, slow), 0.748 and 1.032 ns (A, fast), 1.801 and 2.504 ns (B, slow) and 0.810 and
-1.114 ns (B, fast). ``clk_reg`` reaches 112 flops (22 spare flops among them).
+the port budgets count it, and the mean is the one that sign-off's ``mean_clock_arrival`` gives. The ``clk_servo``
+leaves are 8,507 flops (248 spare flops among them), the lockup latches (115 in A, 116 in B) and the ten SRAM clock
+pins (``A_CLK`` of the six banks, ``A_CLK`` and ``B_CLK`` of the two state SRAMs). In B the SRAM pins lie inside the
+range of the flops at both corners. In A an SRAM clock pin is the earliest leaf at both corners (at the slow corner
+the ``A_CLK`` of ``u_s2_ram``, 35 ps before the earliest flop). With the derate applied, the earliest early arrival
+and the latest late arrival are 1.643 and 2.289 ns (A, slow), 0.748 and 1.025 ns (A, fast), 1.855 and 2.465 ns (B,
+slow) and 0.829 and 1.106 ns (B, fast). ``clk_reg`` reaches 116 flops (25 spare flops among them).
 
-The project's own clock-tree check of r15's release run read the same slow-corner figures from the final databases
-and passed in both revisions, with an insertion delay of 2.233 ns (A) and 2.384 ns (B) against the limit of 2.7 ns.
-The servo skew of 0.452 ns (A) and 0.489 ns (B) leaves 148 ps and 111 ps to the 0.6 ns limit.
+The project's own clock-tree check (``make check-clock``, with the slow corner's parasitics) read the same slow-corner
+figures from the final databases and passed in both revisions, with an insertion delay of 2.180 ns (A) and 2.348 ns
+(B) against the limit of 2.7 ns. The servo skew of 0.450 ns (A) and 0.395 ns (B) leaves 150 ps and 205 ps to the 0.6
+ns limit.
 
 The mean of the registers is the reference of the port budgets (next section). The chip's tree should deliver the
 edge to the neighbours' port registers at this mean, at both corners.
@@ -380,13 +373,13 @@ Minimum outside delays are 0 in both directions. ``scan_en`` and ``test_mode`` a
 functional mode. The block is timed with an ``sg13g2_buf_2`` driving every input, 20 fF on every output, a 5% derate
 early and late on cells and wires, and a clock uncertainty of 0.2 ns for setup and 0.05 ns for hold.
 
-For example, in revision A at the slow corner the mean is 1.971 ns (runs r14 and r15), so a metrology word must reach
-its pins within 1.971 + 3.2 = 5.171 ns of the ``clk_servo`` edge at the block's clock pin. In the other direction the
-chip has 3.6 ns from ``act_data`` to the amplifier link's register, that register's setup included, when its clock
-arrives with the same 1.971 ns. Sign-off also checks that the registers on port paths lie close to the mean, within 0.5
-ns for ``clk_servo`` and 0.6 ns for ``clk_reg`` in the functional mode. In release 2.0 (run r15) the farthest
-``clk_servo`` port register lies 0.247 ns (A) and 0.137 ns (B) from the mean at the slow corner, and the farthest
-``clk_reg`` one 0.029 ns and 0.039 ns; in release 1.1 (run r11) the ``clk_servo`` figures were 0.171 and 0.216 ns.
+For example, in revision A at the slow corner the mean is 1.962 ns (run r20), so a metrology word must reach its pins
+within 1.962 + 3.2 = 5.162 ns of the ``clk_servo`` edge at the block's clock pin. In the other direction the chip has
+3.6 ns from ``act_data`` to the amplifier link's register, that register's setup included, when its clock arrives with
+the same 1.962 ns. Sign-off also checks that the registers on port paths lie close to the mean, within 0.5 ns for
+``clk_servo`` and 0.6 ns for ``clk_reg`` in the functional mode. In run r20 the farthest ``clk_servo`` port register
+lies 0.117 ns (A) and 0.117 ns (B) from the mean at the slow corner, and the farthest ``clk_reg`` one 0.045 ns and
+0.021 ns.
 
 Register-port crossing
 ----------------------
@@ -463,9 +456,9 @@ Metal4 supply pins and the TopMetal1 straps. A has 44 pairs and B 39. TopMetal1 
 over the whole height of the core at a pitch of 60 um for each net, VSS centred at x = 40.08 + 60k um (45 straps) and
 VDD at x = 55.08 + 60k um (44 straps), so a VSS strap and the next VDD strap are 10 um apart. They run from y =
 7.34 um to 1342.12 um in A and to 1179.58 um in B, and they are the block's VDD and VSS pins. Signals use Metal1 to
-Metal5 only. The positions were read from run r11's final layouts and follow from the grid settings in
-``flow/pdn.tcl``, which release 2.0 keeps. In run r14 the TopMetal1 straps, as the abstract's VDD and VSS pins, are
-exactly those of release 1.1's abstracts (section Outline and pins).
+Metal5 only. The positions were read from run r20's final layouts and follow from the grid settings in
+``flow/pdn.tcl``. The TopMetal1 straps, as the abstract's VDD and VSS pins, are exactly those of release 1.1's
+abstracts (section Outline and pins).
 
 The chip feeds the block from TopMetal2 straps that run east to west across it, one VDD and one VSS strap every
 100 um in y. The block assumes that the chip's VDD straps are centred at y = 40 + 100k um and its VSS straps at
@@ -480,15 +473,15 @@ of its own net that it crosses.
    * - Revision
      - Chip straps crossed
      - Feed points, VDD and VSS
-     - Static drop, VDD and VSS (release 1.1, run r11)
+     - Static drop, VDD and VSS (run r20)
    * - A
      - 14 VDD (y = 40 to 1340), 13 VSS (y = 90 to 1290)
      - 616, 585
-     - 0.051%, 0.052%
+     - 0.052%, 0.062%
    * - B
      - 12 VDD (y = 40 to 1140), 11 VSS (y = 90 to 1090)
      - 528, 495
-     - 0.045%, 0.072%
+     - 0.060%, 0.050%
 
 Revision A's top VDD strap at y = 1340 um lies only 2.12 um below the north end of the TopMetal1 straps, so its vias
 must sit in the part of it south of y = 1342.12 um. Every other chip strap centre lies at least 32 um from the ends of
@@ -496,18 +489,15 @@ the TopMetal1 straps.
 
 The sign-off drop analysis feeds each net at exactly those crossings, one point at the centre of each TopMetal1 strap
 under a chip strap of the same net. ``scripts/power_sources.py`` takes the points from the routed DEF into the
-sign-off configuration of each revision, and ``make sources`` fails when they no longer match the layout. The
-committed files name the routed DEF of the build folder (``build/cabimas_a/6_final.def`` and its B counterpart) and
-were last written from run r08's DEFs. The counts in the table are theirs. The files that r15's release run
-regenerated from the final DEFs match the committed ones line for line after the first, so the feed points hold
-unchanged for release 2.0.
+sign-off configuration of each revision, and ``make sources`` fails when they no longer match the layout. The files
+that it wrote from r20's final DEFs match the committed ones line for line after the first, which names the DEF, and
+the counts in the table are theirs.
 
 The static IR-drop limit of 3% per rail is the block's own share of the chip's budget, from the TopMetal1 feed points
 to the cells. The drop in the chip's TopMetal2 grid, the package and the bumps adds to it and is budgeted at the chip
-level. In release 2.0 (run r15) the block uses at most 0.048% (A) and 0.059% (B) of its 3%, and the power over the
-workload at the typical corner is 77.4 mW in A and 78.2 mW in B, against 71.1 and 72.7 mW in release 1.1 (runs r11
-and r12); the spare cells and shared ties account for the rise. The power is an estimate, because it rests on the
-SRAMs' typical Liberty model.
+level. In run r20 the block uses at most 0.062% (A) and 0.060% (B) of its 3%, and the power over the workload at the
+typical corner is 78.5 mW in A and 78.6 mW in B. The power is an estimate, because it rests on the SRAMs' typical
+Liberty model.
 
 Above the block
 ---------------
@@ -527,7 +517,7 @@ at 40 ns (25 MHz) with ``scan_en`` and ``test_mode`` high. ``scan_en`` also driv
 gate. ``test_mode`` bypasses the reset synchronizers so that the reset pins hold the resets. Both are held low in
 functional operation.
 
-.. list-table:: Scan chains (run r14)
+.. list-table:: Scan chains (run r20)
    :header-rows: 1
    :widths: 12 20 20 48
 
@@ -537,52 +527,51 @@ functional operation.
      - Lockup latches, A and B
    * - 0
      - ``clk_servo``
-     - 1,050
-     - 32, 29
+     - 1,063
+     - 31, 30
    * - 1
      - ``clk_servo``
-     - 1,051
-     - 17, 17
+     - 1,063
+     - 17, 18
    * - 2
      - ``clk_servo``
-     - 1,051
-     - 11, 20
+     - 1,064
+     - 7, 16
    * - 3
      - ``clk_servo``
-     - 1,051
-     - 16, 18
+     - 1,063
+     - 19, 15
    * - 4
      - ``clk_servo``
-     - 1,051
+     - 1,063
      - 0, 0
    * - 5
      - ``clk_servo``
-     - 1,051
-     - 20, 21
+     - 1,064
+     - 21, 18
    * - 6
      - ``clk_servo``
-     - 1,051
-     - 5, 0
+     - 1,063
+     - 6, 2
    * - 7
      - ``clk_servo``
-     - 1,051
-     - 16, 19
+     - 1,064
+     - 14, 17
    * - 8
      - ``clk_reg``
-     - 112
+     - 116
      - 0, 0
 
-Every one of the 8,519 flops is on a chain, the 275 spare flops among them. The 253 ``clk_servo`` spares are on
-chains 0 to 7 and the 22 ``clk_reg`` spares on chain 8, each on the chain of its place, so the chains are 31 or 32
-flops and 22 flops longer than in release 1.1. Where a chain passes from one clock-gate branch to another, or to a
-spare flop on the root net and back, it goes through a lockup latch (``sg13g2_dllrq_1``), open while the launching
-branch's clock is low, so that skew between the branches cannot break shift hold. A has 117 latches and B 124. The
-latches add no shift cycle, so a chain takes as many shift cycles as it has flops. The chains are stitched after
-global placement in each revision, so their order and their latches differ between A and B, and test patterns must
-be generated from each revision's own netlist. The flop and latch counts are those of r14's placement stage, and the
-clock arrival sessions counted the same flops and latches in the final databases. In run r15's release run the scan
-check shifted a pattern through every chain of both final netlists (1,307 shift cycles), and the length that it
-measured on each chain equalled the chain's flop count.
+Every one of the 8,623 flops is on a chain, the 273 spare flops among them. The 248 ``clk_servo`` spares are on chains
+0 to 7 and the 25 ``clk_reg`` spares on chain 8, each on the chain of its place. Where a chain passes from one
+clock-gate branch to another, or to a spare flop on the root net and back, it goes through a lockup latch
+(``sg13g2_dllrq_1``), open while the launching branch's clock is low, so that skew between the branches cannot break
+shift hold. A has 115 latches and B 116. The latches add no shift cycle, so a chain takes as many shift cycles as it
+has flops. The chains are stitched after global placement in each revision, so their order and their latches differ
+between A and B, and test patterns must be generated from each revision's own netlist. The flop and latch counts are
+those of r20's placement stage, and the clock arrival sessions counted the same flops and latches in the final
+databases. The scan check (``make check-scan``) shifted a pattern through every chain of both final netlists of r20
+(1,320 shift cycles), and the length that it measured on each chain equalled the chain's flop count.
 
 In functional operation every ``scan_out`` bit reads 0. The last flop of each chain passes an AND gate with
 ``scan_en`` and a buffer of its own before the port.
@@ -660,7 +649,7 @@ it sums the gate areas of the cell inputs on the net into ``ANTENNAGATEAREA`` (u
 diffusion areas of the drivers and antenna diodes on it into ``ANTENNADIFFAREA``, with the figures of the kit's cell
 and SRAM LEF files, and states both on the layer of the pin. A hold cell, a resized buffer or a diode that the repair
 stages put at a pin is therefore counted. The wiring is stated by layer in ``ANTENNAPARTIALMETALAREA`` and
-``ANTENNAPARTIALCUTAREA``, as described below. For example, in revision A of run r14:
+``ANTENNAPARTIALCUTAREA``, as described below. For example, in revision A of run r20:
 
 .. code-block:: none
 
@@ -676,10 +665,10 @@ stages put at a pin is therefore counted. The wiring is stated by layer in ``ANT
        ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
 
 Every used input drives one cell inside the block and every output is driven by one buffer, and no port net reaches
-an SRAM pin. The table lists the cells behind each class of pin, read from r14's final netlists and abstracts. The
+an SRAM pin. The table lists the cells behind each class of pin, read from r20's final databases and abstracts. The
 repair stages choose the cell at each input per revision, so the counts differ between A and B.
 
-.. list-table:: Cells behind the signal pins (run r14)
+.. list-table:: Cells behind the signal pins (run r20)
    :header-rows: 1
    :widths: 34 26 14 14 12
 
@@ -692,19 +681,19 @@ repair stages choose the cell at each input per revision, so the counts differ b
      - ``sg13g2_buf_2``, A
      - 0.2132
      -
-     - 63, 68
-   * - Inputs whose buffer was upsized (``scan_in[0]`` and ``scan_in[8]`` in both, ``sample_strobe`` in A,
-       ``rst_reg_n`` in B)
-     - ``sg13g2_buf_4``, or ``sg13g2_buf_8`` on ``sample_strobe``, A
+     - 63, 71
+   * - Inputs whose buffer was upsized (``scan_in[0]`` and ``scan_in[8]`` in both, ``scan_in[2]``, ``scan_in[3]``
+       and ``sample_strobe`` in A, ``scan_in[1]``, ``sample_strobe``, ``met_valid`` and ``met_last`` in B)
+     - ``sg13g2_buf_4``, or ``sg13g2_buf_8`` on ``sample_strobe`` in A and on ``met_valid`` and ``met_last`` in B, A
      - 0.3146 or 0.7254
      -
-     - 3, 3
-   * - Inputs with a hold cell at the pin (all of ``trj_data``, most ``met_data`` bits, ``rst_servo_n``, and
-       ``scan_in[6]`` in A)
+     - 5, 6
+   * - Inputs with a hold cell at the pin (all of ``trj_data``, 29 ``met_data`` bits, ``scan_in[6]`` and
+       ``scan_in[7]`` in A, 31 ``trj_data`` and 23 ``met_data`` bits in B)
      - ``sg13g2_dlygate4sd3_1``, A
      - 0.1092
      -
-     - 65, 60
+     - 63, 54
    * - ``clk_servo``, ``clk_reg``
      - ``sg13g2_buf_16`` at the root of the tree, A
      - 1.4508
@@ -749,10 +738,10 @@ that ends on the pin and divides by the net's gate area, which is the chip's gat
 ``ANTENNAGATEAREA``. It adds these ratios up from Metal1 to the layer that it checks, and that cumulative ratio must
 stay within the kit's 200, or the larger limit that diffusion on the net allows. Each via layer is held on its own
 to the kit's ratio of 20, with the block's partial cut area added to the chip's cuts on that layer. The table gives
-the ratio that the block's own metal alone adds behind the worst pin of each class, over all its layers, in r14's
+the ratio that the block's own metal alone adds behind the worst pin of each class, over all its layers, in r20's
 abstracts (``scripts/antenna_shares.py``).
 
-.. list-table:: Block's own wire behind the pins (run r14)
+.. list-table:: Block's own wire behind the pins (run r20)
    :header-rows: 1
    :widths: 34 14 18 18 16
 
@@ -763,56 +752,56 @@ abstracts (``scripts/antenna_shares.py``).
      - Share of 200, A and B
    * - ``clk_reg``
      - 1.4508
-     - 74.08, 94.72
-     - 51.1, 65.3
-     - 25.5%, 32.6%
+     - 99.33, 75.49
+     - 68.5, 52.0
+     - 34.2%, 26.0%
    * - ``clk_servo``
      - 1.4508
-     - 6.65, 6.32
+     - 6.73, 6.32
      - 4.6, 4.4
      - 2.3%, 2.2%
-   * - Inputs with a hold cell (worst ``trj_data[8]`` in A, ``trj_data[16]`` in B)
+   * - Inputs with a hold cell (worst ``trj_data[15]`` in A, ``trj_data[23]`` in B)
      - 0.1092
-     - 5.93, 6.04
-     - 54.3, 55.3
-     - 27.1%, 27.7%
-   * - Inputs with an ``sg13g2_buf_2`` (worst ``reg_addr[11]`` in A, ``reg_wdata[7]`` in B)
+     - 7.54, 6.33
+     - 69.0, 57.9
+     - 34.5%, 29.0%
+   * - Inputs with an ``sg13g2_buf_2`` (worst ``reg_wdata[22]`` in A, ``reg_addr[2]`` in B)
      - 0.2132
-     - 5.28, 5.26
-     - 24.7, 24.7
-     - 12.4%, 12.3%
-   * - Inputs with an upsized buffer (worst ``scan_in[0]``)
+     - 5.93, 5.82
+     - 27.8, 27.3
+     - 13.9%, 13.7%
+   * - Inputs with an upsized buffer (worst ``scan_in[0]`` in A, ``sample_strobe`` in B)
      - 0.3146 or 0.7254
-     - 3.00, 3.04
-     - 9.5, 9.7
-     - 4.8%, 4.8%
+     - 3.00, 3.29
+     - 9.5, 10.4
+     - 4.8%, 5.2%
    * - Outputs (worst ``scan_out[8]``)
      - none
-     - 335.4, 404.6
+     - 344.3, 397.6
      -
      -
 
-The via layers add at most 0.34 in A and 0.99 in B on any layer, against their limit of 20. The largest output
-figure, ``scan_out[8]``'s 405 um² in B, gives a ratio of about 3,700 over a gate of 0.1092 um² in the chip, against
+The via layers add at most 0.99 in either revision on any layer, against their limit of 20. The largest output
+figure, ``scan_out[8]``'s 398 um² in B, gives a ratio of about 3,600 over a gate of 0.1092 um² in the chip, against
 the 14,000 that the 0.7068 um² of diffusion of the block's driver allows.
 
 With a checker that reads the partial areas, the chip needs no ratio margin for the block's wire. The OpenROAD
 installed with this flow (26Q2) reads them into its database but leaves them out of ``check_antennas`` and
-``repair_antennas``. In a test layout that joins 150 um of Metal3 to ``met_valid`` of revision A's abstract, it
-reported a cumulative ratio of 140.8 with that pin's Metal3 figure at 2.526 um², at 1,000 um² and with none. A ratio
-margin does not make up for this in that version, because ``-ratio_margin`` leaves the cumulative ratio alone, and
-that is the only ratio that the kit sets on Metal1 to Metal5. In the same test a net at a cumulative ratio of 160
-passed ``repair_antennas -ratio_margin 30`` unrepaired, while one at 206 was reported. So no margin is asked for.
-Instead, a chip flow whose checker ignores the partial areas must keep the chip's own cumulative ratio on each input
-net of the block below 200 less the block's ratio in the table. A limit of 134 covers every input of both revisions,
-and ``check_antennas -verbose -net`` reports the ratio of a net. An ``sg13g2_antennanp`` diode on the net raises the
-limit to 3,200 or more where a net needs it.
+``repair_antennas``. In a test layout that joins 150 um of Metal3 to ``met_valid`` of an abstract of revision A, it
+reported a cumulative ratio of 140.8 with that pin's Metal3 figure as the abstract states it, at 1,000 um² and with
+none. A ratio margin does not make up for this in that version, because ``-ratio_margin`` leaves the cumulative ratio
+alone, and that is the only ratio that the kit sets on Metal1 to Metal5. In the same test a net at a cumulative ratio
+of 160 passed ``repair_antennas -ratio_margin 30`` unrepaired, while one at 206 was reported. So no margin is asked
+for. Instead, a chip flow whose checker ignores the partial areas must keep the chip's own cumulative ratio on each
+input net of the block below 200 less the block's ratio in the table. A limit of 130 covers every input of both
+revisions, and ``check_antennas -verbose -net`` reports the ratio of a net. An ``sg13g2_antennanp`` diode on the net
+raises the limit to 3,200 or more where a net needs it.
 
 The LEF and the two Liberty files of each revision are also committed, under ``views/cabimas_a/`` and
 ``views/cabimas_b/``. They are generated files and are never edited by hand. Sign-off's ``rebuilt`` check compares
 each with the one that the build has just written, the Liberty figures within 1%, so the committed copies always
-belong to the committed design. Release 2.0 commits the files that run r15 wrote from the final databases (commit
-2bfbebf), and the figures of this section come from those files.
+belong to the committed design. The figures of this section come from the files that run r20 wrote from its final
+databases.
 
 ``make check-views`` reads each view back, the abstract into OpenROAD and the timing models into OpenSTA. It holds the
 abstract's signal pins, supply pins and obstructions to the final database. It sums the antenna areas of every signal
@@ -826,18 +815,18 @@ more than 0.0001 um² or 0.1%, a missing or extra statement, a connected net wit
 cannot rebuild each fail it. At each corner it compares the setup, hold and clock-to-output slack of 30 ports, taken
 from every interface, between the routed block timed flat and the model, within 10 ps plus 1% of the arc. It ends with
 the pin table by edge of the two abstracts (section Outline and pins). ``make release`` runs it and ``make signoff``
-does not. In the release run of r15 it passed in both revisions, with the antenna areas of all 209 signal pins
-equal to the database, and the 889 partial figures of A and 899 of B equal to the rebuilt ones. Its self-test,
+does not. On r20's views it passed in both revisions, with the antenna areas of all 209 signal pins equal to the
+database, and the 897 partial figures of A and 907 of B equal to the rebuilt ones. Its self-test,
 ``make check-views-self-test``, is not part of ``make release``. It damages a copy of the views
 and the check must fail on each damage: a moved pin, the gate area of ``trj_valid`` raised by 25%, the diffusion area
 of ``act_valid`` removed, the partial metal area of ``clk_reg`` on Metal4 raised by 20%, the partial cut area of
-``met_data[0]`` on Via2 removed, a longer setup table and a cut timing view. Run on release 2.0's views of revision A
-(run r15), it saw all seven fail.
+``met_data[0]`` on Via2 removed, a longer setup table and a cut timing view. Run on r20's views of revision A, it saw
+all seven fail.
 
-``func.sdc`` and ``shift.sdc`` source ``shared.tcl`` and ``crossing.tcl`` from their own folder, and
-``/opt/signoff/sdc.tcl`` by its full path. That file belongs to the sign-off tool and is not copied. Reading the SDC
-therefore needs the sign-off tool installed in ``/opt/signoff``, and ``::clock_tree_built`` set to 1 beforehand on the
-routed block. Without that variable the budgets count from the clock port instead.
+``func.sdc`` and ``shift.sdc`` source ``shared.tcl`` and ``crossing.tcl`` from their own folder, and the sign-off
+tool's ``sdc.tcl`` by the full path of its installation. That file belongs to the sign-off tool and is not copied.
+Reading the SDC therefore needs the sign-off tool installed where the constraints name it, and ``::clock_tree_built``
+set to 1 beforehand on the routed block. Without that variable the budgets count from the clock port instead.
 
 The folder also holds the logs of the two OpenROAD sessions (``logs/``) and the content stamps with which make skips
 an unchanged view (``stamps/``). Neither is part of the hand-off.
@@ -852,16 +841,15 @@ Some of what the views carry rests on estimates:
 Spare cells and metal-only releases
 -----------------------------------
 
-From release 2.0 on, the block carries 253 clusters of spare cells spread over the core, 3,311 spare cells in all
-(plan, section Spare cells). Their inputs are tied low through 759 tie cells of their own and their outputs are
-open. Both revisions carry the same spares by name and kind. The logic's tied pins now share their tie cells, 1,011
-cells for 7,012 pins in A and 1,008 for 7,019 in B, while the SRAMs keep 1,108 ties of their own (run r14, ``make
-tie-figures``, read again on the final databases in run r15 with the same figures). The spare check of r15's
-release run passed in both revisions on the final databases. Every
-standard cell lies within 143.8 um (A) and 141.9 um (B) of a cluster, against 150 um, and every cell of the control
-units within 61.8 um and 60.2 um, against 75 um.
+The block carries 248 clusters of spare cells spread over the core, 3,249 spare cells in all (plan, section Spare
+cells). Their inputs are tied low through 744 tie cells of their own and their outputs are open. Both revisions carry
+the same spares by name and kind. The logic's tied pins share their tie cells, 1,049 cells for 7,249 pins in A and
+1,049 for 7,250 in B, while the SRAMs keep 1,108 ties of their own (run r20, ``make tie-figures``). The spare check
+(``make check-spares``) passed in both revisions on r20's final databases. Every standard cell lies within 140.9 um
+(A) and 142.9 um (B) of a cluster, against 150 um, and every cell of the control units within 63.6 um and 60.1 um,
+against 75 um.
 
-.. list-table:: Spare cells in each revision
+.. list-table:: Spare cells in each revision (run r20)
    :header-rows: 1
    :widths: 30 40 30
 
@@ -870,28 +858,28 @@ units within 61.8 um and 60.2 um, against 75 um.
      - Count
    * - ``inv_a``, ``inv_b``
      - ``sg13g2_inv_1``
-     - 506
+     - 496
    * - ``nand2``, ``nor2``
      - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 253 each
+     - 248 each
    * - ``aoi21``, ``oai21``
      - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
-     - 253 each
+     - 248 each
    * - ``mux2``, ``xor2``
      - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
-     - 253 each
+     - 248 each
    * - ``buf``, ``delay``
      - ``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1``
-     - 253 each
+     - 248 each
    * - ``diode_a``, ``diode_b``
      - ``sg13g2_antennanp``
-     - 506
+     - 496
    * - ``flop``
      - ``sg13g2_sdfrbpq_1`` on ``clk_servo``
-     - 253
+     - 248
    * - ``flop_reg``
      - ``sg13g2_sdfrbpq_1`` on ``clk_reg``
-     - 22
+     - 25
 
 The spare flops are clocked, reset and scanned like every other flop, so they are counted among the leaves in
 section Clocks and in the chains of section Scan and test.
@@ -908,7 +896,7 @@ Revision B
 Revision B keeps A's synthesized netlist, proved equivalent, and the same limits. Its outline, north pins, grid,
 feed points, utilization, clock figures and lockup latches are given with A's in the sections above. The west, south
 and east pins and the south SRAM row are the same in both revisions. The table lists what else differs. The
-layout figures are those of runs r14 and r15, and the sign-off rows are r15's release run.
+layout figures are those of run r20, and the sign-off rows are those of r20's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -920,24 +908,23 @@ layout figures are those of runs r14 and r15, and the sign-off rows are r15's re
    * - North SRAM row, lower edge
      - y = 1223.12 um
      - y = 1060.58 um, same x
-   * - Final cells, fill excluded (run r15)
-     - 78,752
-     - 78,752
-   * - Lockup latches (run r14)
-     - 117
-     - 124
-   * - Sign-off's worst setup slack (slow corner) and hold slack (fast corner), release 2.0 (run r15)
-     - +0.009 ns, +0.051 ns
-     - +0.023 ns, +0.049 ns
-   * - Sign-off with ``--release``, release 2.0 (run r15)
-     - SIGNOFF PASS
-     - SIGNOFF PASS
-   * - Own layout checks (scan, clock tree, pins, utilization, spares, four-state simulation, views), release 2.0
-       (run r15)
+   * - Final cells, fill excluded (run r20)
+     - 79,137
+     - 78,736
+   * - Lockup latches (run r20)
+     - 115
+     - 116
+   * - Sign-off's worst setup slack (slow corner) and hold slack (fast corner) (run r20)
+     - +0.042 ns, +0.046 ns
+     - +0.044 ns, +0.040 ns
+   * - Sign-off with ``--record`` and with ``--release`` (run r20)
+     - SIGNOFF PASS, SIGNOFF PASS
+     - SIGNOFF PASS, SIGNOFF PASS
+   * - Own layout checks (scan, clock tree, pins, utilization, spares, four-state simulation, views) (run r20)
      - All passed
      - All passed
 
-In release 2.0 revision A has the smaller setup margin at sign-off: +0.009 ns, from lane 3's ``shift_q[0]`` into
-``g_accumulators[0].g_slice[0].x_q[1]``; B's worst path, +0.023 ns, is the same path in lane 1 (into ``x_q[3]``).
-In release 1.1 B's worst path ran from lane 2's ``product_target_copy_q[11]`` into ``lane_product_q[10]``, with
-0.008 ns.
+Sign-off's worst setup path runs in A from lane 0's ``shift_q[0]`` into ``g_accumulators[0].g_slice[0].s1_q[0]``
+(+0.042 ns), and in B from lane 1's ``product_target_copy_q[12]`` into ``lane_product_q[31]`` (+0.044 ns). The worst
+hold paths end at SRAM inputs, from lane 4's ``bank_address_q[0]`` into its bank's ``A_ADDR[0]`` in A (+0.046 ns) and
+from the state control's ``s2_b_wdata_q[5]`` into ``B_DIN[5]`` of the ``s2`` state SRAM in B (+0.040 ns).

@@ -339,3 +339,23 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router)
      - 1,274,110
+   * - r20 A
+     - e978b3f, 8b56edf; release 3.1
+     - Every stage from synthesis on, with the strobe detector out of reset; the third repair round found nothing to
+       repair; ``--record`` SIGNOFF PASS, 30 passed, and ``--release`` 31 passed (record ``r20_release.rst``)
+     - +0.042 (sign-off)
+     - 0
+     - +0.046 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,287,984
+   * - r20 B
+     - e978b3f, 8b56edf; release 3.1
+     - As A; the third repair round merged one spare tie net's collinear segments; ``--record`` SIGNOFF PASS, 30
+       passed, and ``--release`` 31 passed
+     - +0.044 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,279,584

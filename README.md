@@ -8,101 +8,99 @@ eight SRAMs, delivered in two outline revisions: A, and B with the north 12% of 
 
 ![Revision A's placement in run r11, cells coloured by unit: the front end on the west, the lanes in bands beside their coefficient banks along the north and south edges, the sequencer, gain scheduler, state control and register file in the middle, decoupling and output queue on the east](runs/units_a.png)
 
-**Status: release 3.0 is signed off in both revisions (SIGNOFF PASS with `--release`, 31 passed in each, and every own check passed, `make release` of commit e94c96a in run r19).**
+**Status: release 3.1 is signed off in both revisions (SIGNOFF PASS with `--release`, 31 passed in each, and every own check passed, `make release` of commit 8b56edf in run r20).**
 
-Release 3.0 is a new place and route of both revisions, in release 1.1's outline with its pins and with spare
-clusters laid out by release 2.0's rules (3,053 spares in 233 clusters), of RTL that mends four faults and carries release 2.1's `CTRL.HALT_ON_FAULT`:
+Release 3.1 is a place and route of both revisions in release 1.1's outline with its pins, with spare clusters laid
+out by the plan's rules (section Spare cells): 3,249 spares in 248 clusters. The front end and the resets behave as the
+interface page describes:
 
-- A sample lost to an overrun, or to a strobe while `CTRL.ENABLE` is 0, is now dropped whole on both streams, however
-  the sources pace their words and however many samples they hold: the front end counts such samples per stream and
-  drops words through each one's last flag (interface, section Overrun). Before, it dropped only until the next
-  strobe, so a later set could take a lost sample's words.
-- A set during which `ENABLE` was 0 ends in Discard even if `ENABLE` is 1 again by then, so the words of a strobe
-  ignored during the set are dropped and later sets are not one sample late.
-- `SCHED`, `X_ORIGIN` and `Y_ORIGIN` are taken for a set in the cycle after the strobe that opens it, so a write
-  during the set applies wholly or not at all.
-- Both resets pass through three-flop synchronizers for assertion and release. The flops that drive output ports and
-  SRAM pins clear synchronously, so a reset never changes those pins between clock edges (integration notes, section
-  Resets). `make check-resets` finds 177 paths from an asynchronous clear to such a pin in release 2.1's netlist and
-  none in release 3.0's.
+- A sample lost to an overrun, or to a strobe while `CTRL.ENABLE` is 0, is dropped whole on both streams, however
+  the sources pace their words and however many samples they hold, up to 255 (interface, section Overrun).
+- A set during which `ENABLE` was 0 in any cycle ends in Discard.
+- `SCHED`, `X_ORIGIN` and `Y_ORIGIN` are taken for a set in the cycle after the strobe that opens it.
+- A strobe is a rise of `sample_strobe`, across a servo reset as well. An input held high through a reset, or
+  rising during it, makes no strobe until it has been low again (interface, section Resets).
+- Both resets pass through three-flop synchronizers for assertion and release. The flops that drive output ports
+  and SRAM pins clear synchronously, so a reset never changes those pins between clock edges (integration notes,
+  section Resets), which `make check-resets` checks on the netlists.
+- `CTRL.HALT_ON_FAULT` clears `ENABLE` at an overrun or a framing error (interface, section Halt on fault).
 
-Each of the three front-end faults has a new program (`lost_samples`, `enable_drop`, `position`) that fails on
-release 2.1's RTL and passes on release 3.0's, in six and three lanes; run r19 (`runs/r19_release.rst`) holds both
-results and the layout of both revisions.
+The programs `lost_samples`, `enable_drop`, `position` and `strobe_held` check the front end's behaviour with six
+and three lanes. The run records r19 and r20 show each of them failing on the RTL that came before.
 
-Release 2.1 (halt on fault made in metal only on release 2.0's layouts) was not completed. Its RTL is part of
-release 3.0. Its stages (`flow/metal.mk`, `flow/metal*.tcl`, `flow/metal_def.py`, `eco/halt_on_fault.txt`, the
-bases in `eco/release_2.0/` and `eco/release_2.0.1/`) stay in the tree outside the build and CI, and run at commit
-4907009 (`make metal`, `make metal-b`, records `runs/r17_metal_standin.rst` and `runs/r18_metal_a.rst`). Release 2.0
-(A) and 2.0.1 (B) are signed off with `--release` (runs r15 and r16), release 1.1 (commit 9952447,
-`runs/r12_release.rst`) and 1.0 (commit 99df4d2, `runs/r11_release.rst`) before them.
+The metal-only stages of release 2.1, which the new layouts do not need (`flow/metal.mk`, `flow/metal*.tcl`,
+`flow/metal_def.py`, `eco/halt_on_fault.txt` and the bases in `eco/release_2.0/` and `eco/release_2.0.1/`), stay in
+the tree outside the build and CI. They run at commit 4907009 (`make metal`, `make metal-b`).
 
 ## Targets against results
 
-Figures of release 3.0: run r19 (`runs/r19_release.rst`), sign-off of commit e94c96a with `--record`
+Figures of release 3.1: run r20 (`runs/r20_release.rst`), sign-off of commit 8b56edf with `--record`
 (`runs/signoff.csv`) and `make release`, and the own checks of that release run. The flow's thread count is 6 for
 every layout stage (`THREADS`), in recorded runs, `make signoff`, `make release` and CI's placement steps alike.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Loop latency, six lanes | 64 cycles | 53 cycles | r19 (sign-off bench) |
-| Loop latency, three lanes | 80 cycles | 65 cycles | r19 (`scripts/sim_lanes3.sh`), passes in CI on every commit |
-| Sample interval | 128 cycles | 128 at a 128-cycle strobe period | r19 (sign-off bench) |
-| Lost samples, ENABLE cleared in a set, position settings | as the interface page | `lost_samples`, `enable_drop`, `position` pass in six and three lanes; each fails on release 2.1's RTL | r19 |
-| Reset paths to ports and SRAM pins | none between clock edges | 0 asynchronous clears reach an output port or SRAM pin (177 in release 2.1's netlist) | r19 (`make check-resets`) |
-| Coverage | 90% of lines and branches | 98.4% lines, 96.5% branches | r19 |
-| Mutants | 26 of 30, 14 of 20 (sign-off's 85% and 70%) | 29 of 30 and 18 of 20 in both revisions; survivors lane 4's accumulate carry term, the register file's `start` and the trajectory count's done term, argued or proved equivalent (plan, section Verification) | r19 |
-| Size | synthesized cells within 1.5 x 62,000 | 72,179 synthesized cells; 78,913 (A) and 78,254 (B) routed cells without fill | r19 |
-| Setup after placement, slow corner, scaled estimates | WNS no worse than -0.36 ns | -0.149 ns (A), -0.103 ns (B) | r19 |
-| Setup, sign-off, slow corner, 5% OCV | 0 | +0.003 ns (A), +0.032 ns (B) | r19 |
-| Hold and recovery, sign-off, all corners and modes | 0 | met in both (hold +0.050 ns in A, +0.049 ns in B) | r19 |
-| Servo clock insertion delay, slow corner | 2.7 ns | 2.326 ns (A), 2.444 ns (B) | r19 (`scripts/check_clock_tree.tcl`) |
-| Servo clock skew, slow corner | 0.6 ns | 0.454 ns (A), 0.504 ns (B) | r19 (`scripts/check_clock_tree.tcl`) |
-| Slew, capacitance, fanout, port buffers | Liberty and 8; a buffer at every port | met in both | r19 |
-| Antennas | ratio 200 | clean in both | r19 |
-| Parasitics | every loaded net extracted in full | all nets at all three corners in both | r19 |
-| Static IR drop | 3% per rail | 0.050% (A), 0.048% (B), fed at the chip's TopMetal2 crossings | r19 |
-| Power over the workload | none | 78.18 mW (A), 78.60 mW (B), an estimate on the SRAMs' typical model | r19 |
-| Utilization | about 46% (A), 55% (B); own band 46-50% and 53-57% | placed 45.64% / 51.91%; routed 49.60% / 56.13% | r19 (`scripts/check_utilization.tcl`) |
-| Outline | die at most 3,650,000 um2 (A), 3,212,000 um2 (B) | 3,649,051 and 3,211,165 um2, release 1.1's | r19 |
-| Spare cells | spread for metal-only fixes | 3,053 in 233 clusters, the same in both revisions; every cell within 145.5 um (limit 150) and every control-unit cell within 62.5 um (limit 75) of a cluster | r19 (`make check-spares`) |
-| Equivalence, final to synthesized netlist and to RTL | proved | proved in both revisions | r19 |
-| Routing | no violation | 0 router violations, no short or open in either revision | r19 |
-| DRC | no marker | clean in both (the kit's extra rules left out above 10,000 cells, as the release bar does) | r19 |
-| LVS | no error | clean in both | r19 |
-| Gate simulation of the final netlists | every run passes | passes in both revisions | r19 |
-| Four-state reset check | no unknown control output | passes on the RTL and on both final netlists | r19 (`scripts/check_xprop.sh`) |
-| Pins | release 1.1's; B's kept pins unchanged | the die and all 211 pins of each revision equal release 1.1's abstract; B keeps A's west 70, south 85 and east 26 pins, and the north 28 in order and x | r19 (`scripts/compare_pins.py`) |
-| Scan chains | 9, shift through each | 1,061 or 1,062 flops in chains 0 to 7 and 115 in chain 8 (8,607 flops), all shift in both revisions | r19 (`scripts/check_scan.sh`) |
-| Hand-off views | read back, pins and antenna areas equal to the layout, timing within 10 ps + 1% of the routed block | VIEWS CHECK PASSED in both revisions, antenna areas of all 209 signal pins equal | r19 (`make check-views` in `make release`) |
+| Loop latency, six lanes | 64 cycles | 53 cycles | r20 (sign-off bench) |
+| Loop latency, three lanes | 80 cycles | 65 cycles | r20 (`scripts/sim_lanes3.sh` in CI) |
+| Sample interval | 128 cycles | 128 at a 128-cycle strobe period | r20 (sign-off bench) |
+| Lost samples, ENABLE cleared in a set, position settings, strobe across a servo reset | as the interface page | `lost_samples`, `enable_drop`, `position` and `strobe_held` pass in six and three lanes | r20 |
+| Reset paths to ports and SRAM pins | none between clock edges | 0 asynchronous clears reach an output port or SRAM pin, in the synthesized and both final netlists | r20 (`make check-resets`) |
+| Coverage | 90% of lines and branches | 98.4% lines, 96.5% branches | r20 |
+| Mutants | 26 of 30, 14 of 20 (sign-off's 85% and 70%) | 28 of 30 and 18 of 20 in both revisions; survivors lane 3's `acc_y` hold, lane 4's accumulate carry term, the register file's `start` and the trajectory count's done term, argued or proved equivalent (plan, section Verification) | r20 |
+| Size | synthesized cells within 1.5 x 62,000 | 72,180 synthesized cells; 79,137 (A) and 78,736 (B) routed cells without fill | r20 |
+| Setup after placement, slow corner, scaled estimates | WNS no worse than -0.36 ns | -0.049 ns (A), -0.107 ns (B) | r20 |
+| Setup, sign-off, slow corner, 5% OCV | 0 | +0.042 ns (A), +0.044 ns (B) | r20 |
+| Hold and recovery, sign-off, all corners and modes | 0 | met in both (hold +0.046 ns in A, +0.040 ns in B) | r20 |
+| Servo clock insertion delay, slow corner | 2.7 ns | 2.180 ns (A), 2.348 ns (B) | r20 (`scripts/check_clock_tree.tcl`) |
+| Servo clock skew, slow corner | 0.6 ns | 0.450 ns (A), 0.395 ns (B) | r20 (`scripts/check_clock_tree.tcl`) |
+| Slew, capacitance, fanout, port buffers | Liberty and 8; a buffer at every port | met in both | r20 |
+| Antennas | ratio 200 | clean in both | r20 |
+| Parasitics | every loaded net extracted in full | all nets at all three corners in both | r20 |
+| Static IR drop | 3% per rail | 0.062% (A), 0.060% (B), fed at the chip's TopMetal2 crossings | r20 |
+| Power over the workload | none | 78.53 mW (A), 78.62 mW (B), an estimate on the SRAMs' typical model | r20 |
+| Utilization | about 46% (A), 55% (B); own band 46-50% and 53-57% | placed 45.75% / 52.05%; routed 49.68% / 56.30% | r20 (`scripts/check_utilization.tcl`) |
+| Outline | die at most 3,650,000 um2 (A), 3,212,000 um2 (B) | 3,649,051 and 3,211,165 um2, release 1.1's | r20 |
+| Spare cells | spread for metal-only fixes | 3,249 in 248 clusters, the same in both revisions; every cell within 142.9 um (limit 150) and every control-unit cell within 63.6 um (limit 75) of a cluster | r20 (`make check-spares`) |
+| Equivalence, final to synthesized netlist and to RTL | proved | proved in both revisions | r20 |
+| Routing | no violation | 0 router violations, no short or open in either revision | r20 |
+| DRC | no marker | clean in both (the kit's extra rules left out above 10,000 cells, as the release bar does) | r20 |
+| LVS | no error | clean in both | r20 |
+| Gate simulation of the final netlists | every run passes | passes in both revisions, from four initial states of the flops without reset | r20 |
+| Four-state reset check | no unknown control output | passes on the RTL and on both final netlists | r20 (`scripts/check_xprop.sh`) |
+| Pins | release 1.1's; B's kept pins unchanged | the die and all 211 pins of each revision equal release 1.1's abstract; B keeps A's west 70, south 85 and east 26 pins, and the north 28 in order and x | r20 (`scripts/compare_pins.py`) |
+| Scan chains | 9, shift through each | 1,063 or 1,064 flops in chains 0 to 7 and 116 in chain 8 (8,623 flops), all shift in both revisions | r20 (`scripts/check_scan.sh`) |
+| Hand-off views | read back, pins and antenna areas equal to the layout, timing within 10 ps + 1% of the routed block | VIEWS CHECK PASSED in both revisions, antenna areas of all 209 signal pins equal | r20 (`make check-views` in `make release`) |
 
 ## Closed and open
 
-Closed in r19 (release 3.0): the lost-sample, ENABLE and position faults of the front end, each with a program that
-fails on release 2.1's RTL; the reset synchronizers for assertion and release with the port and SRAM-pin flops
-cleared at a clock edge, and `make check-resets`; the interface page's missing cycles, bounds and outcomes; both
-revisions laid out again and signed off. Closed in r15 and r16: release 2.0 and 2.0.1 and the flow's own mirroring,
-which made B's build repeat. Closed in r11 to r14: B's setup, release 1.0 and 1.1, shared tie cells, the spares.
+Closed in r20 (release 3.1): a strobe input held high across a servo reset, or rising during one, makes no strobe,
+with the program `strobe_held`; both revisions laid out again and signed off; the integration notes give the
+delivered layout's figures. Closed in r19 (release 3.0): lost samples, ENABLE cleared in a set, position settings,
+the reset synchronizers and `make check-resets`. Closed in r15 and r16: release 2.0 and 2.0.1 and the flow's own
+mirroring, which made B's build repeat. Closed in r11 to r14: B's setup, release 1.0 and 1.1, shared tie cells, the
+spares.
 
 Open:
 
-- Setup margin is small: +0.003 ns in A (lane 4's preload path, after the third round resized one gate) and +0.032
-  ns in B.
-- Release 3.0 was built once. Its DEF was not compared stage by stage with a second clean build.
-- A strobe at the fourth edge after a servo reset's release, with `sample_strobe` high at the third edge as well, is
-  taken by the RTL, whose strobe detector is cleared in reset, where the interface's definition of a strobe (a high
-  cycle after a low one) would not take it. A mutant that keeps that flop out of reset survives with `--seed 3` for
-  this reason. Only the RTL was read; it was not simulated.
+- Release 3.1 was built once, with every stage from synthesis on run again in the existing build folder. Its DEF
+  was not compared stage by stage with a second build from an empty folder.
+- Setup margin is +0.042 ns in A and +0.044 ns in B, and hold +0.046 and +0.040 ns.
 - The feedforward clamp of the front end is never reached by the programs, since the generator refuses feedforwards
   beyond 24 bits.
-- A reset's assertion now needs the domain's clock running, and a low pulse shorter than about one clock period can
-  be missed (integration notes, section Resets).
+- A reset's assertion needs the domain's clock running, and a low pulse shorter than about one clock period can be
+  missed (integration notes, section Resets).
 - The lost-sample counts hold at 255, and a sample in progress at a servo reset is dropped only while the front end
   is in Discard (interface, section Overrun).
-- Three mutant survivors are argued or proved equivalent, not killed (plan, section Verification).
+- Four mutant survivors are argued or proved equivalent, not killed (plan, section Verification). The SymbiYosys
+  proofs of two of them ran on copies outside the repository, and their scripts are not committed.
+- `strobe_held` runs a rise of `sample_strobe` during a servo reset only at the second edge after the pin rises, and
+  the testbench then leaves the state clear after that reset unjudged. A lost sample shows in no register, only in
+  the ready outputs and commands of the next set.
+- `scripts/sim_lanes3.sh` runs five programs with three lanes by default; `lost_limit`, `origins` and
+  `reset_clear` run only when they are named to it.
 - Release 2.1 as a metal-only change was not completed (B's antenna miss on `ev_overrun`, its record and release
-  runs, the power by group of releases 1.1, 2.0 and 2.1). Release 3.0 supersedes it.
-- The spares take 3.6% of the standard-cell area, above the 1 to 2% aimed at (plan, section Spare cells).
+  runs, the power by group of releases 1.1, 2.0 and 2.1). Releases 3.0 and 3.1 supersede it.
+- The spares take 3.5% of the standard-cell area, above the 1 to 2% aimed at (plan, section Spare cells).
 - The kit's extra DRC rules were not run (over 10,000 cells, as the release bar allows).
 - The power figure rests on the SRAMs' typical Liberty model and is an estimate.
 
@@ -111,7 +109,9 @@ Open:
 The RTL was frozen at commit 0f32e04, after the changes that the first routed run called for (select copies in the
 lanes and the state buses, framing flags from registers in the front end). From here an RTL change needs a reason
 from a report, a review or a failing test. The freeze was lifted for release 1.1's command range (commit
-04ca8b1), for release 2.1's halt on fault, and for release 3.0's front-end and reset mends (commits 1a9e7bc and 9433267). The outline (run r08 on), for the limits, whose goals hold the die area to it:
+04ca8b1), for release 2.1's halt on fault, for release 3.0's front-end and reset mends (commits 1a9e7bc and 9433267),
+and for release 3.1's strobe detector (commit e978b3f). The outline (run r08 on), for the limits, whose goals hold
+the die area to it:
 
 | Revision | Die (um) | Core (um), lower left at (10.08, 7.56) |
 |---|---|---|
@@ -132,7 +132,8 @@ A only; its revision B's routing does not repeat, so a clean build ends on anoth
 | 2.0 | 2bfbebf | `git checkout 2bfbebf && make release`: revision A repeats the record; revision B's released layout (r15's) is not kept and a new build of B differs from it | `runs/r14_release.rst`, `runs/r15_release.rst` |
 | 2.0.1 (B only) | bd77bb1 | `git checkout bd77bb1 && make views-b && signoff run signoff/cabimas_b.toml --release --out build/signoff/cabimas_b`, as run in r16; `make release SIGNOFF_LEVELS=cabimas_b` adds the own checks, which read A of the same build as a companion | `runs/r16_repeat.rst` |
 | 2.1 (not completed) | 4907009 | `git checkout 4907009 && make metal` (A's metal-only change on its base); `make metal-b` stops on an antenna miss | `runs/r17_metal_standin.rst`, `runs/r18_metal_a.rst` |
-| 3.0 | e94c96a | `make release` | `runs/r19_release.rst` |
+| 3.0 | e94c96a | `git checkout e94c96a && make release` | `runs/r19_release.rst` |
+| 3.1 | 8b56edf | `make release`; run r20 ran every stage from synthesis on again in the build folder of release 3.0 | `runs/r20_release.rst` |
 
 ## Repository
 
