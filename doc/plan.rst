@@ -603,9 +603,9 @@ Late changes
 
 Release 1.1 (symmetric command saturation, section Arithmetic) was patched into release 1.0's routed layout of each
 revision: the changed registers' fan-in cones were copied from the new synthesized netlist, the dead gates removed,
-and only the changed nets routed again, with release 1.0's placement, clock tree and pins kept. Release 2.0 is a new
-place and route of release 1.1's RTL, unchanged, with the shared tie cells and the spare clusters above. The outline
-and pins stay release 1.1's, since the chip has placed the block. ``make signoff`` builds it from the committed
+and only the changed nets routed again, with release 1.0's placement, clock tree and pins kept. Releases 2.0, 3.0 and
+3.1 are new places and routes, with the shared tie cells and the spare clusters above. The outline and pins stay
+release 1.1's, since the chip has placed the block. ``make signoff`` builds it from the committed
 files alone. Releases 1.0 and 1.1 are rebuilt from their own commits (README).
 
 From release 2.0 on, a fix found after the masks are ordered is made in metal only, on the spare cells. Such a change
