@@ -404,7 +404,7 @@ module cabimas_tb;
     servo_ports_reset = servo_edges_after_fall > 3 && (!rst_servo_n || servo_edges_after_release <= 3);
     reset_seen = servo_ports_reset;
 
-    // no transfer while the servo side is in reset
+    // no transfer and every status pin low while the servo side is in reset
     if (servo_ports_reset) begin
       if (met_ready)
         fail("met_ready high during servo reset or within two cycles of its release");
@@ -412,6 +412,10 @@ module cabimas_tb;
         fail("trj_ready high during servo reset or within two cycles of its release");
       if (act_valid)
         fail("act_valid high during servo reset or within two cycles of its release");
+      if ({status_enabled, status_busy, status_overrun, status_framing, status_saturation} != 5'b0)
+        fail($sformatf("status pins %05b (enabled, busy, overrun, framing, saturation) not low during servo reset %s",
+                       {status_enabled, status_busy, status_overrun, status_framing, status_saturation},
+                       "or within two cycles of its release"));
     end
 
     if (reset_seen) begin
