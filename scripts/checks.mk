@@ -1,5 +1,5 @@
 # Layout checks of both revisions that sign-off does not make: scan shift, servo clock tree, kept pins, utilization,
-# spare cells and the reset paths to the ports and SRAM pins
+# spare cells, the reset paths to the ports and SRAM pins and the antenna rule with the SRAMs
 
 SHELL := /bin/bash
 BUILD_DIR ?= build
@@ -20,7 +20,7 @@ CLOCK_LINES := ^(database|parasitics|group|flops|SRAMs|insertion|skew|late|CLOCK
 
 .PHONY: check-scan check-clock check-pins check-pins-self-test check-utilization check-views check-views-self-test \
 	check-layout sources unit-pictures clock-table spare-table check-spares check-spares-self-test tie-figures \
-	check-resets
+	check-resets check-antennas check-antennas-self-test
 
 check-layout: check-scan check-clock check-pins check-utilization check-spares
 
@@ -219,3 +219,50 @@ unit-pictures:
 			--lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) --out $(BUILD_DIR)/cabimas_$$revision/reports/units.png \
 			|| exit 1; \
 	done
+
+# Antenna rule in both final layouts, by a stricter run-time copy of the kit's deck that also sees the wire into the
+# SRAMs. Each run takes over half an hour on the block, so the two go side by side.
+CHECK_GDS_A ?= $(BUILD_DIR)/cabimas_a/6_final.gds
+CHECK_GDS_B ?= $(BUILD_DIR)/cabimas_b/6_final.gds
+ANTENNA_CHECK := ANTENNA_THREADS=$(CHECK_THREADS) scripts/check_antennas.sh
+
+check-antennas:
+	@mkdir -p $(CHECK_LOGS)/antennas_a $(CHECK_LOGS)/antennas_b; failed=0; \
+	$(ANTENNA_CHECK) $(CHECK_GDS_A) $(DESIGN_TOP) $(CHECK_LOGS)/antennas_a > $(CHECK_LOGS)/antennas_a/check.log 2>&1 & \
+	run_a=$$!; \
+	$(ANTENNA_CHECK) $(CHECK_GDS_B) $(DESIGN_TOP) $(CHECK_LOGS)/antennas_b > $(CHECK_LOGS)/antennas_b/check.log 2>&1 & \
+	run_b=$$!; \
+	wait $$run_a || failed=1; \
+	wait $$run_b || failed=1; \
+	for revision in a b; do \
+		log=$(CHECK_LOGS)/antennas_$$revision/check.log; \
+		if [ $$(wc -l < $$log) -le 24 ]; then cat $$log; \
+		else head -n 22 $$log; echo "... full list in $$log"; tail -n 1 $$log; fi; \
+		tail -n 1 $$log | grep -q '^ANTENNA STRICT PASS' || failed=1; \
+		echo; \
+	done; \
+	exit $$failed
+
+# The check on one inverter with a long Metal2 wire on its input: it must fail on Ant.b_Metal2 without a diode and
+# with sg13g2_antennanp joined only by Metal3, and pass with the diode joined by Metal1
+check-antennas-self-test:
+	@work=$(CHECK_LOGS)/antennas_self_test; rm -rf $$work; mkdir -p $$work; \
+	$(PYTHON_EXE) scripts/antenna_test_layout.py $$work \
+		|| { echo "ANTENNA SELF-TEST FAILED: the test layouts were not made"; exit 1; }; \
+	echo; \
+	scripts/check_antennas.sh $$work/antenna_bad.gds antenna_bad $$work/bad > $$work/bad.log 2>&1; bad=$$?; \
+	scripts/check_antennas.sh $$work/antenna_high.gds antenna_high $$work/high > $$work/high.log 2>&1; high=$$?; \
+	scripts/check_antennas.sh $$work/antenna_good.gds antenna_good $$work/good > $$work/good.log 2>&1; good=$$?; \
+	cat $$work/bad.log; echo; cat $$work/high.log; echo; cat $$work/good.log; echo; \
+	missed=; \
+	[ $$bad -ne 0 ] || missed="$$missed bad-exit-status"; \
+	grep -qE '^Ant\.b_Metal2 +Metal2 +antenna_bad .* ratio [0-9.]+$$' $$work/bad.log || missed="$$missed bad-marker"; \
+	tail -n 1 $$work/bad.log | grep -q '^ANTENNA STRICT FAIL: .* markers' || missed="$$missed bad-verdict"; \
+	[ $$high -ne 0 ] || missed="$$missed high-exit-status"; \
+	grep -qE '^Ant\.b_Metal2 +Metal2 +antenna_high .* ratio [0-9.]+$$' $$work/high.log || missed="$$missed high-marker"; \
+	tail -n 1 $$work/high.log | grep -q '^ANTENNA STRICT FAIL: .* markers' || missed="$$missed high-verdict"; \
+	[ $$good -eq 0 ] || missed="$$missed good-exit-status"; \
+	tail -n 1 $$work/good.log | grep -q '^ANTENNA STRICT PASS: ' || missed="$$missed good-verdict"; \
+	if [ -n "$$missed" ]; then echo "ANTENNA SELF-TEST FAILED: not shown:$$missed"; exit 1; fi; \
+	echo "ANTENNA SELF-TEST PASSED: the inverter's long Metal2 wire failed Ant.b_Metal2 without a diode and with" \
+		"sg13g2_antennanp joined only by Metal3, and passed with it joined by Metal1"

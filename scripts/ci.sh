@@ -54,6 +54,7 @@ signoff_step signoff_function signoff/cabimas_a.toml --only lock,design,bench,co
     --out build/signoff/ci_function -j "$threads"
 step lanes3_sim env THREADS="$half" scripts/sim_lanes3.sh
 step xprop_rtl scripts/check_xprop.sh
+step antenna_selftest make check-antennas-self-test
 
 # Flow through global placement of both revisions, then the floorplan and scan targets, at the flow's thread
 # count.
