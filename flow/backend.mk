@@ -25,7 +25,7 @@ cts$(2): place$(2)
 
 route$(2): cts$(2)
 	@STAGE_SETTINGS="$(OPENROAD_SETTINGS)" REPORTS_DIR=$(1)/reports INPUT=$(1)/5_cts.odb OUTPUT=$(1)/6_route.odb \
-	$(STAGE) route $(1)/6_route.odb $(1)/5_cts.odb $(FLOW_DIR)/route.tcl $(BACKEND_COMMON) \
+	$(STAGE) route $(1)/6_route.odb $(1)/5_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/diodes.tcl $(BACKEND_COMMON) \
 		-- $(RUN_OPENROAD) $(FLOW_DIR)/route.tcl
 
 # Two rounds of repair on the routed database; the second copies the first when nothing is left to repair
@@ -33,14 +33,14 @@ eco$(2): route$(2)
 	@STAGE_SETTINGS="$(OPENROAD_SETTINGS) ECO_REPAIR ECO_STAGE" ECO_STAGE=eco REPORTS_DIR=$(1)/reports \
 	INPUT=$(1)/6_route.odb OUTPUT=$(1)/6_eco.odb \
 	$(STAGE) eco $(1)/6_eco.odb $(1)/6_route.odb $(1)/6_route_slow.spef $(1)/6_route_fast.spef \
-		$(FLOW_DIR)/eco.tcl $(BACKEND_COMMON) \
+		$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/diodes.tcl $(BACKEND_COMMON) \
 		-- $(RUN_OPENROAD) $(FLOW_DIR)/eco.tcl
 
 eco2$(2): eco$(2)
 	@STAGE_SETTINGS="$(OPENROAD_SETTINGS) ECO_REPAIR ECO_STAGE" ECO_STAGE=eco2 REPORTS_DIR=$(1)/reports \
 	INPUT=$(1)/6_eco.odb OUTPUT=$(1)/6_eco2.odb \
 	$(STAGE) eco2 $(1)/6_eco2.odb $(1)/6_eco.odb $(1)/6_eco_slow.spef $(1)/6_eco_fast.spef \
-		$(FLOW_DIR)/eco.tcl $(BACKEND_COMMON) \
+		$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/diodes.tcl $(BACKEND_COMMON) \
 		-- $(RUN_OPENROAD) $(FLOW_DIR)/eco.tcl
 
 # The third round routes only the nets that it touches, and copies the second round's database when it finds
@@ -49,7 +49,7 @@ eco3$(2): eco2$(2)
 	@STAGE_SETTINGS="$(OPENROAD_SETTINGS)" REPORTS_DIR=$(1)/reports INPUT=$(1)/6_eco2.odb OUTPUT=$(1)/6_final.odb \
 	$(STAGE) eco3 $(1)/6_final.odb $(1)/6_eco2.odb $(1)/6_eco2.def $(1)/6_eco2.v $(1)/6_eco2.spef \
 		$(1)/6_eco2_slow.spef $(1)/6_eco2_fast.spef $(1)/reports/eco2.txt $(FLOW_DIR)/eco_incremental.tcl \
-		$(FLOW_DIR)/wires.tcl $(BACKEND_COMMON) -- $(RUN_OPENROAD) $(FLOW_DIR)/eco_incremental.tcl
+		$(FLOW_DIR)/wires.tcl $(FLOW_DIR)/diodes.tcl $(BACKEND_COMMON) -- $(RUN_OPENROAD) $(FLOW_DIR)/eco_incremental.tcl
 
 final$(2): $(FINAL_FROM)$(2)
 	@$(STAGE) gds $(1)/6_final.gds $(1)/6_final.def $(1)/6_final.odb $(FLOW_DIR)/gds.py $(GDS_VIEWS) \
@@ -93,6 +93,7 @@ define signoff_and_checks
 	$(MAKE) --no-print-directory check-resets || failed="$$failed check-resets"; \
 	scripts/check_xprop.sh $(LEVEL_A)/6_final.v || failed="$$failed xprop-a"; \
 	scripts/check_xprop.sh $(LEVEL_B)/6_final.v || failed="$$failed xprop-b"; \
+	$(MAKE) --no-print-directory check-antennas || failed="$$failed check-antennas"; \
 	$(2) \
 	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; \
 	echo "$@: $(SIGNOFF_LEVELS) signed off and every own check passed"

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layers.tcl]
 source [file join [file dirname [info script]] figures.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 # Electrical limits are sign-off's (Liberty and SDC), not the flow's tighter transition limit of 0.75 ns
 # Cells and nets that the repair adds have no extracted wires until the database is routed again, and the timer
@@ -172,6 +173,8 @@ if {$violations == 0 || !$::env(ECO_REPAIR)} {
     set weak_driver_buffers [buffer_weak_drivers ${stage}_weak_driver 0.08 0.35 0.02 500]
     puts "$stage: $weak_driver_buffers weak drivers buffered"
     repair_hold_both_modes
+    set sram_diodes [sram_pin_diodes ${stage}_sram_diode]
+    puts "$stage: [llength $sram_diodes] diodes at SRAM pins that the repair put on new nets"
 
     # Legalize only the new and resized cells
     # Cells that the repair left alone are locked while the detailed placer runs, so that their wires stay valid.

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layers.tcl]
 source [file join [file dirname [info script]] figures.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 source [file join [file dirname [info script]] wires.tcl]
 
 # Third repair round on the routed database, with only the nets that it touches routed again
@@ -168,6 +169,8 @@ if {[dict size $drivers] || [dict size $resizes]} {
         puts [format "  %s: stage %.3f ns, resized to %s, for %s" $cell_name $delay $larger $end]
         incr resized
     }
+    set sram_diodes [sram_pin_diodes ${stage}_sram_diode]
+    puts "$stage: [llength $sram_diodes] diodes at SRAM pins that the buffers put on new nets"
 
     # Legalize only the new and resized cells: the others are locked while the detailed placer runs
     set locked {}

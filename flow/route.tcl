@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] layers.tcl]
 source [file join [file dirname [info script]] mirror.tcl]
 source [file join [file dirname [info script]] figures.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 # Transition limit of the flow, as in the clock tree stage
 set_max_transition 0.75 [current_design]
@@ -37,6 +38,18 @@ if {$late_capture_buffers} {
 estimate_parasitics -placement
 stage_report [file join $reports route_skew.txt] [list capture_delay_buffers $late_capture_buffers]
 
+# Diodes at the SRAM pins
+set sram_diodes [sram_pin_diodes sram_diode 1]
+global_connect
+detailed_placement
+puts "route: [release_diodes $sram_diodes] diodes locked in front of their pins for legalization"
+mirror_cells
+check_placement -verbose
+puts [format "route: %d diodes at SRAM pins and at the gates that SRAMs drive, each within %.1f um of its pin" \
+    [llength $sram_diodes] [sram_diode_distance $sram_diodes]]
+estimate_parasitics -placement
+stage_report [file join $reports route_diodes.txt] [list sram_diodes [llength $sram_diodes]]
+
 # Global routing
 # The router stops with an error if any overflow is left after its congestion iterations.
 global_route -congestion_iterations 100 -congestion_report_file [file join $reports route_congestion.rpt] -verbose
@@ -50,10 +63,15 @@ stage_report [file join $reports route_global.txt]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_hold_both_modes
+set hold_diodes [sram_pin_diodes sram_hold_diode 1]
+global_connect
 detailed_placement
+release_diodes $hold_diodes
 mirror_cells
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [file join $reports route_congestion_repair.rpt]
+puts [format "route: %d diodes at SRAM pins that hold repair put on new nets, each within %.1f um of its pin" \
+    [llength $hold_diodes] [sram_diode_distance $hold_diodes]]
 
 # Antennas on the global routes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
