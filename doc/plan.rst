@@ -425,6 +425,26 @@ limit (0.38 ns at the fast corner, 0.60 ns at the slow one), but a tie output ha
 computes no slew on it, so slew is no reason to keep them apart. The spare cells have ties of their own (below), so that a metal-only change can cut a spare loose without
 touching the logic's ties. The scan-out ports are never tied, since the chain stitcher drives them.
 
+SRAM pin diodes
+~~~~~~~~~~~~~~~
+
+The SRAMs' LEF abstracts hold none of the metal and gates inside the macros, so ``check_antennas`` and sign-off
+judge a net into an SRAM pin without the macro's own wire, which takes up to 41% of the ratio limit of 200. Before
+global routing, the route stage therefore puts an ``sg13g2_antennanp`` in the nearest free site beside every SRAM
+input that logic drives, and beside every read-data flop input that an SRAM output drives: 432 and 320 diodes in
+each revision. The diodes and those flops are locked while the legalizer moves the other cells aside, so each diode
+stands in the first rows in front of its pin, within 18.2 um of it. The tied inputs get none, because each tie cell
+stands in front of its pin and its drain protects that stub from Metal1 up. Hold repair can move an SRAM input onto
+the new net behind its hold cell, so the route stage repeats the step after hold repair, and the repair rounds on the
+routed database give a diode to any SRAM pin that their buffers leave without one within 25 um.
+
+``make check-antennas`` judges the result on both final GDS files with a copy of the kit's antenna deck that is made
+at run time. In that copy a driver or diode protects a layer only once that layer or a lower one joins it, and every
+net is held to the cumulative ratios of 200 for metal and 20 for vias. It reads the SRAMs' own layout, and it fails
+on any marker. Its self-test (``make check-antennas-self-test``, in CI) draws an inverter with 363 um of Metal2 on
+its input. The check must fail it with no diode and with a diode that only Metal3 joins, which the kit's unchanged
+deck passes, and must pass it with the diode joined by Metal1.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -847,7 +867,8 @@ Mutants
 The draw of the RTL with lost-sample counts left six survivors with the programs up to ``position``. Three of them
 are caught by the checks in the first table, which the testbench and the programs ``lost_limit``, ``origins`` and
 ``reset_clear`` add. The other three change no output, for the reasons in the second table, as does a fourth that
-the draw of the present RTL leaves. The design is not changed for them.
+the draw of the present RTL leaves. The design is not changed for them. The last row of the first table is a
+mutant from outside the draws, a wrong reset value of ``status_saturation``, and the check that catches it.
 
 .. list-table::
    :header-rows: 1
@@ -879,6 +900,13 @@ the draw of the present RTL leaves. The design is not changed for them.
        clear's start during the reset itself, where ``CLEAR_PENDING`` is already 1, so every clear after a servo
        reset ends a cycle early. Every run fails at its start-up reset:
        ``status_busy high for 25 cycles from the fourth edge after rst_servo_n rose, 26 for the clear``
+   * - Testbench, in every servo reset: ``status_enabled``, ``status_busy``, ``status_overrun``,
+       ``status_framing`` and ``status_saturation`` are low from the fourth ``clk_servo`` edge after
+       ``rst_servo_n`` falls to the third edge after it rises, the same window in which ``met_ready``,
+       ``trj_ready`` and ``act_valid`` must be low (interface, section Resets).
+     - ``status_saturation`` reset to 1 (``srv_regfile.sv`` line 315). Every run fails in its start-up reset:
+       ``status pins 00001 (enabled, busy, overrun, framing, saturation) not low during servo reset or within two
+       cycles of its release`` at servo cycle 4
 
 The other parts of these programs were run on copies of the front end altered by hand outside the repository, and
 each copy fails. Without its hold at 255, the count of samples lost during a set makes ``lost_limit`` take a lost
