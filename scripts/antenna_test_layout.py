@@ -1,12 +1,11 @@
 # Antenna test layouts: sg13g2_inv_1 with a long Metal2 wire on its input, and no diode (bad), a diode on Metal1
-# (good) or a diode that only Metal3 joins (high)
+# (good) or a diode that only Metal3 joins (high); and with no diode at 5% and 15% over the limit (margin, over)
 import os
 import re
 import sys
 
 import klayout.db as db
 
-RATIO = 600
 
 
 def read_layers(path):
@@ -50,7 +49,8 @@ diode_pin, _, diode_width = read_macro(lef, "sg13g2_antennanp")
 if gate_area <= 0:
     sys.exit("antenna_test_layout: sg13g2_inv_1 has no gate area on A")
 
-for name, route in (("antenna_bad", None), ("antenna_good", "Metal1"), ("antenna_high", "Metal3")):
+for name, route, ratio in (("antenna_bad", None, 600), ("antenna_good", "Metal1", 600), ("antenna_high", "Metal3", 600),
+                           ("antenna_margin", None, 210), ("antenna_over", None, 230)):
     layout = db.Layout()
     layout.read(f"{kit}/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds")
     top = layout.create_cell(name)
@@ -63,9 +63,9 @@ for name, route in (("antenna_bad", None), ("antenna_good", "Metal1"), ("antenna
     via = cut(pin.center().x, pin.center().y)
     top.shapes(via1).insert(via)
 
-    # Metal2 wire of RATIO times the gate area, 0.4 um wide
+    # Metal2 wire of ratio times the gate area, 0.4 um wide
     width = 0.4
-    length = RATIO * gate_area / width
+    length = ratio * gate_area / width
     top.shapes(metal2).insert(via.enlarged(0.05, 0.05))
     top.shapes(metal2).insert(db.DBox(via.left - 0.05, via.center().y - width / 2, via.left - 0.05 + length,
                                       via.center().y + width / 2))

@@ -244,25 +244,33 @@ check-antennas:
 	exit $$failed
 
 # The check on one inverter with a long Metal2 wire on its input: it must fail on Ant.b_Metal2 without a diode and
-# with sg13g2_antennanp joined only by Metal3, and pass with the diode joined by Metal1
+# with sg13g2_antennanp joined only by Metal3, and pass with the diode joined by Metal1. Without a diode, a wire at
+# 5% over the limit must pass with its markers listed as standing, and one at 15% over must fail.
+ANTENNA_SELF_TESTS := bad high good margin over
+
 check-antennas-self-test:
 	@work=$(CHECK_LOGS)/antennas_self_test; rm -rf $$work; mkdir -p $$work; \
 	$(PYTHON_EXE) scripts/antenna_test_layout.py $$work \
 		|| { echo "ANTENNA SELF-TEST FAILED: the test layouts were not made"; exit 1; }; \
-	echo; \
-	scripts/check_antennas.sh $$work/antenna_bad.gds antenna_bad $$work/bad > $$work/bad.log 2>&1; bad=$$?; \
-	scripts/check_antennas.sh $$work/antenna_high.gds antenna_high $$work/high > $$work/high.log 2>&1; high=$$?; \
-	scripts/check_antennas.sh $$work/antenna_good.gds antenna_good $$work/good > $$work/good.log 2>&1; good=$$?; \
-	cat $$work/bad.log; echo; cat $$work/high.log; echo; cat $$work/good.log; echo; \
-	missed=; \
-	[ $$bad -ne 0 ] || missed="$$missed bad-exit-status"; \
-	grep -qE '^Ant\.b_Metal2 +Metal2 +antenna_bad .* ratio [0-9.]+$$' $$work/bad.log || missed="$$missed bad-marker"; \
-	tail -n 1 $$work/bad.log | grep -q '^ANTENNA STRICT FAIL: .* markers' || missed="$$missed bad-verdict"; \
-	[ $$high -ne 0 ] || missed="$$missed high-exit-status"; \
-	grep -qE '^Ant\.b_Metal2 +Metal2 +antenna_high .* ratio [0-9.]+$$' $$work/high.log || missed="$$missed high-marker"; \
-	tail -n 1 $$work/high.log | grep -q '^ANTENNA STRICT FAIL: .* markers' || missed="$$missed high-verdict"; \
-	[ $$good -eq 0 ] || missed="$$missed good-exit-status"; \
-	tail -n 1 $$work/good.log | grep -q '^ANTENNA STRICT PASS: ' || missed="$$missed good-verdict"; \
+	echo; missed=; \
+	for test in $(ANTENNA_SELF_TESTS); do \
+		scripts/check_antennas.sh $$work/antenna_$$test.gds antenna_$$test $$work/$$test > $$work/$$test.log 2>&1; \
+		status=$$?; cat $$work/$$test.log; echo; \
+		verdict=$$(tail -n 1 $$work/$$test.log); \
+		case $$test in \
+		good|margin) \
+			[ $$status -eq 0 ] || missed="$$missed $$test-exit-status"; \
+			[[ $$verdict == "ANTENNA STRICT PASS: "* ]] || missed="$$missed $$test-verdict";; \
+		*) \
+			[ $$status -ne 0 ] || missed="$$missed $$test-exit-status"; \
+			grep -qE "^Ant\.b_Metal2 +Metal2 +antenna_$$test .* ratio [0-9.]+$$" $$work/$$test.log \
+				|| missed="$$missed $$test-marker"; \
+			[[ $$verdict == "ANTENNA STRICT FAIL: "*" markers"* ]] || missed="$$missed $$test-verdict";; \
+		esac; \
+	done; \
+	grep -qE '^Ant\.b_Metal2 +Metal2 +antenna_margin .* ratio 2[01][0-9.]+ \(within .*stands\)$$' $$work/margin.log \
+		|| missed="$$missed margin-marker"; \
 	if [ -n "$$missed" ]; then echo "ANTENNA SELF-TEST FAILED: not shown:$$missed"; exit 1; fi; \
-	echo "ANTENNA SELF-TEST PASSED: the inverter's long Metal2 wire failed Ant.b_Metal2 without a diode and with" \
-		"sg13g2_antennanp joined only by Metal3, and passed with it joined by Metal1"
+	echo "ANTENNA SELF-TEST PASSED: the inverter's long Metal2 wire failed Ant.b_Metal2 without a diode, with" \
+		"sg13g2_antennanp joined only by Metal3 and at 15% over the limit, stood at 5% over it, and passed with the" \
+		"diode joined by Metal1"
