@@ -6,17 +6,21 @@ Revision B is the same netlist in an outline with the north 12% of the height re
 trace-memory block grows. Both carry the same pins on the west, south and east edges at the same coordinates, and the
 same north pins in the same order and x positions.
 
-Release 3.1 is the delivered layout, a place and route of both revisions. The block carries clusters of spare cells
-for later fixes in metal only and shares its tie cells (plan, sections Tie cells and Spare cells). Its outline, pins
-and power grid are release 1.1's, because the chip has placed the block by release 1.1's abstracts, and the pin check
-holds both revisions to those abstracts.
+Release 3.2 is the delivered layout, a place and route of both revisions. It has release 3.1's netlist, placement and
+clock tree, and a diode beside every SRAM input that logic drives and beside every flop that an SRAM output drives
+(plan, section SRAM pin diodes). The block carries clusters of spare cells for later fixes in metal only and shares
+its tie cells (plan, sections Tie cells and Spare cells). Its outline, pins and power grid are release 1.1's, because
+the chip has placed the block by release 1.1's abstracts, and the pin check holds both revisions to those abstracts.
 
-The layout figures on this page come from run r20, which built both revisions from synthesis to the hand-off views
-(``make views views-b``): placement, clock tree, routing, three repair rounds on the routed database and GDS. The
-project's own checks (utilization, pins, clock tree, scan shift, spares, ties, four-state reset, views) ran on r20's
-final databases and passed in both revisions. Sign-off of the same databases gave SIGNOFF PASS in both revisions with
-``--record`` and with ``--release``. Sign-off runs its DRC without the kit's extra rules, which it leaves out for a
-design of over 10,000 cells.
+Run r21 built release 3.2 from synthesis to the hand-off views (``make views views-b``) in an empty build folder:
+placement, clock tree, routing, three repair rounds on the routed database and GDS. Its placement and clock tree are
+those of run r20 (release 3.1) exactly, while the diodes, routes and repairs differ. The project's own checks
+(utilization, pins, clock tree, scan shift, spares, four-state reset, views, feed points and the strict antenna check)
+ran on r21's final databases and passed in both revisions, and sign-off of those databases gave SIGNOFF PASS in both
+revisions with ``--record`` and with ``--release``. Sign-off runs its DRC without the kit's extra rules, which it
+leaves out for a design of over 10,000 cells. A figure on this page that names run r21 was read from r21's layouts. A
+figure that names run r20 was read from release 3.1's layout, which has the same pins, grid, placement and tree, and
+was not read again from r21.
 
 Outline and pins
 ----------------
@@ -896,7 +900,7 @@ Revision B
 Revision B keeps A's synthesized netlist, proved equivalent, and the same limits. Its outline, north pins, grid,
 feed points, utilization, clock figures and lockup latches are given with A's in the sections above. The west, south
 and east pins and the south SRAM row are the same in both revisions. The table lists what else differs. The
-layout figures are those of run r20, and the sign-off rows are those of r20's sign-off.
+rows that name run r21 are that run's layout and sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -908,23 +912,26 @@ layout figures are those of run r20, and the sign-off rows are those of r20's si
    * - North SRAM row, lower edge
      - y = 1223.12 um
      - y = 1060.58 um, same x
-   * - Final cells, fill excluded (run r20)
-     - 79,137
-     - 78,736
+   * - Final cells, fill excluded (run r21)
+     - 79,954
+     - 79,486
    * - Lockup latches (run r20)
      - 115
      - 116
-   * - Sign-off's worst setup slack (slow corner) and hold slack (fast corner) (run r20)
-     - +0.042 ns, +0.046 ns
-     - +0.044 ns, +0.040 ns
-   * - Sign-off with ``--record`` and with ``--release`` (run r20)
+   * - Sign-off's worst setup slack (slow corner) and hold slack (fast corner) (run r21)
+     - +0.040 ns, +0.048 ns
+     - +0.041 ns, +0.037 ns
+   * - Sign-off with ``--record`` and with ``--release`` (run r21)
      - SIGNOFF PASS, SIGNOFF PASS
      - SIGNOFF PASS, SIGNOFF PASS
-   * - Own layout checks (scan, clock tree, pins, utilization, spares, four-state simulation, views) (run r20)
+   * - Own layout checks (scan, clock tree, pins, utilization, spares, four-state simulation, views, strict
+       antennas) (run r21)
      - All passed
      - All passed
 
-Sign-off's worst setup path runs in A from lane 0's ``shift_q[0]`` into ``g_accumulators[0].g_slice[0].s1_q[0]``
-(+0.042 ns), and in B from lane 1's ``product_target_copy_q[12]`` into ``lane_product_q[31]`` (+0.044 ns). The worst
-hold paths end at SRAM inputs, from lane 4's ``bank_address_q[0]`` into its bank's ``A_ADDR[0]`` in A (+0.046 ns) and
-from the state control's ``s2_b_wdata_q[5]`` into ``B_DIN[5]`` of the ``s2`` state SRAM in B (+0.040 ns).
+In run r21 sign-off's worst setup path runs in A from lane 0's ``shift_q[0]`` into
+``g_accumulators[0].g_slice[0].s2_q[3]`` (+0.040 ns), and in B from lane 1's ``product_target_copy_q[14]`` into
+``g_accumulators[0].g_slice[4].y_q[2]`` (+0.041 ns). The worst hold path in A ends at an SRAM input, from the state
+control's ``s1_a_wdata_q[19]`` into ``A_DIN[19]`` of the ``s1`` state SRAM (+0.048 ns). In B it starts at the port
+``met_data[2]`` and ends at the front end's ``met_data_q[2]`` (+0.037 ns), with the input delays of the section
+Port budgets.

@@ -994,7 +994,9 @@ commit e978b3f with the nineteen programs described here:
      - 14 of 20
      - 18 of 20 (1 more set aside)
 
-The two further draws of the same sources give these figures:
+The sign-off runs of commit 25e1766 (run r21), whose testbench also holds the status pins low in a servo reset, give
+the same coverage and mutant figures in both revisions, with the same survivors. The two further draws of commit
+e978b3f's sources give these figures:
 
 .. list-table::
    :header-rows: 1

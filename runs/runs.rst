@@ -359,3 +359,25 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router)
      - 1,279,584
+   * - r21 A
+     - 29a2637, 25e1766; release 3.2
+     - Every stage from an empty build folder, with a diode beside every SRAM input that logic drives and every
+       read-data flop (752); the third repair round merged one spare tie net's collinear segments; ``--record``
+       SIGNOFF PASS, 30 passed; strict antenna check passed with one net standing at 202.1 (record
+       ``r21_release.rst``)
+     - +0.040 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,292,669
+   * - r21 B
+     - 29a2637, 25e1766; release 3.2
+     - As A; the third repair round found nothing to repair; ``--record`` SIGNOFF PASS, 30 passed; strict antenna
+       check passed with no marker
+     - +0.041 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,283,554

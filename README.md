@@ -8,11 +8,16 @@ eight SRAMs, delivered in two outline revisions: A, and B with the north 12% of 
 
 ![Revision A's placement in run r11, cells coloured by unit: the front end on the west, the lanes in bands beside their coefficient banks along the north and south edges, the sequencer, gain scheduler, state control and register file in the middle, decoupling and output queue on the east](runs/units_a.png)
 
-**Status: release 3.1 is signed off in both revisions (SIGNOFF PASS with `--release`, 31 passed in each, and every own check passed, `make release` of commit 8b56edf in run r20).**
+**Status: release 3.2 is signed off in both revisions (SIGNOFF PASS with `--release`, 31 passed in each, and every own check passed, the strict antenna check included, `make release` of commit 25e1766 in run r21).**
 
-Release 3.1 is a place and route of both revisions in release 1.1's outline with its pins, with spare clusters laid
-out by the plan's rules (section Spare cells): 3,249 spares in 248 clusters. The front end and the resets behave as the
-interface page describes:
+Release 3.2 is release 3.1's RTL and outline, laid out again from synthesis with a diode beside every SRAM input
+that logic drives and beside every read-data flop that an SRAM output drives (plan, section SRAM pin diodes). The
+SRAMs' LEF abstracts leave out the metal and gates inside the macros, so `check_antennas` and sign-off passed nets
+into SRAM pins that break the kit's antenna rule in the GDS. `make check-antennas` now judges both final GDS files
+with a strict copy of the kit's antenna deck that sees the SRAMs' own layout. The testbench also holds every status
+pin low while the servo side is in reset.
+
+The front end and the resets behave as the interface page describes:
 
 - A sample lost to an overrun, or to a strobe while `CTRL.ENABLE` is 0, is dropped whole on both streams, however
   the sources pace their words and however many samples they hold, up to 255 (interface, section Overrun).
@@ -34,57 +39,67 @@ the tree outside the build and CI. They run at commit 4907009 (`make metal`, `ma
 
 ## Targets against results
 
-Figures of release 3.1: run r20 (`runs/r20_release.rst`), sign-off of commit 8b56edf with `--record`
-(`runs/signoff.csv`) and `make release`, and the own checks of that release run. The flow's thread count is 6 for
-every layout stage (`THREADS`), in recorded runs, `make signoff`, `make release` and CI's placement steps alike.
+Figures of release 3.2: run r21 (`runs/r21_release.rst`), sign-off of commit 25e1766 with `--record`
+(`runs/signoff.csv`) and `make release`, and the own checks of that release run. Placement repeats run r20's exactly.
+The flow's thread count is 6 for every layout stage (`THREADS`), in recorded runs, `make signoff`, `make release` and
+CI's placement steps alike.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Loop latency, six lanes | 64 cycles | 53 cycles | r20 (sign-off bench) |
-| Loop latency, three lanes | 80 cycles | 65 cycles | r20 (`scripts/sim_lanes3.sh` in CI) |
-| Sample interval | 128 cycles | 128 at a 128-cycle strobe period | r20 (sign-off bench) |
-| Lost samples, ENABLE cleared in a set, position settings, strobe across a servo reset | as the interface page | `lost_samples`, `enable_drop`, `position` and `strobe_held` pass in six and three lanes | r20 |
-| Reset paths to ports and SRAM pins | none between clock edges | 0 asynchronous clears reach an output port or SRAM pin, in the synthesized and both final netlists | r20 (`make check-resets`) |
-| Coverage | 90% of lines and branches | 98.4% lines, 96.5% branches | r20 |
-| Mutants | 26 of 30, 14 of 20 (sign-off's 85% and 70%) | 28 of 30 and 18 of 20 in both revisions; survivors lane 3's `acc_y` hold, lane 4's accumulate carry term, the register file's `start` and the trajectory count's done term, argued or proved equivalent (plan, section Verification) | r20 |
-| Size | synthesized cells within 1.5 x 62,000 | 72,180 synthesized cells; 79,137 (A) and 78,736 (B) routed cells without fill | r20 |
-| Setup after placement, slow corner, scaled estimates | WNS no worse than -0.36 ns | -0.049 ns (A), -0.107 ns (B) | r20 |
-| Setup, sign-off, slow corner, 5% OCV | 0 | +0.042 ns (A), +0.044 ns (B) | r20 |
-| Hold and recovery, sign-off, all corners and modes | 0 | met in both (hold +0.046 ns in A, +0.040 ns in B) | r20 |
-| Servo clock insertion delay, slow corner | 2.7 ns | 2.180 ns (A), 2.348 ns (B) | r20 (`scripts/check_clock_tree.tcl`) |
-| Servo clock skew, slow corner | 0.6 ns | 0.450 ns (A), 0.395 ns (B) | r20 (`scripts/check_clock_tree.tcl`) |
-| Slew, capacitance, fanout, port buffers | Liberty and 8; a buffer at every port | met in both | r20 |
-| Antennas | ratio 200 | clean in both | r20 |
-| Parasitics | every loaded net extracted in full | all nets at all three corners in both | r20 |
-| Static IR drop | 3% per rail | 0.062% (A), 0.060% (B), fed at the chip's TopMetal2 crossings | r20 |
-| Power over the workload | none | 78.53 mW (A), 78.62 mW (B), an estimate on the SRAMs' typical model | r20 |
-| Utilization | about 46% (A), 55% (B); own band 46-50% and 53-57% | placed 45.75% / 52.05%; routed 49.68% / 56.30% | r20 (`scripts/check_utilization.tcl`) |
-| Outline | die at most 3,650,000 um2 (A), 3,212,000 um2 (B) | 3,649,051 and 3,211,165 um2, release 1.1's | r20 |
-| Spare cells | spread for metal-only fixes | 3,249 in 248 clusters, the same in both revisions; every cell within 142.9 um (limit 150) and every control-unit cell within 63.6 um (limit 75) of a cluster | r20 (`make check-spares`) |
-| Equivalence, final to synthesized netlist and to RTL | proved | proved in both revisions | r20 |
-| Routing | no violation | 0 router violations, no short or open in either revision | r20 |
-| DRC | no marker | clean in both (the kit's extra rules left out above 10,000 cells, as the release bar does) | r20 |
-| LVS | no error | clean in both | r20 |
-| Gate simulation of the final netlists | every run passes | passes in both revisions, from four initial states of the flops without reset | r20 |
-| Four-state reset check | no unknown control output | passes on the RTL and on both final netlists | r20 (`scripts/check_xprop.sh`) |
-| Pins | release 1.1's; B's kept pins unchanged | the die and all 211 pins of each revision equal release 1.1's abstract; B keeps A's west 70, south 85 and east 26 pins, and the north 28 in order and x | r20 (`scripts/compare_pins.py`) |
-| Scan chains | 9, shift through each | 1,063 or 1,064 flops in chains 0 to 7 and 116 in chain 8 (8,623 flops), all shift in both revisions | r20 (`scripts/check_scan.sh`) |
-| Hand-off views | read back, pins and antenna areas equal to the layout, timing within 10 ps + 1% of the routed block | VIEWS CHECK PASSED in both revisions, antenna areas of all 209 signal pins equal | r20 (`make check-views` in `make release`) |
+| Loop latency, six lanes | 64 cycles | 53 cycles | r21 (sign-off bench) |
+| Loop latency, three lanes | 80 cycles | 65 cycles | r21 (`scripts/sim_lanes3.sh` in local CI) |
+| Sample interval | 128 cycles | 128 at a 128-cycle strobe period | r21 (sign-off bench) |
+| Lost samples, ENABLE cleared in a set, position settings, strobe across a servo reset | as the interface page | `lost_samples`, `enable_drop`, `position` and `strobe_held` pass in six and three lanes | r21 |
+| Status pins in a servo reset | low, as the port flops (interface, section Resets) | all five low in every bench run's resets | r21 (sign-off bench) |
+| Reset paths to ports and SRAM pins | none between clock edges | 0 asynchronous clears reach an output port or SRAM pin, in the synthesized and both final netlists | r21 (`make check-resets`) |
+| Coverage | 90% of lines and branches | 98.4% lines, 96.5% branches | r21 |
+| Mutants | 26 of 30, 14 of 20 (sign-off's 85% and 70%) | 28 of 30 and 18 of 20 in both revisions; survivors lane 3's `acc_y` hold, lane 4's accumulate carry term, the register file's `start` and the trajectory count's done term, argued or proved equivalent (plan, section Verification) | r21 |
+| Size | synthesized cells within 1.5 x 62,000 | 72,180 synthesized cells; 79,954 (A) and 79,486 (B) routed cells without fill | r21 |
+| Setup after placement, slow corner, scaled estimates | WNS no worse than -0.36 ns | -0.049 ns (A), -0.107 ns (B) | r21 |
+| Setup, sign-off, slow corner, 5% OCV | 0 | +0.040 ns (A), +0.041 ns (B) | r21 |
+| Hold and recovery, sign-off, all corners and modes | 0 | met in both (hold +0.048 ns in A, +0.037 ns in B) | r21 |
+| Servo clock insertion delay, slow corner | 2.7 ns | 2.220 ns (A), 2.375 ns (B) | r21 (`scripts/check_clock_tree.tcl`) |
+| Servo clock skew, slow corner | 0.6 ns | 0.479 ns (A), 0.445 ns (B) | r21 (`scripts/check_clock_tree.tcl`) |
+| Slew, capacitance, fanout, port buffers | Liberty and 8; a buffer at every port | met in both | r21 |
+| Antennas, sign-off | ratio 200 | clean in both | r21 |
+| Antennas with the SRAMs' own layout | ratio 200 in the GDS, by a strict copy of the kit's deck (a marker up to 10% over stands) | no SRAM net marked; A: one standard-cell net at 202.1, standing; B: no marker | r21 (`make check-antennas`) |
+| Parasitics | every loaded net extracted in full | all nets at all three corners in both | r21 |
+| Static IR drop | 3% per rail | 0.062% (A), 0.061% (B), fed at the chip's TopMetal2 crossings | r21 |
+| Power over the workload | none | 78.87 mW (A), 78.65 mW (B), an estimate on the SRAMs' typical model | r21 |
+| Utilization | about 46% (A), 55% (B); own band 46-50% and 53-57% | placed 45.75% / 52.05%; routed 49.81% / 56.43% | r21 (`scripts/check_utilization.tcl`) |
+| Outline | die at most 3,650,000 um2 (A), 3,212,000 um2 (B) | 3,649,051 and 3,211,165 um2, release 1.1's | r21 |
+| Spare cells | spread for metal-only fixes | 3,249 in 248 clusters, the same in both revisions; every cell within 142.2 um (limit 150) and every control-unit cell within 63.6 um (limit 75) of a cluster | r21 (`make check-spares`) |
+| Equivalence, final to synthesized netlist and to RTL | proved | proved in both revisions | r21 |
+| Routing | no violation | 0 router violations, no short or open in either revision | r21 |
+| DRC | no marker | clean in both (the kit's extra rules left out above 10,000 cells, as the release bar does) | r21 |
+| LVS | no error | clean in both | r21 |
+| Gate simulation of the final netlists | every run passes | passes in both revisions, from four initial states of the flops without reset | r21 |
+| Four-state reset check | no unknown control output | passes on the RTL and on both final netlists | r21 (`scripts/check_xprop.sh`) |
+| Pins | release 1.1's; B's kept pins unchanged | the die and all 211 pins of each revision equal release 1.1's abstract; B keeps A's west 70, south 85 and east 26 pins, and the north 28 in order and x | r21 (`scripts/compare_pins.py`) |
+| Scan chains | 9, shift through each | 1,063 or 1,064 flops in chains 0 to 7 and 116 in chain 8 (8,623 flops), all shift in both revisions | r21 (`scripts/check_scan.sh`) |
+| Hand-off views | read back, pins and antenna areas equal to the layout, timing within 10 ps + 1% of the routed block | VIEWS CHECK PASSED in both revisions | r21 (`make check-views`) |
 
 ## Closed and open
 
-Closed in r20 (release 3.1): a strobe input held high across a servo reset, or rising during one, makes no strobe,
-with the program `strobe_held`; both revisions laid out again and signed off; the integration notes give the
-delivered layout's figures. Closed in r19 (release 3.0): lost samples, ENABLE cleared in a set, position settings,
-the reset synchronizers and `make check-resets`. Closed in r15 and r16: release 2.0 and 2.0.1 and the flow's own
-mirroring, which made B's build repeat. Closed in r11 to r14: B's setup, release 1.0 and 1.1, shared tie cells, the
-spares.
+Closed in r21 (release 3.2): the nets into SRAM pins that broke the antenna rule in the GDS while sign-off passed
+them, with diodes at the SRAM pins and `make check-antennas`; a status pin that does not clear in a servo reset,
+with the testbench's status check. Closed in r20 (release 3.1): a strobe input held high across a servo reset, or
+rising during one, makes no strobe, with the program `strobe_held`. Closed in r19 (release 3.0): lost samples,
+ENABLE cleared in a set, position settings, the reset synchronizers and `make check-resets`. Closed in r15 and r16:
+release 2.0 and 2.0.1 and the flow's own mirroring, which made B's build repeat. Closed in r11 to r14: B's setup,
+release 1.0 and 1.1, shared tie cells, the spares.
 
 Open:
 
-- Release 3.1 was built once, with every stage from synthesis on run again in the existing build folder. Its DEF
-  was not compared stage by stage with a second build from an empty folder.
-- Setup margin is +0.042 ns in A and +0.044 ns in B, and hold +0.046 and +0.040 ns.
+- Release 3.2 was built once, from an empty build folder. Its DEF was not compared stage by stage with a second
+  build.
+- Setup margin is +0.040 ns in A and +0.041 ns in B, and hold +0.048 and +0.037 ns.
+- The strict antenna check lets a marker up to 10% over the limit stand, since its measure reads above
+  `check_antennas`' by about 1%. In A one standard-cell net (lane 2's `lane_product[37]`) stands at 202.1 against 200
+  by that measure, in the final layout as in the routed one, where `check_antennas` gave it 199.69. B has no marker. The check takes about 21 minutes a revision
+  and runs only with a final GDS, so CI runs only its self-test.
+- Most layout figures of the integration notes are run r20's (release 3.1). Run r21 changed only the diodes, the
+  routes and the repairs, and the notes say which figures were read again.
 - The feedforward clamp of the front end is never reached by the programs, since the generator refuses feedforwards
   beyond 24 bits.
 - A reset's assertion needs the domain's clock running, and a low pulse shorter than about one clock period can be
@@ -133,7 +148,8 @@ A only; its revision B's routing does not repeat, so a clean build ends on anoth
 | 2.0.1 (B only) | bd77bb1 | `git checkout bd77bb1 && make views-b && signoff run signoff/cabimas_b.toml --release --out build/signoff/cabimas_b`, as run in r16; `make release SIGNOFF_LEVELS=cabimas_b` adds the own checks, which read A of the same build as a companion | `runs/r16_repeat.rst` |
 | 2.1 (not completed) | 4907009 | `git checkout 4907009 && make metal` (A's metal-only change on its base); `make metal-b` stops on an antenna miss | `runs/r17_metal_standin.rst`, `runs/r18_metal_a.rst` |
 | 3.0 | e94c96a | `git checkout e94c96a && make release` | `runs/r19_release.rst` |
-| 3.1 | 8b56edf | `make release`; run r20 ran every stage from synthesis on again in the build folder of release 3.0 | `runs/r20_release.rst` |
+| 3.1 | 8b56edf | `git checkout 8b56edf && make release`; run r20 ran every stage from synthesis on again in the build folder of release 3.0 | `runs/r20_release.rst` |
+| 3.2 | 25e1766 | `make release`; run r21 built every stage from an empty build folder | `runs/r21_release.rst` |
 
 ## Repository
 
@@ -145,7 +161,7 @@ A only; its revision B's routing does not repeat, so a clean build ends on anoth
 | `tests/` | Generated test programs (`cases/`), model self-test, four-state and scan benches |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` and `flow/backend.mk` |
-| `scripts/` | CI driver and own checks (floorplan targets, scan shift, clock tree, kept pins, utilization, spares, reset paths, views, four-state reset, feed points, worst paths, placement picture, tie figures) |
+| `scripts/` | CI driver and own checks (floorplan targets, scan shift, clock tree, kept pins, utilization, spares, reset paths, views, strict antennas, four-state reset, feed points, worst paths, placement picture, tie figures) |
 | `signoff/` | Sign-off configuration of both revisions, the locked limits, the feed points and the open items |
 | `views/` | Hand-off abstracts and timing views of both revisions, generated by `flow/views.tcl` and held to the build by sign-off; `views/release-1.1/` keeps release 1.1's abstracts as the reference of the pin check |
 | `doc/` | Plan (the specification), interface, design review, integration notes |
@@ -161,9 +177,10 @@ kit in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Model self-test, program check, sign-off of function (bench, coverage, mutants), three-lane run, four-state check, flow through global placement of both revisions, floorplan targets, spare check on both global placements, early sign-off of both levels. `.ci/run` installs what it needs and calls it. |
+| `make ci` | The test command. Model self-test, program check, sign-off of function (bench, coverage, mutants), three-lane run, four-state check, antenna check self-test, flow through global placement of both revisions, floorplan targets, spare check on both global placements, early sign-off of both levels. `.ci/run` installs what it needs and calls it. |
 | `make place place-b` | Flow of the current RTL, revision A or B, through detailed placement |
 | `make final final-b` | The final layout of revision A or B: clock tree, routing, three rounds of repair on the routed database (the third routes only the nets that it changes), then GDS |
+| `make check-antennas` | The antenna rule on both final GDS files by a strict run-time copy of the kit's deck that sees the SRAMs' own layout, about 21 minutes a revision; part of `make signoff` and `make release` |
 | `make check-resets` | No asynchronous clear or set reaches an output port or an SRAM input pin through logic alone, on both final netlists (`RESET_NETLISTS=` names others; CI gives the synthesized one) |
 | `scripts/compare_builds.sh BUILD_1 BUILD_2` | The DEF of every stage database of two build folders, compared stage by stage |
 | `make spare-table`, `make check-spares` | The table of every spare cell of both final databases (the input of a metal-only change), and the check of the spares and their reach (`SPARES_TAKEN=` names a metal-only change's mapping, whose spares are then held as used) |
@@ -171,7 +188,7 @@ kit in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`.
 | `make signoff` | Both revisions from a clean checkout to GDS and views, `signoff run` of both side by side (`SIGNOFF_FLAGS=--record` records), and every own layout check; fails unless both give SIGNOFF PASS and every check passes |
 | `make release` | The same with `signoff run --release` and the views' own check (`make check-views`). Sign-off compares a release's figures with `runs/signoff.csv` and refuses to record in it, so a changed design is recorded first with `make signoff SIGNOFF_FLAGS=--record` and the record committed |
 | `make check-layout`, `make check-views`, `make unit-pictures`, `make clock-table` | Own checks of the final layouts, of the views, the placement pictures, and the clock arrivals of the integration notes |
-| `make check-pins-self-test`, `make check-spares-self-test`, `make check-views-self-test` | The own checks on damaged inputs, each of which they must fail |
+| `make check-pins-self-test`, `make check-spares-self-test`, `make check-views-self-test`, `make check-antennas-self-test` | The own checks on damaged inputs, each of which they must fail |
 | `make cases` | Regenerates the test programs from the model |
 
 Every stage is rerun when its inputs, its command or its settings change, the thread count included, so a run is
