@@ -175,7 +175,7 @@ passed``, ``make check-antennas`` among them with the same results as the table 
      - reset paths 0, pins, spares (reach 142.2 um), four-state, views, feed points, strict antennas
 
 Local CI (``.ci/run`` on a clean clone of commit 7a65314 with an empty ``HOME``, three jobs, alongside the layout
-runs) passed 12 of 12 steps in 31 min 53 s.
+runs) passed 12 of 12 steps in 31 min 53 s, and again on commit def8186 (eight jobs) in 25 min 11 s.
 
 Not run: the kit's extra DRC rules (above 10,000 cells, as the release bar allows); a second build to compare the
 DEF stage by stage; gate simulation with delays. The integration notes keep run r20's figures where this run did not
