@@ -14,13 +14,14 @@ the chip has placed the block by release 1.1's abstracts, and the pin check hold
 
 Run r21 built release 3.2 from synthesis to the hand-off views (``make views views-b``) in an empty build folder:
 placement, clock tree, routing, three repair rounds on the routed database and GDS. Its placement and clock tree are
-those of run r20 (release 3.1) exactly, while the diodes, routes and repairs differ. The project's own checks
-(utilization, pins, clock tree, scan shift, spares, four-state reset, views, feed points and the strict antenna check)
-ran on r21's final databases and passed in both revisions, and sign-off of those databases gave SIGNOFF PASS in both
-revisions with ``--record`` and with ``--release``. Sign-off runs its DRC without the kit's extra rules, which it
-leaves out for a design of over 10,000 cells. A figure on this page that names run r21 was read from r21's layouts. A
-figure that names run r20 was read from release 3.1's layout, which has the same pins, grid, placement and tree, and
-was not read again from r21.
+those of release 3.1 exactly, while the diodes, routes and repairs differ. The project's own checks (utilization,
+pins, clock tree, scan shift, spares, four-state reset, views, feed points and the strict antenna check) ran on r21's
+final databases and passed in both revisions, and sign-off of those databases gave SIGNOFF PASS in both revisions
+with ``--record`` and with ``--release``. Sign-off runs its DRC without the kit's extra rules, which it leaves out for
+a design of over 10,000 cells. Run r22 built release 3.2 again in the same way, and its abstracts and timing models of
+both revisions are byte for byte those of r21, which are the committed views. Every figure on this page is release
+3.2's and names its run: sign-off's figures and the committed views are r21's, and the figures that the project's own
+scripts read from the final databases are r22's.
 
 Outline and pins
 ----------------
@@ -32,35 +33,35 @@ Outline and pins
    * - Revision
      - Die (um)
      - Core (um), lower left at (10.08, 7.56)
-     - Utilization, placed and routed (run r20)
+     - Utilization, placed and routed (run r22)
    * - A
      - 2701.50 x 1350.75
      - 2681.28 x 1334.34
-     - 45.75%, 49.68%
+     - 45.75%, 49.81%
    * - B
      - 2701.50 x 1188.66
      - 2681.28 x 1171.80
-     - 52.05%, 56.30%
+     - 52.05%, 56.43%
 
-The die and core are those of r20's final databases. Utilization is the cell and macro area over the core area,
+The die and core are those of r22's final databases. Utilization is the cell and macro area over the core area,
 without fill. The specification asks for about 46% in A and 55% in B. Both cannot hold, so the die is sized for 55% in
 B (the plan, section Floorplan). The project's own check holds the routed figure to 46.0 to 50.0% in A and 53.0 to
 57.0% in B. The placed figures are the placement stage's own, and the routed ones were measured with that check on the
-final databases, which it passes in both revisions. The routed area includes the clock tree, the repairs, the spare
-cells and the shared ties.
+final databases, which it passes in both revisions. The routed area includes the clock tree, the repairs, the
+diodes at the SRAM pins, the spare cells and the shared ties.
 
 All 209 signal pins are rectangles 0.20 um wide along the edge and 0.72 um deep, touching the die's edge. They lie on
 Metal3 on the west and east edges and on Metal2 on the south and north edges. The north pins lie at the north edge of
 each revision, from y = 1350.03 to 1350.75 um in A and from 1187.94 to 1188.66 um in B. The west and east pins lie
 between 204 and 796 um, inside the lower 88% of A's height.
 
-We compared the pins of the final databases (run r20) with ``scripts/compare_pins.py`` (``make check-pins``). Revision
+We compared the pins of the final databases (run r22) with ``scripts/compare_pins.py`` (``make check-pins``). Revision
 B keeps every west, south and east pin of A exactly, and the north pins in their order and x positions, 162.09 um
 lower with the edge. Each revision's die and all 211 pins, VDD and VSS included, are exactly those of release 1.1's
-abstract of the same revision. The first table is the script's summary of r20's two abstracts. Its ranges are those of
+abstract of the same revision. The first table is the script's summary of r22's two abstracts. Its ranges are those of
 the pin shapes, so they reach 0.10 um past the outermost centres in the second table.
 
-.. table:: Pins by edge in the abstracts (run r20, equal to release 1.1's)
+.. table:: Pins by edge in the abstracts (run r22, equal to release 1.1's)
 
    =====  ====  ======  ========================  ========================  ================
    Edge   Pins  Layers  Along the edge in A (um)  Along the edge in B (um)  A and B
@@ -74,10 +75,10 @@ the pin shapes, so they reach 0.10 um past the outermost centres in the second t
 The second table gives each pin's centre along its edge, as y above the die's south edge for the west and east pins
 and as x from the die's west edge for the south and north pins. Bus bits rise with the coordinate.
 
-.. Pin table: pin centres of run r20's final databases of both revisions, which are exactly release 1.1's
+.. Pin table: pin centres of run r22's final databases of both revisions, which are exactly release 1.1's
    (make check-pins against release 1.1's abstracts).
 
-.. list-table:: Signal pins (run r20, both revisions)
+.. list-table:: Signal pins (run r22, both revisions)
    :header-rows: 1
    :widths: 10 40 12 38
 
@@ -233,9 +234,9 @@ corner in both revisions. The chip balances the servo clock leaves of this block
 amplifier-link blocks, which exchange data with it synchronously. For that the table gives, at both corners, the
 arrival of the rising edge at the block's leaves, counted from the block's clock pin.
 
-.. Rows generated by scripts/clock_arrivals.tcl (make clock-table) from run r20's final databases.
+.. Rows generated by scripts/clock_arrivals.tcl (make clock-table) from run r22's final databases.
 
-.. list-table:: Clock arrival at the leaves in ns (run r20)
+.. list-table:: Clock arrival at the leaves in ns (run r22)
    :header-rows: 1
    :widths: 12 10 9 11 11 9 16 22
 
@@ -250,81 +251,82 @@ arrival of the rising edge at the block's leaves, counted from the block's clock
    * - ``clk_servo``
      - A
      - slow
-     - 1.730
-     - 2.180
-     - 0.450
-     - 1.962
-     - 1.730 to 1.979
+     - 1.741
+     - 2.220
+     - 0.479
+     - 1.968
+     - 1.741 to 2.001
    * - ``clk_servo``
      - A
      - fast
-     - 0.788
-     - 0.976
-     - 0.189
-     - 0.883
-     - 0.788 to 0.894
+     - 0.790
+     - 0.994
+     - 0.204
+     - 0.886
+     - 0.792 to 0.905
    * - ``clk_servo``
      - B
      - slow
-     - 1.953
-     - 2.348
-     - 0.395
-     - 2.118
-     - 1.973 to 2.194
+     - 1.930
+     - 2.375
+     - 0.445
+     - 2.108
+     - 1.960 to 2.183
    * - ``clk_servo``
      - B
      - fast
-     - 0.872
-     - 1.053
-     - 0.180
-     - 0.950
-     - 0.881 to 0.988
+     - 0.865
+     - 1.052
+     - 0.186
+     - 0.943
+     - 0.884 to 0.977
    * - ``clk_reg``
      - A
      - slow
-     - 0.902
-     - 0.961
-     - 0.060
-     - 0.916
+     - 0.896
+     - 0.962
+     - 0.065
+     - 0.913
      -
    * - ``clk_reg``
      - A
      - fast
-     - 0.360
-     - 0.388
+     - 0.359
+     - 0.392
+     - 0.033
+     - 0.370
+     -
+   * - ``clk_reg``
+     - B
+     - slow
+     - 0.768
+     - 0.796
      - 0.028
-     - 0.369
-     -
-   * - ``clk_reg``
-     - B
-     - slow
-     - 0.712
-     - 0.747
-     - 0.036
-     - 0.726
+     - 0.780
      -
    * - ``clk_reg``
      - B
      - fast
-     - 0.293
-     - 0.324
-     - 0.031
-     - 0.311
+     - 0.312
+     - 0.337
+     - 0.025
+     - 0.328
      -
 
-The figures were read from r20's final databases with sign-off's standard-cell Liberty and each corner's parasitics,
+The figures were read from r22's final databases with sign-off's standard-cell Liberty and each corner's parasitics,
 one corner at a time. Each leaf's arrival is taken midway between its early and late arrival under the 5% derate, as
 the port budgets count it, and the mean is the one that sign-off's ``mean_clock_arrival`` gives. The ``clk_servo``
 leaves are 8,507 flops (248 spare flops among them), the lockup latches (115 in A, 116 in B) and the ten SRAM clock
 pins (``A_CLK`` of the six banks, ``A_CLK`` and ``B_CLK`` of the two state SRAMs). In B the SRAM pins lie inside the
-range of the flops at both corners. In A an SRAM clock pin is the earliest leaf at both corners (at the slow corner
-the ``A_CLK`` of ``u_s2_ram``, 35 ps before the earliest flop). With the derate applied, the earliest early arrival
-and the latest late arrival are 1.643 and 2.289 ns (A, slow), 0.748 and 1.025 ns (A, fast), 1.855 and 2.465 ns (B,
-slow) and 0.829 and 1.106 ns (B, fast). ``clk_reg`` reaches 116 flops (25 spare flops among them).
+range of the flops at both corners. In A the ``A_CLK`` of ``u_s2_ram`` is the earliest leaf at the slow corner, 20 ps
+before the earliest flop, and at the fast corner the SRAM pins lie inside the range of the flops. With the derate
+applied, the earliest early arrival and the latest late arrival are 1.654 and 2.331 ns (A, slow), 0.751 and 1.044 ns
+(A, fast), 1.834 and 2.494 ns (B, slow) and 0.822 and 1.104 ns (B, fast). ``clk_reg`` reaches 116 flops (25 spare
+flops among them).
 
 The project's own clock-tree check (``make check-clock``, with the slow corner's parasitics) read the same slow-corner
-figures from the final databases and passed in both revisions, with an insertion delay of 2.180 ns (A) and 2.348 ns
-(B) against the limit of 2.7 ns. The servo skew of 0.450 ns (A) and 0.395 ns (B) leaves 150 ps and 205 ps to the 0.6
+figures from the final databases and passed in both revisions, with an insertion delay of 2.220 ns (A) and 2.375 ns
+(B) against the limit of 2.7 ns. The servo skew of 0.479 ns (A) and 0.445 ns (B) leaves 121 ps and 155 ps to the 0.6
 ns limit.
 
 The mean of the registers is the reference of the port budgets (next section). The chip's tree should deliver the
@@ -377,13 +379,13 @@ Minimum outside delays are 0 in both directions. ``scan_en`` and ``test_mode`` a
 functional mode. The block is timed with an ``sg13g2_buf_2`` driving every input, 20 fF on every output, a 5% derate
 early and late on cells and wires, and a clock uncertainty of 0.2 ns for setup and 0.05 ns for hold.
 
-For example, in revision A at the slow corner the mean is 1.962 ns (run r20), so a metrology word must reach its pins
-within 1.962 + 3.2 = 5.162 ns of the ``clk_servo`` edge at the block's clock pin. In the other direction the chip has
+For example, in revision A at the slow corner the mean is 1.968 ns (run r22), so a metrology word must reach its pins
+within 1.968 + 3.2 = 5.168 ns of the ``clk_servo`` edge at the block's clock pin. In the other direction the chip has
 3.6 ns from ``act_data`` to the amplifier link's register, that register's setup included, when its clock arrives with
-the same 1.962 ns. Sign-off also checks that the registers on port paths lie close to the mean, within 0.5 ns for
-``clk_servo`` and 0.6 ns for ``clk_reg`` in the functional mode. In run r20 the farthest ``clk_servo`` port register
-lies 0.117 ns (A) and 0.117 ns (B) from the mean at the slow corner, and the farthest ``clk_reg`` one 0.045 ns and
-0.021 ns.
+the same 1.968 ns. Sign-off also checks that the registers on port paths lie close to the mean, within 0.5 ns for
+``clk_servo`` and 0.6 ns for ``clk_reg`` in the functional mode. In run r22 the farthest ``clk_servo`` port register
+lies 0.133 ns (A) and 0.113 ns (B) from the mean at the slow corner, and the farthest ``clk_reg`` one 0.049 ns and
+0.016 ns (sign-off's ``clocks`` check).
 
 Register-port crossing
 ----------------------
@@ -460,7 +462,7 @@ Metal4 supply pins and the TopMetal1 straps. A has 44 pairs and B 39. TopMetal1 
 over the whole height of the core at a pitch of 60 um for each net, VSS centred at x = 40.08 + 60k um (45 straps) and
 VDD at x = 55.08 + 60k um (44 straps), so a VSS strap and the next VDD strap are 10 um apart. They run from y =
 7.34 um to 1342.12 um in A and to 1179.58 um in B, and they are the block's VDD and VSS pins. Signals use Metal1 to
-Metal5 only. The positions were read from run r20's final layouts and follow from the grid settings in
+Metal5 only. The positions were read from run r22's final databases and follow from the grid settings in
 ``flow/pdn.tcl``. The TopMetal1 straps, as the abstract's VDD and VSS pins, are exactly those of release 1.1's
 abstracts (section Outline and pins).
 
@@ -477,15 +479,15 @@ of its own net that it crosses.
    * - Revision
      - Chip straps crossed
      - Feed points, VDD and VSS
-     - Static drop, VDD and VSS (run r20)
+     - Static drop, VDD and VSS (run r21)
    * - A
      - 14 VDD (y = 40 to 1340), 13 VSS (y = 90 to 1290)
      - 616, 585
-     - 0.052%, 0.062%
+     - 0.0525%, 0.0623%
    * - B
      - 12 VDD (y = 40 to 1140), 11 VSS (y = 90 to 1090)
      - 528, 495
-     - 0.060%, 0.050%
+     - 0.0605%, 0.0503%
 
 Revision A's top VDD strap at y = 1340 um lies only 2.12 um below the north end of the TopMetal1 straps, so its vias
 must sit in the part of it south of y = 1342.12 um. Every other chip strap centre lies at least 32 um from the ends of
@@ -494,13 +496,13 @@ the TopMetal1 straps.
 The sign-off drop analysis feeds each net at exactly those crossings, one point at the centre of each TopMetal1 strap
 under a chip strap of the same net. ``scripts/power_sources.py`` takes the points from the routed DEF into the
 sign-off configuration of each revision, and ``make sources`` fails when they no longer match the layout. The files
-that it wrote from r20's final DEFs match the committed ones line for line after the first, which names the DEF, and
+that it wrote from r22's final DEFs match the committed ones line for line after the first, which names the DEF, and
 the counts in the table are theirs.
 
 The static IR-drop limit of 3% per rail is the block's own share of the chip's budget, from the TopMetal1 feed points
 to the cells. The drop in the chip's TopMetal2 grid, the package and the bumps adds to it and is budgeted at the chip
-level. In run r20 the block uses at most 0.062% (A) and 0.060% (B) of its 3%, and the power over the workload at the
-typical corner is 78.5 mW in A and 78.6 mW in B. The power is an estimate, because it rests on the SRAMs' typical
+level. In run r21 the block uses at most 0.0623% (A) and 0.0605% (B) of its 3%, and the power over the workload at the
+typical corner is 78.87 mW in A and 78.65 mW in B. The power is an estimate, because it rests on the SRAMs' typical
 Liberty model.
 
 Above the block
@@ -521,7 +523,7 @@ at 40 ns (25 MHz) with ``scan_en`` and ``test_mode`` high. ``scan_en`` also driv
 gate. ``test_mode`` bypasses the reset synchronizers so that the reset pins hold the resets. Both are held low in
 functional operation.
 
-.. list-table:: Scan chains (run r20)
+.. list-table:: Scan chains (run r22)
    :header-rows: 1
    :widths: 12 20 20 48
 
@@ -573,8 +575,8 @@ clock-gate branch to another, or to a spare flop on the root net and back, it go
 shift hold. A has 115 latches and B 116. The latches add no shift cycle, so a chain takes as many shift cycles as it
 has flops. The chains are stitched after global placement in each revision, so their order and their latches differ
 between A and B, and test patterns must be generated from each revision's own netlist. The flop and latch counts are
-those of r20's placement stage, and the clock arrival sessions counted the same flops and latches in the final
-databases. The scan check (``make check-scan``) shifted a pattern through every chain of both final netlists of r20
+those of r22's placement stage, and the clock arrival sessions counted the same flops and latches in the final
+databases. The scan check (``make check-scan``) shifted a pattern through every chain of both final netlists of r22
 (1,320 shift cycles), and the length that it measured on each chain equalled the chain's flop count.
 
 In functional operation every ``scan_out`` bit reads 0. The last flop of each chain passes an AND gate with
@@ -653,7 +655,7 @@ it sums the gate areas of the cell inputs on the net into ``ANTENNAGATEAREA`` (u
 diffusion areas of the drivers and antenna diodes on it into ``ANTENNADIFFAREA``, with the figures of the kit's cell
 and SRAM LEF files, and states both on the layer of the pin. A hold cell, a resized buffer or a diode that the repair
 stages put at a pin is therefore counted. The wiring is stated by layer in ``ANTENNAPARTIALMETALAREA`` and
-``ANTENNAPARTIALCUTAREA``, as described below. For example, in revision A of run r20:
+``ANTENNAPARTIALCUTAREA``, as described below. For example, in revision A of run r21:
 
 .. code-block:: none
 
@@ -669,10 +671,10 @@ stages put at a pin is therefore counted. The wiring is stated by layer in ``ANT
        ANTENNAGATEAREA 0.2132 LAYER Metal3 ;
 
 Every used input drives one cell inside the block and every output is driven by one buffer, and no port net reaches
-an SRAM pin. The table lists the cells behind each class of pin, read from r20's final databases and abstracts. The
+an SRAM pin. The table lists the cells behind each class of pin, read from r22's final databases and abstracts. The
 repair stages choose the cell at each input per revision, so the counts differ between A and B.
 
-.. list-table:: Cells behind the signal pins (run r20)
+.. list-table:: Cells behind the signal pins (run r22)
    :header-rows: 1
    :widths: 34 26 14 14 12
 
@@ -685,19 +687,19 @@ repair stages choose the cell at each input per revision, so the counts differ b
      - ``sg13g2_buf_2``, A
      - 0.2132
      -
-     - 63, 71
+     - 65, 72
    * - Inputs whose buffer was upsized (``scan_in[0]`` and ``scan_in[8]`` in both, ``scan_in[2]``, ``scan_in[3]``
        and ``sample_strobe`` in A, ``scan_in[1]``, ``sample_strobe``, ``met_valid`` and ``met_last`` in B)
      - ``sg13g2_buf_4``, or ``sg13g2_buf_8`` on ``sample_strobe`` in A and on ``met_valid`` and ``met_last`` in B, A
      - 0.3146 or 0.7254
      -
      - 5, 6
-   * - Inputs with a hold cell at the pin (all of ``trj_data``, 29 ``met_data`` bits, ``scan_in[6]`` and
-       ``scan_in[7]`` in A, 31 ``trj_data`` and 23 ``met_data`` bits in B)
+   * - Inputs with a hold cell at the pin (all of ``trj_data``, 27 ``met_data`` bits, ``scan_in[6]`` and
+       ``scan_in[7]`` in A, 31 ``trj_data`` and 22 ``met_data`` bits in B)
      - ``sg13g2_dlygate4sd3_1``, A
      - 0.1092
      -
-     - 63, 54
+     - 61, 53
    * - ``clk_servo``, ``clk_reg``
      - ``sg13g2_buf_16`` at the root of the tree, A
      - 1.4508
@@ -742,10 +744,10 @@ that ends on the pin and divides by the net's gate area, which is the chip's gat
 ``ANTENNAGATEAREA``. It adds these ratios up from Metal1 to the layer that it checks, and that cumulative ratio must
 stay within the kit's 200, or the larger limit that diffusion on the net allows. Each via layer is held on its own
 to the kit's ratio of 20, with the block's partial cut area added to the chip's cuts on that layer. The table gives
-the ratio that the block's own metal alone adds behind the worst pin of each class, over all its layers, in r20's
+the ratio that the block's own metal alone adds behind the worst pin of each class, over all its layers, in r21's
 abstracts (``scripts/antenna_shares.py``).
 
-.. list-table:: Block's own wire behind the pins (run r20)
+.. list-table:: Block's own wire behind the pins (run r21)
    :header-rows: 1
    :widths: 34 14 18 18 16
 
@@ -766,9 +768,9 @@ abstracts (``scripts/antenna_shares.py``).
      - 2.3%, 2.2%
    * - Inputs with a hold cell (worst ``trj_data[15]`` in A, ``trj_data[23]`` in B)
      - 0.1092
-     - 7.54, 6.33
-     - 69.0, 57.9
-     - 34.5%, 29.0%
+     - 7.23, 6.33
+     - 66.2, 57.9
+     - 33.1%, 29.0%
    * - Inputs with an ``sg13g2_buf_2`` (worst ``reg_wdata[22]`` in A, ``reg_addr[2]`` in B)
      - 0.2132
      - 5.93, 5.82
@@ -781,12 +783,12 @@ abstracts (``scripts/antenna_shares.py``).
      - 4.8%, 5.2%
    * - Outputs (worst ``scan_out[8]``)
      - none
-     - 344.3, 397.6
+     - 338.4, 398.5
      -
      -
 
 The via layers add at most 0.99 in either revision on any layer, against their limit of 20. The largest output
-figure, ``scan_out[8]``'s 398 um² in B, gives a ratio of about 3,600 over a gate of 0.1092 um² in the chip, against
+figure, ``scan_out[8]``'s 398 um² in B, gives a ratio of about 3,650 over a gate of 0.1092 um² in the chip, against
 the 14,000 that the 0.7068 um² of diffusion of the block's driver allows.
 
 With a checker that reads the partial areas, the chip needs no ratio margin for the block's wire. The OpenROAD
@@ -804,8 +806,8 @@ raises the limit to 3,200 or more where a net needs it.
 The LEF and the two Liberty files of each revision are also committed, under ``views/cabimas_a/`` and
 ``views/cabimas_b/``. They are generated files and are never edited by hand. Sign-off's ``rebuilt`` check compares
 each with the one that the build has just written, the Liberty figures within 1%, so the committed copies always
-belong to the committed design. The figures of this section come from the files that run r20 wrote from its final
-databases.
+belong to the committed design. The antenna statements and shares above are those of the committed files, which run
+r21 wrote from its final databases.
 
 ``make check-views`` reads each view back, the abstract into OpenROAD and the timing models into OpenSTA. It holds the
 abstract's signal pins, supply pins and obstructions to the final database. It sums the antenna areas of every signal
@@ -819,12 +821,12 @@ more than 0.0001 um² or 0.1%, a missing or extra statement, a connected net wit
 cannot rebuild each fail it. At each corner it compares the setup, hold and clock-to-output slack of 30 ports, taken
 from every interface, between the routed block timed flat and the model, within 10 ps plus 1% of the arc. It ends with
 the pin table by edge of the two abstracts (section Outline and pins). ``make release`` runs it and ``make signoff``
-does not. On r20's views it passed in both revisions, with the antenna areas of all 209 signal pins equal to the
-database, and the 897 partial figures of A and 907 of B equal to the rebuilt ones. Its self-test,
+does not. On r22's views it passed in both revisions, with the antenna areas of all 209 signal pins equal to the
+database, and the 897 partial figures of A and 909 of B equal to the rebuilt ones. Its self-test,
 ``make check-views-self-test``, is not part of ``make release``. It damages a copy of the views
 and the check must fail on each damage: a moved pin, the gate area of ``trj_valid`` raised by 25%, the diffusion area
 of ``act_valid`` removed, the partial metal area of ``clk_reg`` on Metal4 raised by 20%, the partial cut area of
-``met_data[0]`` on Via2 removed, a longer setup table and a cut timing view. Run on r20's views of revision A, it saw
+``met_data[0]`` on Via2 removed, a longer setup table and a cut timing view. Run on r22's views of revision A, it saw
 all seven fail.
 
 ``func.sdc`` and ``shift.sdc`` source ``shared.tcl`` and ``crossing.tcl`` from their own folder, and the sign-off
@@ -848,12 +850,12 @@ Spare cells and metal-only releases
 The block carries 248 clusters of spare cells spread over the core, 3,249 spare cells in all (plan, section Spare
 cells). Their inputs are tied low through 744 tie cells of their own and their outputs are open. Both revisions carry
 the same spares by name and kind. The logic's tied pins share their tie cells, 1,049 cells for 7,249 pins in A and
-1,049 for 7,250 in B, while the SRAMs keep 1,108 ties of their own (run r20, ``make tie-figures``). The spare check
-(``make check-spares``) passed in both revisions on r20's final databases. Every standard cell lies within 140.9 um
-(A) and 142.9 um (B) of a cluster, against 150 um, and every cell of the control units within 63.6 um and 60.1 um,
+1,049 for 7,250 in B, while the SRAMs keep 1,108 ties of their own (run r22, ``make tie-figures``). The spare check
+(``make check-spares``) passed in both revisions on r22's final databases. Every standard cell lies within 140.8 um
+(A) and 142.2 um (B) of a cluster, against 150 um, and every cell of the control units within 63.6 um and 60.1 um,
 against 75 um.
 
-.. list-table:: Spare cells in each revision (run r20)
+.. list-table:: Spare cells in each revision (run r22)
    :header-rows: 1
    :widths: 30 40 30
 
@@ -899,8 +901,8 @@ Revision B
 
 Revision B keeps A's synthesized netlist, proved equivalent, and the same limits. Its outline, north pins, grid,
 feed points, utilization, clock figures and lockup latches are given with A's in the sections above. The west, south
-and east pins and the south SRAM row are the same in both revisions. The table lists what else differs. The
-rows that name run r21 are that run's layout and sign-off figures.
+and east pins and the south SRAM row are the same in both revisions. The table lists what else differs, and
+each row names its run.
 
 .. list-table::
    :header-rows: 1
@@ -915,7 +917,7 @@ rows that name run r21 are that run's layout and sign-off figures.
    * - Final cells, fill excluded (run r21)
      - 79,954
      - 79,486
-   * - Lockup latches (run r20)
+   * - Lockup latches (run r22)
      - 115
      - 116
    * - Sign-off's worst setup slack (slow corner) and hold slack (fast corner) (run r21)

@@ -381,3 +381,22 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 0
      - 0 (router)
      - 1,283,554
+   * - r22 A
+     - d45e53d; release 3.2 again
+     - Every stage from an empty build folder, the views byte for byte r21's; the integration notes' layout figures
+       read from its final databases; no sign-off (record ``r22_rebuild.rst``)
+     - +0.040
+     - 0
+     - +0.042
+     - 0
+     - 0 (router)
+     - 1,292,669
+   * - r22 B
+     - d45e53d; release 3.2 again
+     - As A
+     - +0.041
+     - 0
+     - +0.049
+     - 0
+     - 0 (router)
+     - 1,283,554

@@ -41,6 +41,8 @@ the tree outside the build and CI. They run at commit 4907009 (`make metal`, `ma
 
 Figures of release 3.2: run r21 (`runs/r21_release.rst`), sign-off of commit 25e1766 with `--record`
 (`runs/signoff.csv`) and `make release`, and the own checks of that release run. Placement repeats run r20's exactly.
+Run r22 (`runs/r22_rebuild.rst`) built release 3.2 again from an empty build folder and wrote the same abstracts and
+timing models byte for byte; the integration notes' layout figures were read from its final databases.
 The flow's thread count is 6 for every layout stage (`THREADS`), in recorded runs, `make signoff`, `make release` and
 CI's placement steps alike.
 
@@ -91,15 +93,13 @@ release 1.0 and 1.1, shared tie cells, the spares.
 
 Open:
 
-- Release 3.2 was built once, from an empty build folder. Its DEF was not compared stage by stage with a second
-  build.
+- Release 3.2 was built twice from empty build folders (r21, r22), with equal views, stage reports and layout
+  pictures. r21's stage databases were not kept, so the DEF was not compared stage by stage between the two.
 - Setup margin is +0.040 ns in A and +0.041 ns in B, and hold +0.048 and +0.037 ns.
 - The strict antenna check lets a marker up to 10% over the limit stand, since its measure reads above
   `check_antennas`' by about 1%. In A one standard-cell net (lane 2's `lane_product[37]`) stands at 202.1 against 200
   by that measure, in the final layout as in the routed one, where `check_antennas` gave it 199.69. B has no marker. The check takes about 21 minutes a revision
   and runs only with a final GDS, so CI runs only its self-test.
-- Most layout figures of the integration notes are run r20's (release 3.1). Run r21 changed only the diodes, the
-  routes and the repairs, and the notes say which figures were read again.
 - The feedforward clamp of the front end is never reached by the programs, since the generator refuses feedforwards
   beyond 24 bits.
 - A reset's assertion needs the domain's clock running, and a low pulse shorter than about one clock period can be
@@ -149,7 +149,7 @@ A only; its revision B's routing does not repeat, so a clean build ends on anoth
 | 2.1 (not completed) | 4907009 | `git checkout 4907009 && make metal` (A's metal-only change on its base); `make metal-b` stops on an antenna miss | `runs/r17_metal_standin.rst`, `runs/r18_metal_a.rst` |
 | 3.0 | e94c96a | `git checkout e94c96a && make release` | `runs/r19_release.rst` |
 | 3.1 | 8b56edf | `git checkout 8b56edf && make release`; run r20 ran every stage from synthesis on again in the build folder of release 3.0 | `runs/r20_release.rst` |
-| 3.2 | 25e1766 | `make release`; run r21 built every stage from an empty build folder | `runs/r21_release.rst` |
+| 3.2 | 25e1766 | `make release`; run r21 built every stage from an empty build folder, and run r22 again with the same views | `runs/r21_release.rst`, `runs/r22_rebuild.rst` |
 
 ## Repository
 
