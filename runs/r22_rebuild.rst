@@ -132,3 +132,6 @@ distances of the port registers from the mean, the routed utilization, the hold 
 A, 54 to 53 in B), the block's wire behind the hold-cell inputs in A and behind the outputs, the partial figures of
 B's abstract (907 to 909), the spares' reach, the drop and the power. Unchanged: the pins, the grid and feed points,
 the scan chains and lockup latches, the ties and the spare table.
+
+Local CI (``.ci/run`` on a clean clone of commit 2b65907 with an empty ``HOME``, eight jobs) passed 12 of 12 steps
+in about 31 minutes.
